@@ -1,0 +1,434 @@
+Weywot-FTC interface
+====================
+
+This is what the splitter top, software and a testbench see of
+``weywot_ftc``: its ports, their timing and reset behaviour, the register
+map, and the outcome wherever two requests can meet on one address or
+resource. The format of the FRL stream and the internal units are in the
+specification (Weywot-FTC specification).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - link_clk
+     - in
+     - 1
+     -
+     - 1.0 GHz from the FRL PHY
+   * - link_rst_n
+     - in
+     - 1
+     - async
+     - link domain reset, active low
+   * - frl_rx_data
+     - in
+     - 48
+     - link_clk
+     - lane n in bits 12n+11:12n, earliest bit in the LSB
+   * - frl_rx_valid
+     - in
+     - 1
+     - link_clk
+     - the bits of this cycle belong to the stream
+   * - frl_lane_lock
+     - out
+     - 4
+     - link_clk
+     - lane n is aligned
+   * - pix_clk
+     - in
+     - 1
+     -
+     - up to 300 MHz from the external PLL
+   * - pix_rst_n
+     - in
+     - 1
+     - async
+     - pix domain reset, active low; the PLL takes pll_freq_word while it is
+       low
+   * - tmds_data
+     - out
+     - 60
+     - pix_clk
+     - channel c in bits 20c+19:20c, first character in the low ten bits,
+       bit 0 of a character sent first
+   * - tmds_ready
+     - in
+     - 1
+     - pix_clk
+     - the TMDS PHY is serializing; the raster starts only while it is high
+   * - pll_freq_word
+     - out
+     - 24
+     - pix_clk
+     - pix_clk frequency in units of 1/16,384 MHz
+   * - pll_freq_load
+     - out
+     - 1
+     - pix_clk
+     - one-cycle pulse: take pll_freq_word
+   * - pll_lock
+     - in
+     - 1
+     - async
+     - the PLL is locked
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - 500 MHz from the control fabric
+   * - cfg_rst_n
+     - in
+     - 1
+     - async
+     - cfg domain reset, active low
+   * - s_axi_awaddr, s_axi_awvalid, s_axi_awready
+     - in, in, out
+     - 12, 1, 1
+     - cfg_clk
+     - write address channel
+   * - s_axi_wdata, s_axi_wstrb, s_axi_wvalid, s_axi_wready
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - cfg_clk
+     - write data channel
+   * - s_axi_bresp, s_axi_bvalid, s_axi_bready
+     - out, out, in
+     - 2, 1, 1
+     - cfg_clk
+     - write response channel
+   * - s_axi_araddr, s_axi_arvalid, s_axi_arready
+     - in, in, out
+     - 12, 1, 1
+     - cfg_clk
+     - read address channel
+   * - s_axi_rdata, s_axi_rresp, s_axi_rvalid, s_axi_rready
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - cfg_clk
+     - read data channel
+   * - cfg_irq
+     - out
+     - 1
+     - cfg_clk
+     - level, high while IRQ_STATUS and IRQ_ENABLE share a set bit
+   * - scan_clk
+     - in
+     - 1
+     -
+     - 100 MHz tester clock, replaces the three functional clocks in scan
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 in shift and capture
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - 1 in shift
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - scan_clk
+     - chain inputs and outputs; scan_out is low in the RTL
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget in func
+   * - frl_*
+     - west
+     - input delay 40 ps min, 650 ps max; output delay 650 ps; against the
+       clock at the pin
+   * - tmds_*, pll_*
+     - east
+     - input and output delay 1.5 ns
+   * - s_axi_*, cfg_irq
+     - north
+     - input and output delay 1.0 ns
+   * - scan_*
+     - south
+     - input and output delay 2.5 ns against scan_clk in shift and capture
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loads 4 fF.
+pll_lock and the three resets are asynchronous and are synchronized inside.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset low
+     - ports
+     - behaviour
+   * - link_rst_n
+     - frl_rx_data, frl_rx_valid
+     - ignored; no bits are taken until the reset has ended
+   * - link_rst_n
+     - frl_lane_lock
+     - 0
+   * - pix_rst_n
+     - tmds_data
+     - the control character for C1 = C0 = 0 on every channel
+       (1101010100, bit 0 first sent on the right)
+   * - pix_rst_n
+     - pll_freq_word, pll_freq_load
+     - 0x4A4000 and 0, asynchronously
+   * - cfg_rst_n
+     - s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+       s_axi_rvalid, cfg_irq
+     - 0; a transfer offered during reset waits and is accepted within four
+       cycles after the reset ends
+
+Each reset must last at least 64 cycles of the slowest functional clock.
+A transfer in the first cycle after a reset ends is legal. On AXI it is
+accepted once the internal reset has been released, at most four cfg_clk
+cycles later. FRL bits after link_rst_n rises are taken from the first
+cycle in which the internal reset has been released (two link cycles).
+
+AXI4-Lite slave
+---------------
+
+Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
+The slave takes one write and one read at a time. A write needs both its
+address and its data, which may arrive in either order or together.
+s_axi_bresp and s_axi_rresp are OKAY (2'b00) for a mapped address and DECERR
+(2'b11) for an unmapped one, whose reads return zero and whose writes change
+nothing. Writes to read-only registers change nothing and answer OKAY.
+s_axi_wstrb selects the bytes written. A response is offered at most four
+cycles after its request was accepted, and is held until taken.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x57465443
+     - block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0000000D
+     - 0 video_en, 1 scramble_en, 2 steer_en, 3 island_en
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - 3:0 lane locked, 4 aligned, 5 raster running, 6 pll_lock, 7
+       tmds_ready, 8 configuration acknowledged by the pix side
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - one bit a counter, bit k for the counter at 0x080 + 4k; set when the
+       counter's snapshot changes
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bit k enables IRQ_STATUS bit k onto cfg_irq
+   * - 0x020
+     - H_ACTIVE
+     - RW
+     - 3840
+     - 12:0, even
+   * - 0x024
+     - H_FRONT
+     - RW
+     - 176
+     - 11:0, even
+   * - 0x028
+     - H_SYNC
+     - RW
+     - 88
+     - 11:0, even
+   * - 0x02C
+     - H_BACK
+     - RW
+     - 296
+     - 11:0, even
+   * - 0x030
+     - V_ACTIVE
+     - RW
+     - 2160
+     - 11:0
+   * - 0x034
+     - V_FRONT
+     - RW
+     - 8
+     - 11:0
+   * - 0x038
+     - V_SYNC
+     - RW
+     - 10
+     - 11:0
+   * - 0x03C
+     - V_BACK
+     - RW
+     - 72
+     - 11:0
+   * - 0x040
+     - NOMINAL_WORD
+     - RW
+     - 0x4A4000
+     - 23:0, the steering loop's centre
+   * - 0x044
+     - SET_POINT
+     - RW
+     - 4096
+     - 12:0, line-buffer fill in bytes
+   * - 0x048
+     - STEER_GAIN
+     - RW
+     - 0x00000A04
+     - 3:0 p_shift, 11:8 i_shift
+   * - 0x050
+     - PLL_WORD
+     - RO
+     -
+     - 23:0, the word now at pll_freq_word
+   * - 0x054
+     - FILL
+     - RO
+     -
+     - 12:0, the last fill sample in bytes
+   * - 0x058
+     - LINE_LENGTH
+     - RO
+     -
+     - 15:0, video bytes of the last complete line
+   * - 0x05C
+     - FRAME_LINES
+     - RO
+     -
+     - 11:0, lines of the last complete frame
+   * - 0x080
+     - CORRECTED
+     - RO
+     -
+     - 15:0, symbols corrected
+   * - 0x084
+     - UNCORRECTABLE
+     - RO
+     -
+     - 15:0, codewords flagged uncorrectable
+   * - 0x088
+     - ALIGN_LOSS
+     - RO
+     -
+     - 15:0, losses of deskew alignment
+   * - 0x08C
+     - PKT_ERROR
+     - RO
+     -
+     - 15:0, packet errors and discarded blocks
+   * - 0x090
+     - ISLAND_DROP
+     - RO
+     -
+     - 15:0, islands dropped with the queue full
+   * - 0x094
+     - OVERFLOW
+     - RO
+     -
+     - 15:0, lines cut by a full line buffer or queue
+   * - 0x098
+     - UNDERRUN
+     - RO
+     -
+     - 15:0, pixels sent black for want of data
+   * - 0x09C
+     - REALIGN
+     - RO
+     -
+     - 15:0, returns to Wait from Run
+   * - 0x0A0
+     - SKIPPED
+     - RO
+     -
+     - 15:0, line-buffer words skipped
+   * - 0x0A4
+     - LATE_ISLAND
+     - RO
+     -
+     - 15:0, islands discarded as late
+   * - 0x0A8
+     - HDR_ERROR
+     - RO
+     -
+     - 15:0, header errors of all lanes
+
+Counters are 16 bits, count up and wrap, and are cleared only by the reset of
+the domain that counts (link for 0x080 to 0x094 and 0x0A8, pix for 0x098 to
+0x0A4). STATUS, PLL_WORD, FILL and the counters read the latest snapshot from
+their domain, which is at most 40 cycles of the slower clock old.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI read and write to the same register accepted in the same cycle
+     - the read is performed first and returns the old value
+   * - write to IRQ_STATUS while a counter snapshot changes
+     - the set from the snapshot wins, and the bit reads 1 afterwards
+   * - counter read while it counts
+     - returns the latest snapshot, which lies between the value at the
+       request minus 40 cycles of its domain and the value at the response
+   * - configuration write while video runs
+     - the pix side takes the new vector at its next pixel 0, or at once in
+       Wait; timing changes in Run give one disturbed frame
+   * - two configuration writes faster than the handshake
+     - the later value is sent after the earlier transfer completes; the pix
+       side ends with the last value written
+   * - island for a full packet queue
+     - dropped whole, counted in ISLAND_DROP; video and line records are
+       unaffected
+   * - line record for a full packet queue
+     - dropped, counted in OVERFLOW, and that line's video is discarded
+   * - video for a full line buffer
+     - the rest of the line is discarded, counted in OVERFLOW
+   * - line buffer empty during active video
+     - pixels go out black and are counted in UNDERRUN
+   * - a reset while a configuration or status transfer is in flight
+     - the transfer is abandoned; the configuration is sent again after the
+       reset ends
+   * - link or pix reset while the other side reads or writes a queue
+     - both queues are emptied; the link side writes no video until a line
+       record, the pix side returns to Wait
+
+Integration
+-----------
+
+The PLL must take pll_freq_word while pix_rst_n is low and afterwards only on
+pll_freq_load, and must accept words from 0x480000 to 0x4B0000. pix_rst_n
+should be held low until the PLL has started. A source must pace its video as
+the specification's section on source pacing gives. Two instances share
+nothing but their input stream.

@@ -1,0 +1,829 @@
+Weywot-FTC specification
+========================
+
+Weywot-FTC converts one HDMI 2.1 FRL stream of four 12 Gbps lanes into one TMDS
+stream of 4K60 8-bit video. It is one flat block, ``weywot_ftc``, built in
+ASAP7 and handed to the splitter top as GDS, LEF, Liberty, netlist, SPEF and
+SDC. The splitter holds two instances, one for each legacy TMDS output. Ports,
+registers and the behaviour seen at them are given in the interface
+specification (Weywot-FTC interface). This document gives the format that the
+block accepts, its units, clocking, resets, modes, floorplan and sizes.
+
+Data flow
+---------
+
+The FRL PHY delivers four lanes of 12 bits per link cycle. Each lane front end
+gearboxes its bits into 18-bit characters, checks the sync header, descrambles
+data characters and marks super-block starts. The deskew unit lines the four
+lanes up on the start character and emits one 64-bit group per cycle at most.
+The corrector computes Reed-Solomon syndromes as groups stream in, keeps each
+character block in the block buffer until its corrections are known, and
+passes the 125 data groups of each block to the parser with the corrections
+applied. The parser splits the packet stream. Video bytes go into the line
+buffer, and line and island records go into the packet queue. On the pixel
+side the timing generator runs the programmed raster, takes one line record
+per line, reads two pixels per cycle during active video and schedules data
+islands. The island encoder, scrambler and three TMDS encoders turn this into
+three lanes of two 10-bit characters per pixel cycle. The steering unit
+samples the line-buffer fill once per active line and drives the frequency
+word of the external PLL that makes pix_clk.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - registers
+   * - link_clk
+     - 1.000 ns
+     - FRL PHY, west edge
+     - lane front ends, deskew, corrector, parser, write side of both queues
+   * - pix_clk
+     - 3.367 ns nominal (297 MHz), timed at 3.333 ns
+     - external fractional PLL, east edge
+     - read side of both queues, timing generator, encoders, steering
+   * - cfg_clk
+     - 2.000 ns
+     - control fabric, north edge
+     - AXI4-Lite slave and register file
+   * - scan_clk
+     - 10.000 ns
+     - tester, south edge
+     - every scan register in shift and capture
+
+The three functional clocks are asynchronous to each other. pix_clk is timed
+at 3.333 ns (300 MHz) because the steering loop may run the PLL up to 1%
+above 297 MHz to follow a source that is up to 0.5% fast. The frequency word
+is clamped at 300 MHz. pix_clk may be programmed as low as 25 MHz for other
+video formats, and the reset lengths below are given for that slowest clock.
+
+Each functional clock reaches its tree through a clock multiplexer wrapper at
+the root, which selects scan_clk while scan_mode is high. Clocks are created
+on ports only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - link_clk, pix_clk, cfg_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - scan_clk, with the paths between the functional domains timed
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps in every
+mode. Crossings between the functional clocks carry set_max_delay 1.0 ns with
+-ignore_clock_latency and set_false_path -hold. No clock groups and no full
+false paths are used.
+
+Resets
+------
+
+Each domain has its own active-low reset port (link_rst_n, pix_rst_n,
+cfg_rst_n). It is asserted asynchronously and released through a reset
+synchronizer wrapper of two flip-flops in its domain. The logic behind it
+uses synchronous reset from that synchronizer, because no ASAP7 scan flop has
+an asynchronous reset. In scan_mode the synchronizer is bypassed and the port
+drives the domain reset directly.
+
+The PLL outputs are the exception. pll_freq_word and pll_freq_load come from
+non-scan registers that are reset asynchronously by the pix reset
+synchronizer to the nominal word (0x4A4000, 297 MHz) and a low strobe,
+because pix_clk is made by that PLL and cannot be relied on to clear them.
+The PLL must take pll_freq_word while pix_rst_n is low, without a strobe or a
+clock, and afterwards only on a pll_freq_load pulse. The PLL therefore starts
+at the nominal word before pix_clk exists.
+
+A reset of one domain alone has these effects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - own domain
+     - peer domains
+   * - link_rst_n
+     - lanes unlock, deskew and corrector empty, parser waits for a super
+       block, write pointers of both queues held at zero, link counters
+       cleared
+     - the pix side sees the reset through a synchronizer, empties both
+       queues (read pointers to zero) and returns to its start-up wait
+   * - pix_rst_n
+     - raster stops, read pointers held at zero, pix counters and the pix
+       copy of the configuration return to their reset values, PLL word to
+       nominal
+     - the link side sees the reset through a synchronizer, empties both
+       queues (write pointers to zero) and writes no video until it has
+       written a line record. The register file sends its whole
+       configuration again once the reset has ended
+   * - cfg_rst_n
+     - registers return to their reset values, AXI ports accept nothing
+     - once the reset has ended the register file sends its (reset)
+       configuration to the pix side, so that what runs always equals what
+       reads back
+
+After its own reset, and after any reset of a peer, the pix side stays in its
+start-up wait until it has received a configuration from the register file.
+No port accepts a transfer while the logic behind it is in reset. The
+behaviour of each port during reset is in the interface specification.
+
+Every reset must be held low for at least 64 cycles of the slowest of the
+three functional clocks (2.56 us with pix_clk at 25 MHz, 216 ns at 297 MHz).
+This covers the reset synchronizer (two cycles), the peer's synchronizer (two
+cycles of the peer), the queue pointer synchronizers (two cycles each way)
+and one full request and acknowledge exchange of the configuration handshake
+(about eight cycles of each clock), with margin. Resets may be asserted at
+any time and in any order, together or apart.
+
+Link-side format
+----------------
+
+Characters
+~~~~~~~~~~
+
+Lane n occupies frl_rx_data[12n+11:12n], with the earliest bit in the LSB.
+The PHY asserts frl_rx_valid on every cycle at 12 Gbps and on every other
+cycle at 6 Gbps. Bits of cycles with frl_rx_valid low are not part of the
+stream.
+
+A character is 18 bits, numbered in arrival order from bit 0. Bits 1:0 are
+the sync header and bits 17:2 the payload, payload bit 0 being character
+bit 2. The header value {bit 1, bit 0} is 2'b01 for a data character and
+2'b10 for a control character. 2'b00 and 2'b11 are header errors.
+
+Control characters carry one of two payloads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - payload
+     - meaning
+   * - SR
+     - 16'hA55A
+     - super-block start with scrambler reset
+   * - SSB
+     - 16'h5AA5
+     - super-block start without scrambler reset
+
+A control character with any other payload counts as a header error and is
+passed on as a data character with payload zero, which the corrector can
+repair.
+
+Alignment
+~~~~~~~~~
+
+A lane searches all 18 bit offsets for the character boundary. It is aligned
+when the header has been valid at one offset for 64 characters in a row, and
+it loses alignment when 8 headers in a window of 64 characters are invalid
+(the window count restarts every 64 characters). While aligned, frl_lane_lock
+of the lane is high. On clean input a lane aligns within 2,000 characters.
+
+Descrambling
+~~~~~~~~~~~~
+
+Each lane descrambles the payload of its data characters with a Fibonacci
+LFSR of x^16 + x^5 + x^4 + x^3 + 1. The state s[15:0] is set to 16'hFFFF minus
+the lane number at every SR character. For each payload bit k, from 0 to 15,
+the key bit is s[15], the plain bit is the received bit XOR the key bit, and
+the state then shifts as s = {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}. The state
+advances 16 steps for every data character and holds on control characters.
+Before the first SR after alignment the lane descrambles with whatever state
+it has, and the corrector discards that data.
+
+Super blocks and character blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group is one character from each lane, in lane order, taken as the 64-bit
+word {lane 3 payload, lane 2, lane 1, lane 0}. Byte b of a group is bits
+8b+7:8b. A super block is one start group, in which every lane carries SR or
+SSB, followed by four character blocks of 127 groups each, 509 groups in all.
+The deskew unit tolerates up to six characters of skew between lanes.
+
+A character block holds 1,016 bytes, byte k being byte (k mod 8) of group
+(k div 8). The bytes form four interleaved RS(254,250) codewords over GF(256)
+with p(x) = x^8 + x^4 + x^3 + x^2 + 1 and generator g(x) = x^4 + 15x^3 +
+54x^2 + 120x + 64, whose roots are alpha^0 to alpha^3 with alpha = 2. Byte k
+is symbol (k div 4) of codeword (k mod 4). Symbol i of a codeword is the
+coefficient of x^(253-i), so the first byte sent is the highest-order
+coefficient. Symbols 250 to 253 are the parity, the remainder of m(x)x^4
+divided by g(x). The parity therefore fills the last two groups (125 and 126)
+of each block. This is the FRL code RS(255,251) shortened by one symbol, so
+that a block is a whole number of groups.
+
+The corrector repairs up to two symbol errors in each codeword. A codeword
+with more errors is either detected (its block is flagged as uncorrectable,
+passed unchanged and counted) or, rarely, miscorrected, as with any RS
+decoder.
+
+Packets
+~~~~~~~
+
+The 125 data groups of each of the four blocks of a super block, 500 groups
+or 2,000 characters, carry packets. A packet is a header character followed
+by its payload characters, and is at least four characters long, so at most
+one header starts in any group. Packets never cross a super-block boundary.
+The first character of each super block is a header, and the last packet
+ends exactly on the last character of the super block. Within a character,
+the low byte comes first.
+
+The header character holds the type in bits 15:12 and the packet length in
+characters, header included, in bits 11:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - length
+     - payload
+   * - 0
+     - gap
+     - 4 to 2,000
+     - ignored
+   * - 1
+     - video
+     - 4 to 2,000
+     - RGB bytes of the current line, two per character
+   * - 2
+     - island
+     - 19
+     - position and one HDMI data-island packet
+   * - 3
+     - line
+     - 4
+     - line number, frame start, active flag and sync polarities
+
+A header with another type or a length under 4 or past the end of the super
+block is a packet error. The parser then discards the rest of the super
+block, counts the error and resynchronizes at the next super block.
+
+Video bytes follow each other in pixel order, three bytes a pixel, in the
+order blue, green, red. A line's video may be split over any number of video
+packets and super blocks, but it must follow its line record, and a line's
+video must not be mixed with the next line's.
+
+The island payload is 18 characters: character 1 holds the line number in
+bits 11:0, character 2 the pixel position in bits 12:0, and characters 3 to 18
+hold the 31 bytes of the data-island packet (the header bytes HB0 to HB2,
+then the 28 subpacket bytes, subpacket 0 byte 0 first) followed by one zero
+byte. The BCH parity bytes are not sent; the island encoder computes them.
+
+The line payload is three characters. Character 1 holds the line number in
+bits 11:0, frame start in bit 12 (set exactly for line 0), active video in
+bit 13 (set for lines that carry video), the hsync polarity in bit 14 and the
+vsync polarity in bit 15 (1 for active high). Characters 2 and 3 are zero.
+
+Source pacing
+~~~~~~~~~~~~~
+
+There is no back-pressure, so the source must pace its video. Let t be the
+time since the line record of line n arrived, T_line the line period of the
+source, and B(t) the video bytes of line n that have arrived by t. With the
+line buffer at its set point of 4,096 bytes when the line starts, the buffer
+neither overflows nor runs dry when, at every t within the line,
+
+.. math::
+
+   B_{expected}(t) - 2{,}048 \le B(t) \le B_{expected}(t) + 3{,}072
+
+where B_expected(t) = 11,520 t / T_line for a 4K line. The upper bound leaves
+1,024 bytes of the buffer's 8,192 for the pointer synchronizers, the word
+packing and the start of the next line. The lower bound keeps 2,048 bytes in
+hand against the reads of the pix side. A source that sends a whole line at
+full link rate breaks the upper bound after about 1.2 us, and the block then
+discards the rest of that line (counted as an overflow). Sources are expected
+to spread video packets over the line, as HDMI 2.1 FRL sources do.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+     - clock
+   * - lane front end, x4
+     - frl_lane_rx
+     - u_lane0 to u_lane3
+     - link
+   * - deskew
+     - frl_deskew
+     - u_deskew
+     - link
+   * - corrector
+     - rs_corrector
+     - u_rs
+     - link
+   * - correction engine, x RS_ENGINES
+     - rs_engine
+     - u_rs.u_engine[i]
+     - link
+   * - block buffer
+     - cb_buffer
+     - u_rs.u_cbuf
+     - link
+   * - parser
+     - frl_parser
+     - u_parser
+     - link
+   * - line buffer
+     - line_buffer
+     - u_lbuf
+     - link, pix
+   * - packet queue
+     - packet_queue
+     - u_pq
+     - link, pix
+   * - timing generator
+     - pix_timing
+     - u_timing
+     - pix
+   * - island encoder
+     - island_encoder
+     - u_island
+     - pix
+   * - scrambler
+     - tmds_scrambler
+     - u_scr
+     - pix
+   * - TMDS encoder, x3
+     - tmds_encoder
+     - u_tmds0 to u_tmds2
+     - pix
+   * - steering
+     - pll_steering
+     - u_steer
+     - pix
+   * - registers
+     - axi_regs
+     - u_regs
+     - cfg
+
+Every unit uses the synchronous active-low reset ``rst_n`` of its domain.
+Wrappers stand for every kit cell or structure that the flow must recognize:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - ports
+     - use
+   * - clock_mux
+     - func_clk, scan_clk, scan_mode, clk_out
+     - root of each functional tree
+   * - clock_gate
+     - clk, enable, test_enable, gated_clk
+     - one row of the block buffer, with scan_en as test enable
+   * - sync_2ff #(WIDTH)
+     - clk, rst_n, d, q
+     - every synchronizer, two flip-flops a bit
+   * - reset_sync
+     - clk, rst_n_in, scan_mode, rst_n_out
+     - one a domain, asynchronous assertion, synchronous release
+   * - cdc_handshake #(WIDTH)
+     - src_clk, src_rst_n, src_data, src_send, src_busy, dst_clk, dst_rst_n,
+       dst_data, dst_update
+     - configuration and status transfers
+   * - pll_out_reg
+     - clk, arst_n, word_in, load_in, word_out, load_out
+     - the non-scan PLL output registers
+   * - lb_ram
+     - wclk, we, waddr[6:0], wdata[63:0], rclk, re, raddr[6:0], rdata[63:0]
+     - fakeregfile_128x64, write mask tied high
+   * - pq_ram
+     - wclk, we, waddr[5:0], wdata[63:0], rclk, re, raddr[5:0], rdata[63:0]
+     - fakeregfile_64x64, write mask tied high
+
+Both macros read synchronously. The address and read enable are taken at the
+rising edge of rclk, and rdata holds that word from 218 ps after the edge
+until the next read. A write takes effect at the rising edge of wclk. A read
+of a row in the same link-to-pix window as its write is never made, because
+the pointers keep at least one word between them.
+
+Lane front end
+~~~~~~~~~~~~~~
+
+The gearbox collects 12 bits per valid cycle and emits at most one 18-bit
+character per cycle, two every three valid cycles. The alignment search slips
+one bit at each bad header while unaligned. The descrambler advances 16 steps
+per character by a fixed XOR matrix. The outputs are char_valid,
+char_data[15:0] (descrambled payload), char_start (SR or SSB), char_sr,
+locked and hdr_error (one pulse per header error, for the lane's count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - rx_bits[11:0], rx_valid
+     - in
+     - the lane's slice of frl_rx_data, frl_rx_valid
+   * - char_valid, char_data[15:0], char_start
+     - out
+     - one character, registered, only while locked
+   * - locked
+     - out
+     - registered alignment flag, drives frl_lane_lock[n] directly
+   * - hdr_error
+     - out
+     - one-cycle pulse per header error while locked
+
+Deskew
+~~~~~~
+
+Each lane writes its characters into its own FIFO of eight. While unaligned,
+each FIFO drops characters from its head until the head is a start character.
+When all four heads are start characters and all lanes are locked, the unit
+is aligned and pops one character from every lane whenever all four FIFOs
+hold one, emitting a group. It loses alignment, counts the loss and starts
+over when a lane unlocks, a FIFO overflows, or a start character appears on
+some lanes and not others. The unit does not count groups; super-block
+framing is checked by the corrector.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - lane_valid[3:0], lane_data[63:0], lane_start[3:0], lane_locked[3:0]
+     - in
+     - the four lane outputs, lane n in bits 16n+15:16n
+   * - grp_valid, grp_data[63:0], grp_start
+     - out
+     - one group a cycle at most, grp_start marks a start group
+   * - aligned
+     - out
+     - level
+   * - align_loss
+     - out
+     - one-cycle pulse per loss of alignment
+
+Corrector
+~~~~~~~~~
+
+The corrector counts groups after each start group. Groups 0 to 126 of each
+character block stream into the syndrome calculators of the four codewords
+and into the block buffer. At the end of a block the four syndrome sets go to
+the engines. RS_ENGINES engines (2, chosen within 2 to 4 at the first
+synthesis) each find the error locator for t = 2 from the syndromes, run a
+Chien search at four positions per cycle with Forney values, and finish a
+codeword in at most 80 cycles. Each codeword yields up to two (symbol,
+value) corrections or the uncorrectable flag.
+
+At 12 Gbps a group arrives on two link cycles out of three, so a block's four
+codewords are due every 190.5 cycles. Two engines at 80 cycles each take 160
+of those cycles, and one engine would need 320, which serves 6 Gbps lanes
+only. The block buffer holds a group from its arrival until the corrections
+of its block are known, one block time plus two engine passes, 127 + 107 + 1
+= 235 groups at peak. Its 240 rows leave five for the read pipeline.
+
+The read side emits the 125 data groups of each block in order with the
+corrections applied, at most one a cycle, and strips the start and parity
+groups. A super block that ends early (a start group before 508 groups)
+drops its incomplete block. Groups beyond 508 without a start group are
+dropped until the next start group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - grp_valid, grp_data[63:0], grp_start, aligned
+     - in
+     - from the deskew unit
+   * - out_valid, out_data[63:0]
+     - out
+     - one corrected data group
+   * - out_first
+     - out
+     - with the first data group of a super block
+   * - out_bad
+     - out
+     - with every group of a block that holds an uncorrectable codeword
+   * - corrected[2:0]
+     - out
+     - symbols corrected in this cycle's codeword result, for the count
+   * - uncorrectable
+     - out
+     - one-cycle pulse per uncorrectable codeword
+
+The block buffer, cb_buffer, holds 240 rows of 64 bits in flip-flops. Each
+row is written under its own clock gate, and reads go through a registered
+two-level multiplexer (16 groups of 15 rows, then 16 to 1).
+
+Parser
+~~~~~~
+
+The parser follows the packet structure of each super block from out_first
+on. Its next-packet-boundary pointer closes in one link cycle. It holds the
+character offset of the next header from the start of the current group.
+When that offset is below four, a 4:1 select picks the header, its length is
+added and 4 is subtracted, otherwise 4 is subtracted.
+
+Video bytes are packed into 64-bit words, byte 0 in bits 7:0, and written to
+the line buffer at most once a cycle. A line record closes the previous
+line's last word (padded with zeros) so that each line starts on a new word,
+and it carries that word's write address. After a resynchronization, a packet
+error, an uncorrectable block, an overflow or a peer reset, the parser writes
+no video until it has written a line record. A block flagged out_bad is
+discarded with the rest of its super block and counted.
+
+Queue records are 64 bits, with the kind in bits 63:62.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - record
+     - bits
+   * - 2'b00
+     - line
+     - 61:51 zero, 50:40 first word address, 39:16 zero, 15 vsync polarity,
+       14 hsync polarity, 13 active, 12 frame start, 11:0 line number
+   * - 2'b01
+     - island position
+     - 61:49 zero, 48:25 HB2, HB1, HB0 (HB0 in 32:25), 24:12 pixel position,
+       11:0 line number
+   * - 2'b10
+     - island subpacket
+     - 61:58 zero, 57:56 subpacket number, 55:0 its seven bytes, byte 0 in
+       bits 7:0
+
+An island is written as its position record and four subpacket records, only
+if at least nine records are free, so that four stay free for line records
+and at most twelve islands wait. An island that finds too few free records
+is dropped whole, counted and flagged by interrupt. A line record that finds
+the queue full is dropped and counted as an overflow, and the parser then
+writes no video until a later line record is written.
+
+The parser also measures the line length (video bytes between two line
+records) and the lines per frame (line records from one frame start to the
+next) and reports both as status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - in_valid, in_data[63:0], in_first, in_bad
+     - in
+     - from the corrector
+   * - lb_wr_en, lb_wr_data[63:0]
+     - out
+     - line buffer write
+   * - lb_wr_addr[10:0], lb_full, lb_discard
+     - in
+     - next write address, full, peer reset seen
+   * - pq_wr_en, pq_wr_data[63:0]
+     - out
+     - packet queue write
+   * - pq_used[6:0], pq_discard
+     - in
+     - records in use as seen by the link side, peer reset seen
+   * - pkt_error, block_drop, island_drop, overflow
+     - out
+     - one-cycle event pulses for the counters
+   * - line_length[15:0], frame_lines[11:0]
+     - out
+     - last measured values
+
+Line buffer and packet queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line buffer is a FIFO of 1,024 words of 64 bits in eight
+fakeregfile_128x64 macros. Word w of the FIFO lives in macro w mod 8 at row
+(w div 8) mod 128. The write and read word pointers are 11-bit counts that
+cross each way as Gray codes through sync_2ff wrappers. The link side is full
+when 1,024 words are in use by its view. The pix side sees the words
+available from its own view.
+
+The pix read port advances one word per request, either reading it
+(rd_req) or skipping it (rd_skip), and never past the synchronized write
+pointer. Read data comes two cycles after the request, because the macro's
+registered output is multiplexed and registered once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - wr_en, wr_data[63:0]
+     - in
+     - link side write
+   * - wr_addr[10:0], wr_full
+     - out
+     - next write address (binary), full
+   * - link_discard
+     - out
+     - link side: the pix side is in reset, pointers held at zero
+   * - rd_req, rd_skip
+     - in
+     - pix side: read or skip the word at rd_addr
+   * - rd_addr[10:0], rd_avail[10:0]
+     - out
+     - pix side: read pointer (binary), words available
+   * - rd_data[63:0], rd_data_valid
+     - out
+     - two cycles after rd_req
+   * - pix_discard
+     - out
+     - pix side: the link side is in reset, pointers held at zero
+
+The packet queue works the same way with 64 records in one
+fakeregfile_64x64, with 7-bit pointers, and offers the head record ahead of
+the pop on its pix side (rd_valid, rd_data[63:0], rd_pop), and the records in
+use to the link side (wr_used[6:0]).
+
+Timing generator
+~~~~~~~~~~~~~~~~
+
+Pixel and line numbers count from the start of blanking. A line has h_blank =
+h_front + h_sync + h_back pixels of blanking (front porch, sync, back porch)
+and then h_active pixels of video. A frame has v_blank = v_front + v_sync +
+v_back blanking lines, then v_active active lines. Line 0 is the first line of
+the vertical front porch, and line v_blank the first active line. All
+horizontal values are even, because two pixels leave per pix cycle. The
+reset values are the 4K60 timing: h_active 3,840, h_front 176, h_sync 88,
+h_back 296 (4,400 in all), v_active 2,160, v_front 8, v_sync 10, v_back 72
+(2,250 in all).
+
+The generator has three states.
+
+- Wait. The raster is stopped and every channel sends the control character
+  for C1 = C0 = 0. Records at the queue head are discarded until a line
+  record with the active flag is there. The generator then waits until its
+  configuration has arrived, video_en is set, tmds_ready is high, the
+  record's first word is available and the fill has reached the set point.
+  It then starts the raster at pixel 0 of that record's line and enters Run.
+- Run. At pixel 0 of every line the generator takes the record at the queue
+  head, which must be a line record for exactly the raster's line. Island
+  records ahead of it are discarded as late. A missing record or another line
+  number counts a realignment and returns to Wait. During the blanking of an
+  active line, the read pointer is moved to the record's first word. If it
+  lies d words ahead (as a signed 11-bit distance), d words are skipped, one a
+  cycle. If the pointer is already d words past it, it stays, and the first d
+  words of pixels of the line are sent as black, so that a lost word costs at
+  most that line. During active video two pixels are read per cycle from the
+  byte stream. A pixel whose bytes have not arrived is sent as black and
+  counted as an underrun. Words that the line leaves unread are skipped at
+  the next line.
+- Islands. After a line record, the island records behind it belong to that
+  line. Each is sent when the raster reaches its pixel position, if island_en
+  is set. An island occupies 44 characters (22 cycles): an 8-character
+  preamble, a 2-character guard band, the 32 characters of the packet and a
+  2-character trailing guard band. Positions are even, rise through the
+  line and lie at least 48 pixels apart. On active lines a position is at
+  most h_blank - 56, so that two control characters separate the island from
+  the video preamble, and on blanking lines at most h_total - 48. An island
+  whose position the raster has already passed is discarded and counted as
+  late.
+
+The video preamble (8 characters) and the video guard band (2 characters)
+take the last five cycles of the blanking of every active line. hsync is
+active during pixels h_front to h_front + h_sync - 1 of every line, vsync
+during lines v_front to v_front + v_sync - 1, both at the polarity of the
+current line record. Configuration changes take effect at the next pixel 0
+of the raster, or at once in Wait.
+
+Island encoder
+~~~~~~~~~~~~~~
+
+The island encoder adds the BCH parity of HDMI data islands: BCH(32,24) over
+the three header bytes and BCH(64,56) over each subpacket, both with
+generator 1 + x^6 + x^7 + x^8, and forms the TERC4 data of the 32 packet
+characters. Channel 0 carries hsync in bit 0, vsync in bit 1, one header bit
+in bit 2 and, in bit 3, 0 on the first packet character and 1 after. Channels
+1 and 2 carry two bits of each of the four subpackets per character.
+
+TMDS encoders and scrambler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each encoder takes two characters per cycle, first in the low ten bits, and
+resolves the running disparity of both in the same cycle. Video data uses
+the DVI transition-minimized code with running disparity. Control periods
+use the four DVI control characters. Data-island data uses TERC4. The guard
+bands are the HDMI ones (video: 1011001100 on channels 0 and 2, 0100110011 on
+channel 1; island: 0100110011 on channels 1 and 2, TERC4 of {1, 1, vsync,
+hsync} on channel 0). The running disparity is cleared in every control
+period. Channel 0 is blue and carries hsync (C0) and vsync (C1) in control
+periods, channel 1 green and channel 2 red. Preambles are C1 and C0 on
+channels 1 and 2 of 01 and 00 for video and 01 and 01 for islands (CTL0
+= 1, CTL1 = 0, CTL2 = 0 or 1, CTL3 = 0).
+
+The scrambler, when scramble_en is set, XORs the eight data bits of every
+video character, and the four data bits of every island data character,
+with a key from a 16-bit Fibonacci LFSR of x^16 + x^5 + x^4 + x^3 + 1 per
+channel, seeded with 16'hFFFF minus the channel number at pixel 0 of line 0.
+The key of a character is the LFSR's s[15] over eight steps, first step in
+bit 0, and the LFSR advances eight steps for each video or island data
+character and holds otherwise. Control and guard-band characters are not
+scrambled. scramble_en is set for TMDS character rates above 340 Mcsc.
+
+Steering
+~~~~~~~~
+
+At pixel 0 of every active line in Run the steering unit samples the fill of
+the line buffer in bytes (words available times eight) and updates a PI
+filter:
+
+- error = fill - set_point, a signed 14-bit number
+- integral = integral + error, saturating at 24 bits
+- word = nominal + (error << p_shift) + (integral >>> i_shift), clamped to
+  0x480000 (288 MHz) and 0x4B0000 (300 MHz)
+
+The new word leaves with a one-cycle pll_freq_load pulse. The unit holds its
+state and its word through vertical blanking, when no sample is taken, and
+while Wait lasts. Until the synchronized pll_lock is high and steer_en is
+set, the word stays at nominal and the integral at zero. The word is in units
+of 1/16,384 MHz, so 297 MHz is 0x4A4000.
+
+Registers
+~~~~~~~~~
+
+The register file sits behind the AXI4-Lite slave in the cfg domain. The
+configuration reaches the pix domain through a cdc_handshake wrapper as one
+vector, sent after every register write that changes it and after each reset
+of either side ends. Status and counters come back the same way: the link
+and pix sides each send a fresh snapshot as soon as the previous one has
+been taken. The interrupt status bit of a counter sets when its snapshot
+changes.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - link
+     - pix
+     - line-buffer and packet-queue write pointers
+     - Gray code, sync_2ff
+   * - pix
+     - link
+     - line-buffer and packet-queue read pointers
+     - Gray code, sync_2ff
+   * - link
+     - pix
+     - link reset seen
+     - sync_2ff
+   * - pix
+     - link
+     - pix reset seen
+     - sync_2ff
+   * - cfg
+     - pix
+     - configuration
+     - cdc_handshake
+   * - link, pix
+     - cfg
+     - status and counters
+     - cdc_handshake
+   * - link, pix
+     - cfg
+     - reset seen (to resend the configuration)
+     - sync_2ff
+   * - port
+     - pix
+     - pll_lock
+     - sync_2ff
+   * - link
+     - pix
+     - macro read data of the line buffer and packet queue
+     - qualified by the synchronized write pointer
+
+Test
+----
+
+There are 16 scan chains. Each stays within one domain, so no lockup latch is
+needed, and none ends on a synchronizer's first stage. Chains are split by
+domain in proportion to its flip-flops. The RTL declares the scan ports with
+the outputs tied low. The flow swaps flip-flops for scan flip-flops after the
+floorplan and stitches the chains by location after global placement. Clock
+gates take scan_en as their test enable. Macros, the reset synchronizers and
+the PLL output registers are not scanned.
