@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix taken into the specification, and the test or run that
+covers it. Rows R1 to R11 come from the first review of the plan, rows S1 to
+S5 from a second reading of the plan and the requirements, and rows D1 and
+up from the design work itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Sizing to the nearest 50,000 cells within one to four engines picks
+       one engine, which needs 320 cycles per block against 190.5 at 12 Gbps,
+       so the block buffer overflows in the first block.
+     - RS_ENGINES is chosen within 2 to 4. If two engines exceed 50,000
+       cells, the planned size is corrected instead.
+     - bench run ``test=workload`` (12 Gbps, two symbol errors in every
+       codeword); first synthesis count in runs/
+   * - R2
+     - high
+     - Line records carried no buffer address, so one lost video word
+       shifted every later line without any mismatch being seen.
+     - Each line record carries the address of its first word. The pix side
+       moves its read pointer there, and the parser writes no video after a
+       discard until it has written a line record.
+     - bench run ``test=uncorrectable``
+   * - R3
+     - high
+     - The core was sized before the scan swap, so placement started at
+       60.3% instead of 53%.
+     - Starting utilization is counted after the swap.
+     - floorplan check in CI
+   * - R4
+     - medium
+     - The PLL output registers were reset by pix_clk, which that PLL makes.
+     - Asynchronous reset to the nominal word and a low strobe, outside the
+       scan chains. Steering waits for a synchronized pll_lock.
+     - four-state simulation after reset; bench run ``test=reset_pix``
+   * - R5
+     - medium
+     - A 4K60 blanking interval can carry 13 or more islands, more than the
+       64-record queue holds beside the line records.
+     - Four records stay free for line records, at most twelve islands wait,
+       and an island that does not fit is dropped whole, counted and flagged.
+     - bench run ``test=islands``
+   * - R6
+     - high
+     - pix_clk was timed at 297 MHz, so a source 0.5% fast either overflows
+       the buffer or runs the PLL above the timed frequency.
+     - pix_clk is timed at 3.333 ns and the word is clamped at 300 MHz.
+     - bench runs ``test=source_fast`` and ``test=source_slow``; func SDC
+   * - R7
+     - medium
+     - The fill was sampled on every line, and vertical blanking lines read
+       low and slowed the PLL.
+     - The fill is sampled only on active lines and the loop holds through
+       vertical blanking.
+     - bench runs ``test=source_fast`` and ``test=source_slow``
+   * - R8
+     - medium
+     - The first line after start-up started without fill margin and
+       underran.
+     - The first line waits for its record and for the set point.
+     - bench run ``test=workload`` (every pixel checked from the first line)
+   * - R9
+     - high
+     - With RVT cells the frl_lane_lock register and port buffer miss the
+       650 ps output budget by 39 ps.
+     - Those registers and buffers are SLVT, and the port registers are
+       clocked at no more than 200 ps at SS.
+     - sign-off setup on frl_lane_lock in func at SS
+   * - R10
+     - medium
+     - The 800 ps stage budget left out the 80 ps of link skew.
+     - The RTL stage budget is 720 ps of logic and wire at SS.
+     - placed timing at SS in runs/
+   * - R11
+     - medium
+     - A power-ring margin around a 3:2 core makes the die 1.46:1.
+     - The die keeps 3:2, with east and west margins 1.5 times the north and
+       south margins.
+     - floorplan check in CI
+   * - S1
+     - high
+     - One lost word leaves the read pointer one word past the next line's
+       address, and an advance-only pointer then needs 2,047 steps and
+       overtakes the write pointer.
+     - The distance to the record's address is taken as a signed 11-bit
+       number. A pointer that is already past stays, and the first words of
+       the line go out black. The pointer never passes the write pointer.
+     - bench run ``test=uncorrectable``
+   * - S2
+     - high
+     - A source that sends a 4K line at full link rate needs 8,995 bytes of
+       buffer against 8,192.
+     - The format gains a pacing rule with the most and fewest bytes that
+       may have arrived at any time in a line. Past the upper bound the rest
+       of the line is discarded and counted.
+     - bench run ``test=pacing``
+   * - S3
+     - high
+     - Start-up in vertical blanking waits for fill that can never arrive,
+       while blanking records fill the queue, so the output hangs.
+     - While waiting, records are discarded up to the first active line
+       record, the fill test applies only there, and the raster starts at
+       that line.
+     - bench run ``test=workload`` (starts in vertical blanking)
+   * - S4
+     - medium
+     - A PLL that takes its word only on a load strobe never starts, because
+       the strobe needs pix_clk.
+     - The PLL takes pll_freq_word while pix_rst_n is low, and afterwards
+       only on pll_freq_load. The bench's PLL model does the same.
+     - bench run ``test=reset_pix``
+   * - S5
+     - medium
+     - A reset of pix alone returns the running configuration to defaults
+       while the registers still read the programmed values (and a cfg reset
+       alone the reverse).
+     - The register file sends the whole configuration after each reset of
+       either side ends, and the pix side waits for it.
+     - bench runs ``test=reset_pix`` and ``test=reset_cfg``
+   * - D1
+     - low
+     - The plan realigns the pix side at the next frame start after a
+       line-number mismatch, but the queue and buffer contents are then
+       unrelated to the raster, and the start-up fill test is skipped.
+     - A mismatch or a missing record returns the pix side to its start-up
+       wait, which restarts the raster at the next active line record once
+       the fill has reached the set point.
+     - bench run ``test=uncorrectable``
