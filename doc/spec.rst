@@ -202,8 +202,9 @@ the lane number at every SR character. For each payload bit k, from 0 to 15,
 the key bit is s[15], the plain bit is the received bit XOR the key bit, and
 the state then shifts as s = {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}. The state
 advances 16 steps for every data character and holds on control characters.
-Before the first SR after alignment the lane descrambles with whatever state
-it has, and the corrector discards that data.
+After it aligns, a lane delivers no characters until its first SR, because
+the descrambler state is unknown before it. The four lanes therefore align
+first on a super block that starts with SR.
 
 Super blocks and character blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,9 +424,11 @@ Lane front end
 The gearbox collects 12 bits per valid cycle and emits at most one 18-bit
 character per cycle, two every three valid cycles. The alignment search slips
 one bit at each bad header while unaligned. The descrambler advances 16 steps
-per character by a fixed XOR matrix. The outputs are char_valid,
-char_data[15:0] (descrambled payload), char_start (SR or SSB), char_sr,
-locked and hdr_error (one pulse per header error, for the lane's count).
+per character by a fixed XOR matrix. A slip takes effect one cycle after its
+bad header. Alignment and its loss look at the sync header only, so a control
+character with an unknown payload counts a header error but does not count
+toward the loss of alignment. Headers 00 and 11 are descrambled as data and
+count a header error.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +458,9 @@ When all four heads are start characters and all lanes are locked, the unit
 is aligned and pops one character from every lane whenever all four FIFOs
 hold one, emitting a group. It loses alignment, counts the loss and starts
 over when a lane unlocks, a FIFO overflows, or a start character appears on
-some lanes and not others. The unit does not count groups; super-block
-framing is checked by the corrector.
+some lanes and not others. A loss empties all four FIFOs. A lane's FIFO is
+held empty while that lane is unlocked. The unit does not count groups, and
+super-block framing is checked by the corrector.
 
 .. list-table::
    :header-rows: 1
