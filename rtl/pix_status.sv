@@ -23,6 +23,8 @@ module pix_status (
   logic        step [COUNTERS];
   logic [15:0] count [COUNTERS];
   logic [15:1] underrun_pairs;
+  logic        underrun_changed;
+  logic [COUNTERS-1:0] counter_changed;
   logic        discard_q;
 
   assign step[0] = realign;
@@ -33,11 +35,11 @@ module pix_status (
   // steps of two and its bit 0 is not kept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      underrun_pairs <= '0;
-      changed[0]     <= 1'b0;
+      underrun_pairs   <= '0;
+      underrun_changed <= 1'b0;
     end else begin
-      underrun_pairs <= underrun_pairs + 15'(underrun);
-      changed[0]     <= (changed[0] & ~snapshot_taken) | underrun;
+      underrun_pairs   <= underrun_pairs + 15'(underrun);
+      underrun_changed <= (underrun_changed & ~snapshot_taken) | underrun;
     end
   end
 
@@ -45,11 +47,11 @@ module pix_status (
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (!rst_n) begin
-        count[i]       <= '0;
-        changed[i + 1] <= 1'b0;
+        count[i]           <= '0;
+        counter_changed[i] <= 1'b0;
       end else begin
-        count[i]       <= count[i] + 16'(step[i]);
-        changed[i + 1] <= (changed[i + 1] & ~snapshot_taken) | step[i];
+        count[i]           <= count[i] + 16'(step[i]);
+        counter_changed[i] <= (counter_changed[i] & ~snapshot_taken) | step[i];
       end
     end
   end
@@ -68,6 +70,7 @@ module pix_status (
     end
   end
 
+  assign changed           = {counter_changed, underrun_changed};
   assign underrun_count    = underrun_pairs;
   assign realign_count     = count[0];
   assign skipped_count     = count[1];
