@@ -14,10 +14,11 @@ module cdc_handshake #(
 
   logic             src_req;
   logic             src_ack;
+  logic             src_idle;
   logic             src_take;
   logic [WIDTH-1:0] src_hold;
   logic             dst_req;
-  logic             dst_ack;
+  logic             dst_idle;
   logic             dst_take;
 
   // source side
@@ -42,14 +43,19 @@ module cdc_handshake #(
     end
   end
 
+  // The acknowledge crosses as its inverse, so that the synchronizer's
+  // reset value reads as acknowledged and a source leaving reset waits
+  // until it sees the destination idle.
   sync_2ff #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (src_clk),
     .rst_n (src_rst_n),
-    .d     (dst_ack),
-    .q     (src_ack)
+    .d     (dst_idle),
+    .q     (src_idle)
   );
+
+  assign src_ack = ~src_idle;
 
   // destination side
   sync_2ff #(
@@ -61,16 +67,16 @@ module cdc_handshake #(
     .q     (dst_req)
   );
 
-  assign dst_take = dst_req & ~dst_ack;
+  assign dst_take = dst_req & dst_idle;
 
-  // The acknowledge is held high in reset. A source that is waiting then
-  // drops its request and stays busy until the destination is out of reset.
+  // The destination acknowledges (dst_idle low) while in reset. A waiting
+  // source then drops its request and stays busy until the reset has ended.
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
-      dst_ack    <= 1'b1;
+      dst_idle   <= 1'b0;
       dst_update <= 1'b0;
     end else begin
-      dst_ack    <= dst_req;
+      dst_idle   <= ~dst_req;
       dst_update <= dst_take;
     end
   end
