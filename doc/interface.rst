@@ -239,7 +239,8 @@ Registers
      - RO
      -
      - 3:0 lane locked, 4 aligned, 5 raster running, 6 pll_lock, 7
-       tmds_ready, 8 configuration acknowledged by the pix side
+       tmds_ready, 8 configuration delivered (no resend pending, handshake
+       idle, pix side out of reset)
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -382,10 +383,18 @@ Registers
      -
      - 15:0, header errors of all lanes
 
+Bit 0 of the horizontal timing registers is not stored and reads 0.
+UNDERRUN counts in steps of two, because an underrun sends a whole pixel
+pair black. Any accepted write to CONTROL or to 0x020 to 0x048 sends the
+configuration again, even when the value is unchanged.
+
 Counters are 16 bits, count up and wrap, and are cleared only by the reset of
 the domain that counts (link for 0x080 to 0x094 and 0x0A8, pix for 0x098 to
 0x0A4). STATUS, PLL_WORD, FILL and the counters read the latest snapshot from
-their domain, which is at most 40 cycles of the slower clock old.
+their domain, which is at most 40 cycles of the slower clock old. The cfg
+copies of status and counters are cleared by the reset of the domain that
+they mirror, not by cfg_rst_n, so a read just after a cfg reset returns the
+running count.
 
 Meeting requests
 ----------------
