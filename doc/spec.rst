@@ -269,9 +269,11 @@ characters, header included, in bits 11:0.
      - 4
      - line number, frame start, active flag and sync polarities
 
-A header with another type or a length under 4 or past the end of the super
-block is a packet error. The parser then discards the rest of the super
-block, counts the error and resynchronizes at the next super block.
+A header with another type, a length under 4, a length past the end of the
+super block, an island length other than 19 or a line length other than 4 is
+a packet error. The parser then discards the rest of the super
+block, from the start of the group that holds the bad header, counts the
+error and resynchronizes at the next super block.
 
 Video bytes follow each other in pixel order, three bytes a pixel, in the
 order blue, green, red. A line's video may be split over any number of video
@@ -576,7 +578,10 @@ Queue records are 64 bits, with the kind in bits 63:62.
 An island is written as its position record and four subpacket records, only
 if at least nine records are free, so that four stay free for line records
 and at most twelve islands wait. An island that finds too few free records
-is dropped whole, counted and flagged by interrupt. A line record that finds
+is dropped whole, counted and flagged by interrupt. An island cut by a bad
+block or a short super block may leave its position record with fewer than
+four subpacket records, and the timing generator discards such an island.
+A line record that finds
 the queue full is dropped and counted as an overflow, and the parser then
 writes no video until a later line record is written.
 
@@ -769,7 +774,9 @@ Registers
 The register file sits behind the AXI4-Lite slave in the cfg domain. The
 configuration reaches the pix domain through a cdc_handshake wrapper as one
 vector, sent after every register write that changes it and after each reset
-of either side ends. Status and counters come back the same way: the link
+of either side ends. The handshake is a four-phase request and
+acknowledge, so that a reset of either side abandons a transfer without a
+second delivery. Status and counters come back the same way: the link
 and pix sides each send a fresh snapshot as soon as the previous one has
 been taken. The interrupt status bit of a counter sets when its snapshot
 changes.
