@@ -1,0 +1,116 @@
+SHELL = /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+DESIGN_TOP = weywot_ftc
+DESIGN_MACROS = fakeregfile_128x64 fakeregfile_64x64
+DESIGN_RTL ?= $(wildcard rtl/lib/*.sv) $(filter-out rtl/$(DESIGN_TOP).sv,$(wildcard rtl/*.sv)) rtl/$(DESIGN_TOP).sv
+export DESIGN_TOP DESIGN_MACROS DESIGN_RTL
+
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_SDC = constraints/func.sdc
+export SYNTH_SDC
+
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_SDC = constraints/func.sdc
+FLOW_RESULTS = $(FLOW_DIR)
+FLOW_NETLIST = $(NETLIST)
+export FLOW_SETTINGS FLOW_SDC FLOW_RESULTS FLOW_NETLIST
+
+STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
+FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
+
+.PHONY: synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
+.DELETE_ON_ERROR:
+
+# synthesis
+synth: $(NETLIST)
+
+# The sources are copied first, so that the reference of the equivalence
+# check is written from exactly the text that was synthesized.
+SNAPSHOT_RTL = $(addprefix $(SYNTH_DIR)/,$(DESIGN_RTL))
+
+$(NETLIST): $(DESIGN_RTL) tools/synth.tcl $(wildcard constraints/*.sdc)
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)
+	cp --parents $(DESIGN_RTL) $(SYNTH_DIR)/
+	DESIGN_RTL="$(SNAPSHOT_RTL)" $(call synth_run,$(SYNTH_DIR))
+
+# cells and area by unit, kept in runs/
+synth_units: $(NETLIST)
+	cp $(SYNTH_DIR)/units.txt runs/synth_units.txt
+
+# physical flow, one database a stage
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(FLOW_COMMON)
+$(FLOW_DIR)/2_power.odb: flow/power.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON)
+$(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_DIR)/2_power.odb $(FLOW_COMMON)
+$(FLOW_DIR)/4_place.odb: flow/place.tcl $(FLOW_DIR)/3_scan.odb $(FLOW_COMMON)
+$(FLOW_DIR)/5_stitch.odb: flow/stitch.tcl $(FLOW_DIR)/4_place.odb $(FLOW_COMMON)
+$(FLOW_DIR)/6_repair.odb: flow/repair.tcl $(FLOW_DIR)/5_stitch.odb $(FLOW_COMMON)
+
+$(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))):
+	mkdir -p $(FLOW_DIR)
+	$(call pnr_run,$<,$(basename $@).log)
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+power: $(FLOW_DIR)/2_power.odb
+scan: $(FLOW_DIR)/3_scan.odb
+place: $(FLOW_DIR)/4_place.odb
+stitch: $(FLOW_DIR)/5_stitch.odb
+repair: $(FLOW_DIR)/6_repair.odb
+
+clean_flow:
+	rm -rf $(FLOW_DIR)/[0-9]_*
+
+# timing of the placed design, one report a mode
+MODES = func capture shift
+TIMING_REPORTS = $(addprefix $(FLOW_DIR)/timing_,$(addsuffix .txt,$(MODES)))
+
+timing: $(TIMING_REPORTS)
+
+$(FLOW_DIR)/timing_%.txt: flow/report.tcl $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
+	FLOW_MODE=$* FLOW_SDC=constraints/$*.sdc $(call pnr_run,$<,$(FLOW_DIR)/report_$*.log)
+
+# the project's own check of the floorplan and scan targets
+OPENROAD = openroad
+CHECK_FLOORPLAN = FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+check_floorplan: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/6_repair.odb scripts/check_floorplan.tcl
+	CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_start.log 2>&1 \
+		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_start.log; exit 1; }
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/6_repair.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_placed.log 2>&1 \
+		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_placed.log; exit 1; }
+	grep -h -E '^(ok|MISS|check_)' $(FLOW_DIR)/check_start.log $(FLOW_DIR)/check_placed.log
+
+# layout picture of the placed design
+picture: $(FLOW_DIR)/6_repair.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_repair.def PICTURE_FILE=$(FLOW_DIR)/placed.png \
+		$(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+
+# netlists with and without the scan outputs, placed and synthesized
+$(FLOW_DIR)/$(DESIGN_TOP)_functional.v: flow/write_netlist.tcl $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
+	FLOW_STAGE=6_repair $(call pnr_run,$<,$(FLOW_DIR)/write_netlist.log)
+
+$(FLOW_DIR)/synth/$(DESIGN_TOP)_functional.v: flow/write_netlist.tcl $(NETLIST) $(FLOW_COMMON)
+	mkdir -p $(FLOW_DIR)/synth
+	FLOW_STAGE=synth FLOW_RESULTS=$(FLOW_DIR)/synth $(call pnr_run,$<,$(FLOW_DIR)/synth/write_netlist.log)
+
+# equivalence with the RTL in functional mode: the placed netlist, or the synthesized one
+equiv: $(FLOW_DIR)/$(DESIGN_TOP)_functional.v
+	DESIGN_RTL="$(SNAPSHOT_RTL)" $(call equiv_run,$<,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equiv)
+
+equiv_synth: $(FLOW_DIR)/synth/$(DESIGN_TOP)_functional.v
+	DESIGN_RTL="$(SNAPSHOT_RTL)" $(call equiv_run,$<,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equiv_synth)
+
+# placed DEF for signoff run signoff/weywot_ftc.toml --early build/flow/early.def
+early_def: $(FLOW_DIR)/early.def
+
+$(FLOW_DIR)/early.def: $(FLOW_DIR)/6_repair.odb
+	cp $(FLOW_DIR)/6_repair.def $@
+
+# CI: synthesis and the flow through placement, with its checks
+ci_flow: timing check_floorplan equiv early_def
