@@ -19,6 +19,19 @@ module reset_sync (
     end
   end
 
-  assign rst_n_out = scan_mode ? rst_n_in : sync_stage2;
+  logic func_select;
+
+  assign func_select = ~scan_mode;
+
+  // A kit cell keeps the bypass a plain AND-OR, so that case analysis on
+  // scan_mode cuts the raw reset out of functional timing. Synthesis builds
+  // a ternary as a glitch-free mux whose reset arc stays live.
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (sync_stage2),
+    .A2 (func_select),
+    .B1 (rst_n_in),
+    .B2 (scan_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
