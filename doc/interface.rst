@@ -305,7 +305,7 @@ Registers
    * - 0x048
      - STEER_GAIN
      - RW
-     - 0x00000A04
+     - 0x00000804
      - 3:0 p_shift, 11:8 i_shift
    * - 0x050
      - PLL_WORD

@@ -686,18 +686,26 @@ The generator has three states.
   configuration has arrived, video_en is set, tmds_ready is high, the
   record's first word is available and the fill has reached the set point.
   It then starts the raster at pixel 0 of that record's line and enters Run.
-- Run. At pixel 0 of every line the generator takes the record at the queue
-  head, which must be a line record for exactly the raster's line. Island
-  records ahead of it are discarded as late. A missing record or another line
-  number counts a realignment and returns to Wait. During the blanking of an
+- Run. The next line record is taken from the queue head as soon as it
+  arrives during the previous line, so that the islands behind it can be
+  staged before its pixel 0. At pixel 0 it must be a line record for exactly
+  the raster's line. Island records ahead of it are discarded as late. A
+  missing record or another line number counts a realignment and returns to
+  Wait, which then starts from the next active line record behind it. Loss
+  of the configuration, a peer reset and video_en cleared (acted on at the
+  end of the line) also return to Wait, without counting. In Run the
+  raster's line number, not the record's active flag, decides whether a line
+  carries video. During the blanking of an
   active line, the read pointer is moved to the record's first word. If it
   lies d words ahead (as a signed 11-bit distance), d words are skipped, one a
   cycle. If the pointer is already d words past it, it stays, and the first d
   words of pixels of the line are sent as black, so that a lost word costs at
   most that line. During active video two pixels are read per cycle from the
-  byte stream. A pixel whose bytes have not arrived is sent as black and
-  counted as an underrun. Words that the line leaves unread are skipped at
-  the next line.
+  byte stream, which holds ceil(3 h_active / 8) words a line. Reads stop at
+  the first word of the next line when its record is already held. A pixel
+  pair whose six bytes have not arrived is sent black and counted as one
+  underrun, and the stream does not advance. Words that the line leaves
+  unread are skipped at the next line.
 - Islands. After a line record, the island records behind it belong to that
   line. Each is sent when the raster reaches its pixel position, if island_en
   is set. An island occupies 44 characters (22 cycles): an 8-character
@@ -706,15 +714,18 @@ The generator has three states.
   line and lie at least 48 pixels apart. On active lines a position is at
   most h_blank - 56, so that two control characters separate the island from
   the video preamble, and on blanking lines at most h_total - 48. An island
-  whose position the raster has already passed is discarded and counted as
-  late.
+  whose position the raster has already passed, or is reached while another
+  island is being sent, or lies beyond those bounds, is discarded and
+  counted as late. With island_en clear, islands are discarded without
+  being counted.
 
 The video preamble (8 characters) and the video guard band (2 characters)
 take the last five cycles of the blanking of every active line. hsync is
 active during pixels h_front to h_front + h_sync - 1 of every line, vsync
 during lines v_front to v_front + v_sync - 1, both at the polarity of the
-current line record. Configuration changes take effect at the next pixel 0
-of the raster, or at once in Wait.
+current line record. Timing, island_en and scramble_en take effect at the
+next pixel 0 of the raster, or at once in Wait. The steering settings,
+set_point and video_en take effect as they arrive.
 
 Island encoder
 ~~~~~~~~~~~~~~
@@ -747,7 +758,7 @@ with a key from a 16-bit Fibonacci LFSR of x^16 + x^5 + x^4 + x^3 + 1 per
 channel, seeded with 16'hFFFF minus the channel number at pixel 0 of line 0.
 The key of a character is the LFSR's s[15] over eight steps, first step in
 bit 0, and the LFSR advances eight steps for each video or island data
-character and holds otherwise. Control and guard-band characters are not
+character, whether scramble_en is set or not, and holds otherwise. Control and guard-band characters are not
 scrambled. scramble_en is set for TMDS character rates above 340 Mcsc.
 
 Steering
@@ -762,7 +773,9 @@ filter:
 - word = nominal + (error << p_shift) + (integral >>> i_shift), clamped to
   0x480000 (288 MHz) and 0x4B0000 (300 MHz)
 
-The new word leaves with a one-cycle pll_freq_load pulse. The unit holds its
+The fill saturates at 8,191 bytes. The new word leaves with a one-cycle
+pll_freq_load pulse, also when it is unchanged. When steering is turned off
+the nominal word is sent once with its own pulse. The unit holds its
 state and its word through vertical blanking, when no sample is taken, and
 while Wait lasts. Until the synchronized pll_lock is high and steer_en is
 set, the word stays at nominal and the integral at zero. The word is in units

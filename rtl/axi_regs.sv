@@ -120,7 +120,7 @@ module axi_regs (
   localparam logic [23:0] NOMINAL_RESET  = 24'h4A4000;
   localparam logic [12:0] SET_POINT_RESET = 13'd4096;
   localparam logic [3:0]  P_SHIFT_RESET  = 4'd4;
-  localparam logic [3:0]  I_SHIFT_RESET  = 4'd10;
+  localparam logic [3:0]  I_SHIFT_RESET  = 4'd8;
 
   logic        aw_ready_q;
   logic        w_ready_q;

@@ -71,7 +71,7 @@ module weywot_ftc #(
     NOMINAL_WORD,
     13'd4096,
     4'd4,
-    4'd10
+    4'd8
   };
 
   localparam int LINK_SNAPSHOT_WIDTH = 152;

@@ -292,7 +292,7 @@ module axi_regs_tb;
     read_check(12'h03C, 32'd72, 2'b00);
     read_check(12'h040, 32'h4A_4000, 2'b00);
     read_check(12'h044, 32'd4096, 2'b00);
-    read_check(12'h048, 32'h0000_0A04, 2'b00);
+    read_check(12'h048, 32'h0000_0804, 2'b00);
     read_check(12'h050, 32'h4A_4123, 2'b00);
     read_check(12'h054, 32'd4100, 2'b00);
     read_check(12'h058, 32'd11520, 2'b00);
