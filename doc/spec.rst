@@ -201,7 +201,9 @@ LFSR of x^16 + x^5 + x^4 + x^3 + 1. The state s[15:0] is set to 16'hFFFF minus
 the lane number at every SR character. For each payload bit k, from 0 to 15,
 the key bit is s[15], the plain bit is the received bit XOR the key bit, and
 the state then shifts as s = {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}. The state
-advances 16 steps for every data character and holds on control characters.
+advances 16 steps for every data character, and for every control character
+with an unknown payload (most likely a data character with a damaged
+header), and holds on SR and SSB.
 After it aligns, a lane delivers no characters until its first SR, because
 the descrambler state is unknown before it. The four lanes therefore align
 first on a super block that starts with SR.

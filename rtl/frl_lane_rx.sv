@@ -166,10 +166,12 @@ module frl_lane_rx #(
     end
   end
 
+  // A control header with an unknown payload is most likely a data character
+  // with a damaged header, so the state advances past it as the sender's did.
   always_ff @(posedge clk) begin
     if (character_valid && scrambler_reset) begin
       scrambler <= SEED;
-    end else if (character_valid && !control) begin
+    end else if (character_valid && !start) begin
       scrambler <= advance(scrambler);
     end
   end

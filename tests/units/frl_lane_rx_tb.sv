@@ -102,9 +102,13 @@ module frl_lane_rx_tb #(
         automatic logic [15:0] payload = sr ? 16'hA55A : 16'h5AA5;
         item = '{start: 1, sr: sr, data: 16'h0000};
         if (sr) scrambler = 16'hFFFF - 16'(LANE);
+        // an unknown control payload passes as data zero and steps the state
         if (n == 61 * 9) begin
           payload[6] = !payload[6];
           item.start = 0;
+          for (int k = 0; k < 16; k++) begin
+            scrambler = {scrambler[14:0], scrambler[15] ^ scrambler[4] ^ scrambler[3] ^ scrambler[2]};
+          end
         end
         bits = {payload, 2'b10};
       end else begin
