@@ -45,7 +45,7 @@ up from the design work itself.
      - The PLL output registers were reset by pix_clk, which that PLL makes.
      - Asynchronous reset to the nominal word and a low strobe, outside the
        scan chains. Steering waits for a synchronized pll_lock.
-     - four-state simulation after reset; bench run ``test=reset_pix``
+     - four-state reset check (``make reset_x``); bench run ``test=startup``
    * - R5
      - medium
      - A 4K60 blanking interval can carry 13 or more islands, more than the
@@ -58,20 +58,20 @@ up from the design work itself.
      - pix_clk was timed at 297 MHz, so a source 0.5% fast either overflows
        the buffer or runs the PLL above the timed frequency.
      - pix_clk is timed at 3.333 ns and the word is clamped at 300 MHz.
-     - bench runs ``test=source_fast`` and ``test=source_slow``; func SDC
+     - bench runs ``test=fast`` and ``test=slow``; func SDC
    * - R7
      - medium
      - The fill was sampled on every line, and vertical blanking lines read
        low and slowed the PLL.
      - The fill is sampled only on active lines and the loop holds through
        vertical blanking.
-     - bench runs ``test=source_fast`` and ``test=source_slow``
+     - bench runs ``test=fast`` and ``test=slow``
    * - R8
      - medium
      - The first line after start-up started without fill margin and
        underran.
      - The first line waits for its record and for the set point.
-     - bench run ``test=workload`` (every pixel checked from the first line)
+     - bench runs ``test=workload`` and ``test=startup`` (every pixel checked from the first line)
    * - R9
      - high
      - With RVT cells the frl_lane_lock register and port buffer miss the
@@ -114,14 +114,14 @@ up from the design work itself.
      - While waiting, records are discarded up to the first active line
        record, the fill test applies only there, and the raster starts at
        that line.
-     - bench run ``test=workload`` (starts in vertical blanking)
+     - bench run ``test=startup`` (starts in vertical blanking)
    * - S4
      - medium
      - A PLL that takes its word only on a load strobe never starts, because
        the strobe needs pix_clk.
      - The PLL takes pll_freq_word while pix_rst_n is low, and afterwards
        only on pll_freq_load. The bench's PLL model does the same.
-     - bench run ``test=reset_pix``
+     - bench run ``test=startup``
    * - S5
      - medium
      - A reset of pix alone returns the running configuration to defaults
@@ -129,7 +129,7 @@ up from the design work itself.
        alone the reverse).
      - The register file sends the whole configuration after each reset of
        either side ends, and the pix side waits for it.
-     - bench runs ``test=reset_pix`` and ``test=reset_cfg``
+     - bench runs ``test=resets`` and ``test=handshake``
    * - D1
      - low
      - The plan realigns the pix side at the next frame start after a
@@ -139,3 +139,14 @@ up from the design work itself.
        wait, which restarts the raster at the next active line record once
        the fill has reached the set point.
      - bench run ``test=uncorrectable``
+   * - D2
+     - medium
+     - In the start-up wait the timing generator holds the first active line
+       record until the fill reaches the set point. Records behind it fill
+       the queue, later line records are dropped, and the parser then writes
+       no video, so a set point that needs more than about 60 lines of short
+       video never arrives and the output waits for ever.
+     - Not fixed. With the 4K reset timing the set point is 512 words, less
+       than one line. The limit is stated in the specification.
+     - none; the testbench avoids it by sending no blanking-line islands with
+       short lines

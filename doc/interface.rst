@@ -346,7 +346,7 @@ Registers
      - PKT_ERROR
      - RO
      -
-     - 15:0, packet errors and discarded blocks
+     - 15:0, one per packet error and one per discarded block
    * - 0x090
      - ISLAND_DROP
      - RO

@@ -230,8 +230,9 @@ that a block is a whole number of groups.
 
 The corrector repairs up to two symbol errors in each codeword. A codeword
 with more errors is either detected (its block is flagged as uncorrectable,
-passed unchanged and counted) or, rarely, miscorrected, as with any RS
-decoder.
+passed unchanged and counted) or miscorrected. At t = 2 a large share of
+patterns with three or more errors lies within two symbols of another
+codeword, so miscorrection is not rare for heavy errors.
 
 Packets
 ~~~~~~~
@@ -579,7 +580,9 @@ Queue records are 64 bits, with the kind in bits 63:62.
 
 An island is written as its position record and four subpacket records, only
 if at least nine records are free, so that four stay free for line records
-and at most twelve islands wait. An island that finds too few free records
+and at most twelve islands wait in the queue. One more island can be staged
+in the timing generator, so up to thirteen of the islands offered in one
+line can be sent. An island that finds too few free records
 is dropped whole, counted and flagged by interrupt. An island cut by a bad
 block or a short super block may leave its position record with fewer than
 four subpacket records, and the timing generator discards such an island.
@@ -688,6 +691,10 @@ The generator has three states.
   configuration has arrived, video_en is set, tmds_ready is high, the
   record's first word is available and the fill has reached the set point.
   It then starts the raster at pixel 0 of that record's line and enters Run.
+  The set point must be reachable with the video of the lines whose records
+  fit in the queue behind the held record. A larger set point waits for
+  ever, because later line records are dropped and the parser then writes
+  no video.
 - Run. The next line record is taken from the queue head as soon as it
   arrives during the previous line, so that the islands behind it can be
   staged before its pixel 0. At pixel 0 it must be a line record for exactly
@@ -702,11 +709,11 @@ The generator has three states.
   lies d words ahead (as a signed 11-bit distance), d words are skipped, one a
   cycle. If the pointer is already d words past it, it stays, and the first d
   words of pixels of the line are sent as black, so that a lost word costs at
-  most that line. During active video two pixels are read per cycle from the
+  most that line and the first pixels of the next. During active video two pixels are read per cycle from the
   byte stream, which holds ceil(3 h_active / 8) words a line. Reads stop at
   the first word of the next line when its record is already held. A pixel
-  pair whose six bytes have not arrived is sent black and counted as one
-  underrun, and the stream does not advance. Words that the line leaves
+  pair whose six bytes have not arrived is sent black, UNDERRUN rises by two,
+  and the stream does not advance. Words that the line leaves
   unread are skipped at the next line.
 - Islands. After a line record, the island records behind it belong to that
   line. Each is sent when the raster reaches its pixel position, if island_en
@@ -755,13 +762,14 @@ channels 1 and 2 of 01 and 00 for video and 01 and 01 for islands (CTL0
 = 1, CTL1 = 0, CTL2 = 0 or 1, CTL3 = 0).
 
 The scrambler, when scramble_en is set, XORs the eight data bits of every
-video character, and the four data bits of every island data character,
-with a key from a 16-bit Fibonacci LFSR of x^16 + x^5 + x^4 + x^3 + 1 per
+video character, and the four data bits of every island data character (with
+the low four key bits), with a key from a 16-bit Fibonacci LFSR of x^16 + x^5 + x^4 + x^3 + 1 per
 channel, seeded with 16'hFFFF minus the channel number at pixel 0 of line 0.
 The key of a character is the LFSR's s[15] over eight steps, first step in
 bit 0, and the LFSR advances eight steps for each video or island data
 character, whether scramble_en is set or not, and holds otherwise. Control and guard-band characters are not
-scrambled. scramble_en is set for TMDS character rates above 340 Mcsc.
+scrambled. When the raster starts in mid-frame, the keys follow from the
+state that the reset or the last frame left until the next line 0 seeds it. scramble_en is set for TMDS character rates above 340 Mcsc.
 
 Steering
 ~~~~~~~~
