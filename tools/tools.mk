@@ -33,3 +33,9 @@ export EQUIV_THREADS EQUIV_WALL EQUIV_RESET_CYCLES
 define equiv_run
 tools/equiv.sh $(1) $(2) $(3)
 endef
+
+# netlist or RTL simulation from X in four states: $(1) top, $(2) file list, $(3) plusargs, $(4) log
+SIM_THREADS = 4
+define sim_four_state
+$(SIM) sim --top $(1) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(2) $(3) > $(4) 2>&1
+endef
