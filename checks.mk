@@ -34,7 +34,7 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tes
 SIGNOFF_CONFIG = signoff/weywot_ftc.toml
 
 bench_check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
