@@ -24,7 +24,7 @@ export FLOW_SETTINGS FLOW_SDC FLOW_RESULTS FLOW_NETLIST
 STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
 FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -114,3 +114,82 @@ $(FLOW_DIR)/early.def: $(FLOW_DIR)/6_repair.odb
 
 # CI: synthesis and the flow through placement, with its checks
 ci_flow: timing check_floorplan equiv early_def
+
+# clock tree, hold, routing and the final layout
+$(FLOW_DIR)/7_cts.odb: flow/cts.tcl $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
+	$(call pnr_run,$<,$(basename $@).log)
+
+cts: $(FLOW_DIR)/7_cts.odb
+
+$(FLOW_DIR)/8_hold.odb: flow/hold.tcl flow/scenes.tcl $(FLOW_DIR)/7_cts.odb $(FLOW_COMMON)
+	$(call pnr_run,$<,$(basename $@).log)
+
+hold: $(FLOW_DIR)/8_hold.odb
+
+$(FLOW_DIR)/10_route.odb: flow/route.tcl flow/scenes.tcl $(FLOW_DIR)/8_hold.odb $(FLOW_COMMON)
+	$(call pnr_run,$<,$(FLOW_DIR)/9_route.log)
+
+route: $(FLOW_DIR)/10_route.odb
+
+# last hold misses on extracted wires, repaired on the routed database
+$(FLOW_DIR)/11_eco.odb: flow/eco.tcl flow/scenes.tcl $(FLOW_DIR)/10_route.odb $(FLOW_COMMON)
+	$(call pnr_run,$<,$(basename $@).log)
+
+eco: $(FLOW_DIR)/11_eco.odb
+
+$(FLOW_DIR)/12_finish.odb: flow/finish.tcl flow/scenes.tcl $(FLOW_DIR)/11_eco.odb $(FLOW_COMMON)
+	rm -f $(FLOW_DIR)/finish_paths.txt
+	$(call pnr_run,$<,$(basename $@).log)
+
+finish: $(FLOW_DIR)/12_finish.odb
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_finish.odb
+	cp $(FLOW_DIR)/12_finish.def $@
+
+# GDS: the kit's cell layouts merged in, the register files as black boxes
+KLAYOUT = klayout
+GDS_EMPTY_CELLS = fakeregfile_.*
+
+$(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.def
+	$(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(FLOW_DIR)/final.def -rd out=$@ -rd top_name=$(DESIGN_TOP) \
+		-rd empty='$(GDS_EMPTY_CELLS)' > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/final.gds
+
+# sign-off of the layout, timing and decks
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/weywot_ftc.toml
+
+signoff_layout: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only timing,layout,decks --out build/signoff_layout
+
+# the project's own checks of the targets that sign-off does not measure
+CHECK_STAGE = 12_finish
+
+# $(1): script, $(2): log
+define check_run
+$(call pnr_run,$(1),$(2))
+grep -h -E '^(MISS|check_)' $(2)
+endef
+
+check_clock_tree: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/clock_tree.tcl
+	CHECK_STAGE=$(CHECK_STAGE) $(call check_run,scripts/clock_tree.tcl,$(FLOW_DIR)/check_clock_tree.log)
+
+check_hold: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/hold_report.tcl
+	CHECK_STAGE=$(CHECK_STAGE) $(call check_run,scripts/hold_report.tcl,$(FLOW_DIR)/check_hold.log)
+
+check_vt: $(FLOW_DIR)/final.def scripts/vt_share.tcl
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -exit scripts/vt_share.tcl \
+		> $(FLOW_DIR)/check_vt.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_vt.log; exit 1; }
+	grep -h -E '^(SL |MISS|check_)' $(FLOW_DIR)/check_vt.log
+
+check_outline: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/outline.tcl
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(OPENROAD) -exit scripts/outline.tcl \
+		> $(FLOW_DIR)/check_outline_start.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_outline_start.log; exit 1; }
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_STAGE=final CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -exit scripts/outline.tcl \
+		> $(FLOW_DIR)/check_outline_final.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_outline_final.log; exit 1; }
+	grep -h -E '^(die|start|final|MISS|check_)' $(FLOW_DIR)/check_outline_start.log $(FLOW_DIR)/check_outline_final.log
+
+check_layout: check_clock_tree check_hold check_vt check_outline
+
+include checks.mk

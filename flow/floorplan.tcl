@@ -119,9 +119,13 @@ foreach column $columns {
     foreach name $column {
         set master [[$block findInst $name] getMaster]
         set bottom [expr {$top - [$master getHeight] / double($dbu)}]
-        set x [snap_up $macro_west $site_width $core_west]
+        set x [expr {[snap_up [expr {$macro_west - $macro_x_phase}] $macro_x_period $core_west] + $macro_x_phase}]
         set y [snap_up $bottom $row_height $core_south]
-        place_macro -macro_name $name -location [list $x $y] -orientation $macro_orientation -exact
+        # Without -exact the macro lands with its pins on their tracks, which the router needs.
+        place_macro -macro_name $name -location [list $x $y] -orientation $macro_orientation
+        lassign [[$block findInst $name] getLocation] x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
         set top [expr {$y - $macro_gap}]
         set width [expr {[$master getWidth] / double($dbu)}]
     }

@@ -61,6 +61,13 @@ set macro_gap 6.8
 set macro_halo 1.0
 set macro_orientation R0
 
+# The register files' M4 pins end 0.076 um short of their M4 obstruction, so
+# a via track just east of a pin column breaks spacing there. Columns stand
+# at one phase of the 0.144 um pattern of the M3, M4 and M5 tracks, on the
+# site grid (a period of 0.432 um), at the phase that routed clean.
+set macro_x_period 0.432
+set macro_x_phase 0.270
+
 # power
 #
 # Straps are given as width, spacing, pitch and offset in um. On M8 and M9
@@ -89,3 +96,42 @@ set synchronizer_first_stage *sync_stage1*
 # placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_SL
+
+# clock tree
+#
+# Each tree starts at its clock multiplexer, which is moved beside its clock
+# pin. The register files' clock pins hang on the leaves of the register
+# tree of their domain.
+set clock_roots {u_link_clk_mux.u_mux link_clk u_pix_clk_mux.u_mux pix_clk u_cfg_clk_mux.u_mux cfg_clk}
+set root_inset 1.5
+set clock_root_cell AO22x2_ASAP7_75t_SL
+set macro_clock_pins {wclk u_link_clk_mux.u_mux rclk u_pix_clk_mux.u_mux}
+set scan_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set port_register_lift 1
+set port_register_buffer BUFx8_ASAP7_75t_SL
+
+# timing repair after the tree, every mode at the slow and fast corners
+set flow_modes {func capture shift}
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+
+# routing: clock nets on M4 and above, where the wire is faster
+set clock_layers M4-M7
+set global_route_adjustment 0.25
+
+# Sign-off extracts a few percent slower than the router, and reads slew on
+# the scan_en and scan_mode trees, which the router's timer holds constant.
+set case_analysis_ports {scan_en scan_mode}
+set slew_margin 10
+set cap_margin 10
+
+# hold repair on the routed database
+set eco_hold_margin 3
+
+# finish
+set fill_masters {FILLERxp5 FILLER}

@@ -1,0 +1,340 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage 6_repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+proc dbu {value} {
+    global dbu
+    expr {round($value * $dbu)}
+}
+
+proc snap {value step origin} {
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+set core [$block getCoreArea]
+set core_west [um [$core xMin]]
+set core_south [um [$core yMin]]
+set core_east [um [$core xMax]]
+set core_north [um [$core yMax]]
+
+# tree roots beside their clock pins, in SLVT
+set root_master [[ord::get_db] findMaster $clock_root_cell]
+foreach {mux port} $clock_roots {
+    set inst [$block findInst $mux]
+    $inst swapMaster $root_master
+    set pin [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([um [$pin xMin]], $core_west + $root_inset), $core_east - $root_inset)}]
+    set y [expr {min(max([um [$pin yMin]], $core_south + $root_inset), $core_north - $root_inset)}]
+    $inst setLocation [dbu [snap $x $site_width $core_west]] [dbu [snap $y $row_height $core_south]]
+    $inst setPlacementStatus PLACED
+}
+
+# clock gates in SLVT, since the gated branches set the latency of the link tree
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regsub {^(ICG\w+)_ASAP7_75t_(R|L)$} $master {\1_ASAP7_75t_SL} twin]} {
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+    }
+}
+detailed_placement
+foreach {mux port} $clock_roots {
+    [$block findInst $mux] setPlacementStatus FIRM
+    puts "root $mux at [lmap value [[$block findInst $mux] getLocation] { um $value }]"
+}
+
+# scan clock trunk
+#
+# The trunk meets at the point whose Manhattan distances to the three roots
+# differ least, and each branch is driven from there by its own buffer half
+# way along, so that scan_clk reaches the three multiplexers at one time.
+set port_buffer_inst [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_net [[$port_buffer_inst findITerm Y] getNet]
+set repeaters {}
+while {1} {
+    set scan_loads {}
+    foreach iterm [$scan_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend scan_loads $iterm
+        }
+    }
+    set load_inst [[lindex $scan_loads 0] getInst]
+    if {[llength $scan_loads] != 1 || ![string match BUF* [[$load_inst getMaster] getName]]} break
+    lappend repeaters $load_inst
+    set scan_net [[$load_inst findITerm Y] getNet]
+}
+if {[llength $scan_loads] != [llength $clock_roots] / 2} {
+    error "scan_clk drives [llength $scan_loads] pins, expected one for each clock multiplexer"
+}
+
+set targets [lmap iterm $scan_loads { lmap value [$iterm getAvgXY] { um $value } }]
+set best ""
+for {set x $core_west} {$x <= $core_east} {set x [expr {$x + 1.0}]} {
+    for {set y $core_south} {$y <= $core_north} {set y [expr {$y + 1.0}]} {
+        set lengths [lmap target $targets {
+            expr {abs($x - [lindex $target 1]) + abs($y - [lindex $target 2])}
+        }]
+        set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+        set cost [list $spread [tcl::mathfunc::max {*}$lengths]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best 0] - 1e-6 ||
+            (abs([lindex $cost 0] - [lindex $best 0]) < 1e-6 && [lindex $cost 1] < [lindex $best 1])} {
+            set best [concat $cost $x $y]
+        }
+    }
+}
+lassign $best spread reach centre_x centre_y
+puts [format "scan trunk centre at %.1f %.1f um, branches %.1f um, spread %.1f um" $centre_x $centre_y $reach $spread]
+
+set buffer_master [[ord::get_db] findMaster $scan_trunk_buffer]
+proc add_buffer {name master x y} {
+    global block core_west core_south site_width row_height
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [dbu [snap $x $site_width $core_west]] [dbu [snap $y $row_height $core_south]]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set centre [add_buffer scan_clk_buffer_trunk $buffer_master $centre_x $centre_y]
+set trunk_net [odb::dbNet_create $block scan_clk_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm $scan_loads {
+    $iterm disconnect
+}
+[$centre findITerm A] connect $scan_net
+[$centre findITerm Y] connect $trunk_net
+
+# repair buffers between the port and the trunk become evenly spaced repeaters
+lassign [lmap value [$port_buffer_inst getLocation] { um $value }] start_x start_y
+set count [llength $repeaters]
+set index 1
+foreach repeater $repeaters {
+    $repeater swapMaster $buffer_master
+    set share [expr {double($index) / ($count + 1)}]
+    set x [expr {$start_x + $share * ($centre_x - $start_x)}]
+    set y [expr {$start_y + $share * ($centre_y - $start_y)}]
+    $repeater setLocation [dbu [snap $x $site_width $core_west]] [dbu [snap $y $row_height $core_south]]
+    incr index
+}
+set_dont_touch [get_cells [lmap inst [concat [list $port_buffer_inst] $repeaters] { $inst getName }]]
+
+foreach iterm $scan_loads target $targets {
+    lassign $target - x y
+    regexp {^u_([a-z]+)_clk_mux} [[$iterm getInst] getName] -> domain
+    # half way along the L, first in x
+    set half [expr {$reach / 2}]
+    set along_x [expr {abs($x - $centre_x)}]
+    if {$half <= $along_x} {
+        set branch_x [expr {$centre_x + ($x > $centre_x ? $half : -$half)}]
+        set branch_y $centre_y
+    } else {
+        set branch_x $x
+        set branch_y [expr {$centre_y + ($y > $centre_y ? 1 : -1) * ($half - $along_x)}]
+    }
+    set branch [add_buffer scan_clk_buffer_${domain} $buffer_master $branch_x $branch_y]
+    set branch_net [odb::dbNet_create $block scan_clk_${domain}]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $trunk_net
+    [$branch findITerm Y] connect $branch_net
+    $iterm connect $branch_net
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells scan_clk_buffer_*]
+
+# Macro clock pins are taken off before the tree and hung on its leaves
+# after. The builder would otherwise give them a tree of their own, clocked
+# well apart from the registers that write and read them.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach {pin root} $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} continue
+        lappend macro_pins [list $iterm $root]
+        $iterm disconnect
+    }
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# leaves: nets of tree buffers that drive registers, with the root they reach
+# through buffers alone
+proc leaf_root {net} {
+    global clock_roots
+    set visited 0
+    while {$net ne "NULL" && $visited < 40} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        foreach {mux port} $clock_roots {
+            if {[$inst getName] eq $mux} { return $mux }
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        incr visited
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {!$sinks} continue
+    set root [leaf_root $net]
+    if {$root eq ""} continue
+    dict lappend leaves $root [list $net [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]]
+}
+
+# Each macro pin gets a buffer of its own beside it, driven from the net
+# that feeds the nearest leaf, so that it sits at the depth of the registers
+# without loading their leaf.
+set index 0
+foreach entry $macro_pins {
+    lassign $entry iterm root
+    lassign [lmap value [$iterm getAvgXY] { um $value }] - pin_x pin_y
+    set nearest ""
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf net x y
+        set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $length < [lindex $nearest 1]} {
+            set nearest [list $net $length]
+        }
+    }
+    set leaf_buffer [[driver_of [lindex $nearest 0]] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer [add_buffer clkbuf_macro_$index [$leaf_buffer getMaster] [expr {$pin_x - 2.0}] $pin_y]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "macro %s/%s from %s, beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$parent getName] [$leaf_buffer getName]]
+    incr index
+}
+global_connect
+
+# The tree builder buffers the link_clk port although its multiplexer
+# stands beside the pin, which costs the port registers about 20 ps.
+foreach {mux port} $clock_roots {
+    set port_net [[$block findBTerm $port] getNet]
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] eq $mux || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set buffered [[$inst findITerm Y] getNet]
+        foreach input [[$block findInst $mux] getITerms] {
+            if {[$input getNet] eq $buffered} {
+                $input disconnect
+                $input connect $port_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $buffered
+    }
+}
+
+# FRL port registers
+#
+# The FRL output budget leaves about 200 ps of clock latency at SS, so the
+# registers at the FRL ports move to buffers of their own, fed from a net
+# that is port_register_lift levels above their leaf.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    if {![string match frl_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next NULL
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] || [string match DFF* $master]} {
+                    lappend port_registers $inst
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    set next [[$inst findITerm Y] getNet]
+                }
+            }
+        } else {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] || [string match DFF* $master]} {
+                lappend port_registers $inst
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+}
+set port_registers [lsort -unique $port_registers]
+
+set groups {}
+foreach inst $port_registers {
+    set leaf [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+    dict lappend groups [$leaf getName] $inst
+}
+set index 0
+dict for {leaf_name members} $groups {
+    set source [$block findInst $leaf_name]
+    for {set level 0} {$level < $port_register_lift} {incr level} {
+        set source [[driver_of [[$source findITerm A] getNet]] getInst]
+    }
+    set feed [[$source findITerm A] getNet]
+    set xs [lmap inst $members { um [[$inst getBBox] xMin] }]
+    set ys [lmap inst $members { um [[$inst getBBox] yMin] }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set buffer [add_buffer clkbuf_port_$index [[ord::get_db] findMaster $port_register_buffer] $x $y]
+    set net [odb::dbNet_create $block clknet_port_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach inst $members {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+    }
+    puts "port registers: [llength $members] from $leaf_name onto [$buffer getName], fed by [$feed getName]"
+    incr index
+}
+global_connect
+
+detailed_placement
+check_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+save_stage 7_cts

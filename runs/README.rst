@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is the
+sign-off command's where it ran (extracted, 5% OCV, every mode at SS, TT and
+FF), and otherwise the router's own extraction or, before routing, its
+estimate. Area is the standard-cell area in um2, without fill and, where
+sign-off ran, without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - area
+     - record
+   * - first synthesis
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,195
+     - First synthesis
+   * - first placement, ideal clocks
+     - repair after placement
+     - 44.2
+     - 0
+     - -10.9
+     - -
+     - -
+     - 12,440
+     - First placement
+   * - macros on the row grid
+     - global route
+     - 0.8
+     - 0
+     - -13.4
+     - 10
+     - stopped (DRT-0073)
+     - 13,340
+     - First route to GDS
+   * - pins on track, column phases apart
+     - detailed route
+     - 0.8
+     - 0
+     - -13.4
+     - 10
+     - 923
+     - 13,340
+     - First route to GDS
+   * - one column phase, first sign-off
+     - GDS
+     - 22.9
+     - 0
+     - 3.9
+     - 19
+     - 0
+     - 13,374
+     - Layout sign-off
+   * - scan trunk renamed, ECO on extracted wires
+     - GDS
+     - 4.0
+     - 0
+     - 8.8
+     - 19
+     - 0
+     - 13,502
+     - Layout sign-off
+   * - scan_en repaired with -case_ports
+     - GDS
+     - 4.4
+     - 0
+     - 9.1
+     - 19
+     - 0
+     - 13,502
+     - Layout sign-off
+   * - scan_en tree repaired with its case analysis lifted
+     - GDS
+     - 3.3
+     - 0
+     - 4.8
+     - 19
+     - 0
+     - 13,402
+     - Layout sign-off

@@ -1,0 +1,54 @@
+# make check_hold, with CHECK_STAGE naming the routed database
+source [file join [file dirname [info script]] .. flow scenes.tcl]
+set stage $::env(CHECK_STAGE)
+set max_hold_share 8.0
+
+set ::clock_tree_built 1
+load_scenes $stage TT
+propagate_clocks
+extract_for_timing check_$stage
+
+set misses 0
+proc miss {text} {
+    global misses
+    puts "MISS $text"
+    incr misses
+}
+
+# Hold repair names its cells holdN. Delay cells count wherever they stand.
+set block [ord::get_db_block]
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^(HB|DLY)} $name]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_cells
+    }
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "hold cells %d, %.1f um2 of %.1f um2 standard-cell area: %.2f%%" $hold_cells $hold_area $cell_area $share]
+if {$share >= $max_hold_share} {
+    miss [format "hold buffers and delay cells take %.2f%% of standard-cell area, not under %.0f%%" $share $max_hold_share]
+}
+
+foreach mode $flow_modes {
+    set scene ${mode}_tt
+    set slack [worst_slack -min -scene $scene]
+    puts [format "hold slack %-8s typical %8.1f ps" $mode $slack]
+    if {$slack < 0} {
+        miss [format "hold slack %.1f ps in %s at the typical corner" $slack $mode]
+        report_checks -path_delay min -scene $scene -group_path_count 3 -format end
+    }
+}
+
+if {$misses} {
+    puts "check_hold: $misses misses"
+    exit 1
+}
+puts "check_hold: hold cells under $max_hold_share% of the area and typical hold met in every mode"
