@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff
+.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture
 
 # no control output unknown after reset, from X
 RESET_X_DIR = build/reset_x
@@ -48,3 +48,10 @@ ci: bench_check ci_flow reset_x early
 # everything from a clean checkout to GDS, then the whole sign-off
 signoff: ci_flow gds check_layout scan_shift reset_x
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
+
+# small picture of the routed layout for the README, reduced to 16 colours
+layout_picture: $(FLOW_DIR)/final.def flow/picture_routed.tcl
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(FLOW_SETTINGS) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=build/picture/final.png \
+		openroad -exit flow/picture_routed.tcl > build/picture/picture.log 2>&1 || { tail -5 build/picture/picture.log; exit 1; }
+	convert build/picture/final.png -colors 16 -resize 560x PNG8:runs/layout.png
