@@ -91,3 +91,24 @@ sign-off ran, without taps.
      - 0
      - 13,402
      - Layout sign-off
+
+Function runs of the sign-off command, on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - bench, first
+     - 11 of 12 runs pass; 6 Gbps run fails on unknown control payloads
+     - First testbench runs
+   * - bench, lane descrambler fixed
+     - 12 of 12 pass, bench_pixels_per_cycle 2
+     - First testbench runs
+   * - mutants, run 1 and run 2
+     - 25 of 30 caught (83.3%, 85% needed); control mutants pass
+     - First testbench runs
+   * - coverage
+     - 98.6% of lines, 97.6% of branches
+     - First testbench runs
