@@ -11,8 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_for_timing 10_route
 report_scenes
 
-repair_routed_timing -setup_margin 0 -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+source tools/routed_repair.tcl
+repair_on_routed_wires $eco_hold_margin $platform_dir/rcx_patterns.rules
 
 # slew of the scan_en and scan_mode trees, after the hold cells
 lift_case_analysis $case_analysis_ports
