@@ -112,3 +112,15 @@ Function runs of the sign-off command, on the RTL:
    * - coverage
      - 98.6% of lines, 97.6% of branches
      - First testbench runs
+
+Whole sign-off on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - record
+   * - whole sign-off, recorded
+     - SIGNOFF OPEN, 25 passed; open: mutants, ir, drc
+     - Whole sign-off
