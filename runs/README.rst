@@ -124,3 +124,6 @@ Whole sign-off on the routed layout:
    * - whole sign-off, recorded
      - SIGNOFF OPEN, 25 passed; open: mutants, ir, drc
      - Whole sign-off
+   * - ``make signoff`` from a clean checkout of 394b1ae
+     - SIGNOFF OPEN, 25 passed; open: mutants, ir, drc (same figures)
+     - Sign-off from a clean checkout

@@ -1,0 +1,38 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` ran once from a fresh clone of commit 394b1ae, with an
+empty ``build/`` and no lock folder beside the clone. It synthesized the
+RTL, ran every layout stage to the merged GDS (the ECO stage through its
+routed-repair hook), then the own checks and the whole sign-off. The run
+took 27 minutes at eight threads: six to the GDS, then the own checks and
+20 minutes of sign-off.
+
+The layout and its figures equal those of the earlier whole sign-off to the
+last digit (setup +3.3 ps, hold +4.8 ps), so the flow repeats at a fixed
+thread count. Synthesis gave 53,839 cells.
+
+Own checks on its result::
+
+    check_floorplan: all targets met
+    check_clock_tree: insertion within 350.0 ps and skew within 80.0 ps in every domain
+    check_hold: hold cells under 8.0% of the area and typical hold met in every mode
+    check_vt: SLVT 3.30% of 70148 cells, within 28%
+    check_outline: start passed
+    check_outline: final passed
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+
+Verdict of the sign-off command::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    OPEN  drc          3 of 5 items passed, 954 s
+    OPEN  mutants      1 of 2 items passed, 1074 s
+    OPEN  ir           0 of 2 items passed, 1179 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN weywot_ftc (not signed off): 25 passed; open: mutants, ir, drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The 25 passed checks are those of the whole sign-off record (equivalence,
+LVS, gate-level simulation, crossings, slack in every mode and corner among
+them). The lock check needs the specification's lock folder beside the
+checkout, and so ran only in the project's own checkout.
