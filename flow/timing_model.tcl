@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] scenes.tcl]
+
+set views_dir $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+set_thread_count $::env(VIEW_THREADS)
+
+# Only this corner's libraries are read. With several corners loaded, the
+# fast view took the slow corner's clock-to-output.
+read_corner_libraries [list [string toupper $corner]]
+read_db $results_dir/12_finish.odb
+read_sdc $::env(VIEW_SDC)
+read_spef $views_dir/$design_top.spef
+
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views_dir/${design_top}_$corner.lib
