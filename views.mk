@@ -11,7 +11,7 @@ VIEW_SDCS = $(addprefix $(VIEW_BASE)_,$(addsuffix .sdc,$(MODES)))
 VIEW_LIBS = $(addprefix $(VIEW_BASE)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 VIEW_FILES = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_SDCS) $(VIEW_LIBS)
 
-.PHONY: views
+.PHONY: views check_views
 
 views: $(VIEW_FILES)
 
@@ -34,3 +34,26 @@ $(VIEWS_WORK)/model_func.sdc: $(VIEW_BASE)_func.sdc | $(VIEWS_WORK)
 $(VIEW_BASE)_%.lib: flow/timing_model.tcl $(FLOW_DIR)/12_finish.odb $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc flow/scenes.tcl $(FLOW_COMMON)
 	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model_func.sdc $(call pnr_run,$<,$(VIEWS_WORK)/timing_model_$*.log)
 
+# read-backs of the views in the open timer, one session a mode and a corner
+VIEW_CHECKS = $(addprefix $(VIEWS_WORK)/check_block_,$(addsuffix .ok,$(MODES))) $(addprefix $(VIEWS_WORK)/check_model_,$(addsuffix .ok,$(VIEW_CORNERS)))
+VIEW_CHECK_COMMON = scripts/view_checks.tcl $(FLOW_DIR)/final.def $(FLOW_COMMON) flow/scenes.tcl
+
+# $(1): script, $(2): log
+define view_check
+CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -threads $(VIEW_THREADS) -exit $(1) > $(2) 2>&1 \
+	|| { grep -E '^(MISS|check_)' $(2) || tail -5 $(2); exit 1; }
+grep -h -E '^(ok|MISS|check_|netlist:|[a-z]+ at SS:)' $(2)
+endef
+
+$(VIEWS_WORK)/check_block_%.ok: scripts/check_view_block.tcl $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_BASE)_%.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
+	CHECK_MODE=$* $(call view_check,$<,$(VIEWS_WORK)/check_block_$*.log)
+	touch $@
+
+$(VIEWS_WORK)/check_model_%.ok: scripts/check_view_model.tcl $(VIEW_BASE).lef $(VIEW_BASE)_%.lib $(VIEW_BASE).v $(VIEW_BASE)_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
+	CHECK_CORNER=$* $(call view_check,$<,$(VIEWS_WORK)/check_model_$*.log)
+	touch $@
+
+# The port check compares the slack tables that the functional block check
+# and the corner checks write.
+check_views: scripts/check_view_ports.tcl $(VIEW_CHECKS)
+	tclsh $<

@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] .. flow scenes.tcl]
+source [file join [file dirname [info script]] view_checks.tcl]
+
+set mode $::env(CHECK_MODE)
+read_corner_libraries SS
+
+# netlist
+checked "netlist reads" {read_verilog $view.v}
+if {![checked "netlist links" {link_design $design_top}]} {
+    finish check_view_block
+}
+puts "netlist: [llength [get_cells *]] cells, [llength [get_nets *]] nets"
+
+if {$mode eq "func"} {
+    lassign [layout_pins $::env(CHECK_DEF)] width height pins
+    set layout_ports [lsort [dict keys [dict filter $pins script {name pin} { expr {[lindex $pin 1] eq "SIGNAL"} }]]]
+    set netlist_ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
+    if {$layout_ports ne $netlist_ports} {
+        miss "netlist ports differ from the layout's: [llength $netlist_ports] against [llength $layout_ports]"
+    } else {
+        pass "netlist has the layout's [llength $layout_ports] signal ports"
+    }
+}
+
+# parasitics
+#
+# A driver whose pin connects to nothing has no net in the SPEF. Every other
+# driver must be annotated.
+checked "parasitics read" {read_spef $view.spef}
+if {$mode eq "func"} {
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set text [utl::redirectStringEnd]
+    set open_pins 0
+    set missing {}
+    foreach {line name} [regexp -all -inline -line {^ (\S+)$} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+            incr open_pins
+        } else {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        miss "[llength $missing] driven nets have no parasitics, first [lindex $missing 0]"
+    } else {
+        pass "parasitics on every driven net ($open_pins drivers connect to nothing)"
+    }
+}
+
+# constraints
+checked "$mode constraints read" {read_sdc ${view}_$mode.sdc}
+puts [format "%s at SS: setup %.1f ps, hold %.1f ps" $mode [worst_slack -max] [worst_slack -min]]
+if {$mode eq "func"} {
+    write_port_table $work_dir/ports_block.txt
+}
+
+finish check_view_block
