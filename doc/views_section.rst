@@ -31,8 +31,8 @@ have one typical Liberty view only.
      - ``weywot_ftc_ss.lib``, ``weywot_ftc_tt.lib``, ``weywot_ftc_ff.lib``
      - timing model of the routed block in functional mode with the extracted
        parasitics, written in one session a corner
-     - the test modes, power, and the exceptions that end at a port or a
-       clock
+     - the test modes, power, and the path exceptions given with ``-to``
+       (the bounds on scan_out and between the clocks)
    * - netlist
      - ``weywot_ftc.v``
      - flat Verilog of the routed database (70,754 cells)
@@ -50,15 +50,16 @@ have one typical Liberty view only.
        database and written out whole, with propagated clocks
      - nothing they hold, except the library name of the driving cell
 
-Each Liberty view is written with only its own corner's libraries loaded,
-because with several corners loaded the fast view took the slow corner's
-clock-to-output. The views are also written from the functional constraints
-without ``set_driving_cell``, because the model counts the driving cell of the
-clock port into every arc. The corners are SS at 0.63 V and 100 C, TT at
-0.70 V and 25 C, and FF at 0.77 V and 0 C. Every delay arc is given twice,
-late and early, and the early one stands in a group with an ``sdf_cond`` of
-``1'b1``. Internal paths through the register files are timed with their
-typical view at every corner.
+Each Liberty view is written in a session of its own with only its corner's
+libraries loaded, so that no arc can take another corner's delays. The views
+are written from the functional constraints without ``set_driving_cell``, so
+that no arc can include the driver of the clock port. A slow view written with
+the driving cells came out identical, and so did a fast view written with the
+slow and fast libraries loaded together. The corners are SS at 0.63 V and 100
+C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. Every delay arc is given
+twice, late and early, and the early one stands in a group with an
+``sdf_cond`` of ``1'b1``. Internal paths through the register files are timed
+with their typical view at every corner.
 
 In the timing views scan_clk, scan_en and scan_mode have no arcs. scan_in and
 scan_out have plain setup, hold and clock-to-output arcs against the
@@ -67,14 +68,16 @@ inputs (s_axi_araddr[1:0], s_axi_awaddr[1:0], s_axi_wdata[31:24] and
 s_axi_wstrb[3]) and the constant outputs (s_axi_rdata[27], [29] and [31]) have
 no arcs either.
 
-In the SDC files the budgets of the east, north and south ports count from a
-register clock pin inside the block (``-reference_pin``) at the mean arrival of
-its tree. They therefore apply with the netlist, not with the Liberty views.
-The FRL ports count from the clock pin. Times are in ps and capacitance in fF
-in the SDC and Liberty files, and in ns and pF in the SPEF.
+In the functional SDC the FRL port budgets count from the clock pin. Every
+other port budget, and every one in shift and capture, counts from a register
+clock pin inside the block (``-reference_pin``) at the mean arrival of its
+tree, so these budgets apply with the netlist and not with the Liberty views.
+Times are in ps and capacitance in fF in the SDC and Liberty files, and in ns
+and pF in the SPEF.
 
-``make check_views`` reads every view back in OpenROAD and fails on any
-warning or error in reading, and on the following checks.
+``make check_views`` reads every view but the GDS back in OpenROAD. It fails
+on any warning or error in reading, and on the following checks. The GDS is a
+copy of the file that sign-off checks.
 
 .. list-table::
    :header-rows: 1
