@@ -1,4 +1,5 @@
 SHELL = /bin/bash
+.DEFAULT_GOAL := synth
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -8,6 +9,21 @@ DESIGN_TOP = weywot_ftc
 DESIGN_MACROS = fakeregfile_128x64 fakeregfile_64x64
 DESIGN_RTL ?= $(wildcard rtl/lib/*.sv) $(filter-out rtl/$(DESIGN_TOP).sv,$(wildcard rtl/*.sv)) rtl/$(DESIGN_TOP).sv
 export DESIGN_TOP DESIGN_MACROS DESIGN_RTL
+
+# Stages follow the content of their sources, not their dates, because a
+# new checkout dates every file anew. Each source has a digest under
+# build/digest, rewritten only when the file's content changes, and the
+# stages depend on the digests.
+DIGEST_DIR = build/digest
+digest = $(addprefix $(DIGEST_DIR)/,$(addsuffix .md5,$(1)))
+source_of = $(patsubst $(DIGEST_DIR)/%.md5,%,$(1))
+
+$(DIGEST_DIR)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
 
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
@@ -21,10 +37,19 @@ FLOW_RESULTS = $(FLOW_DIR)
 FLOW_NETLIST = $(NETLIST)
 export FLOW_SETTINGS FLOW_SDC FLOW_RESULTS FLOW_NETLIST
 
-STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
-FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
+# the register files' abstracts, from the kit's
+MACRO_LEF_DIR = build/macros
+MACRO_LEFS = $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(DESIGN_MACROS)))
+export MACRO_LEF_DIR
 
-.PHONY: cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
+$(MACRO_LEF_DIR)/%.lef: $(call digest,flow/macro_lef.py)
+	mkdir -p $(MACRO_LEF_DIR)
+	python3 flow/macro_lef.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@
+
+STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
+FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
+
+.PHONY: drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -34,7 +59,7 @@ synth: $(NETLIST)
 # check is written from exactly the text that was synthesized.
 SNAPSHOT_RTL = $(addprefix $(SYNTH_DIR)/,$(DESIGN_RTL))
 
-$(NETLIST): $(DESIGN_RTL) tools/synth.tcl $(wildcard constraints/*.sdc)
+$(NETLIST): $(call digest,$(DESIGN_RTL) tools/synth.tcl $(wildcard constraints/*.sdc))
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)
 	cp --parents $(DESIGN_RTL) $(SYNTH_DIR)/
@@ -45,16 +70,16 @@ synth_units: $(NETLIST)
 	cp $(SYNTH_DIR)/units.txt runs/synth_units.txt
 
 # physical flow, one database a stage
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(FLOW_COMMON)
-$(FLOW_DIR)/2_power.odb: flow/power.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON)
-$(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_DIR)/2_power.odb $(FLOW_COMMON)
-$(FLOW_DIR)/4_place.odb: flow/place.tcl $(FLOW_DIR)/3_scan.odb $(FLOW_COMMON)
-$(FLOW_DIR)/5_stitch.odb: flow/stitch.tcl $(FLOW_DIR)/4_place.odb $(FLOW_COMMON)
-$(FLOW_DIR)/6_repair.odb: flow/repair.tcl $(FLOW_DIR)/5_stitch.odb $(FLOW_COMMON)
+$(FLOW_DIR)/1_floorplan.odb: $(call digest,flow/floorplan.tcl) $(NETLIST) $(FLOW_COMMON)
+$(FLOW_DIR)/2_power.odb: $(call digest,flow/power.tcl) $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON)
+$(FLOW_DIR)/3_scan.odb: $(call digest,flow/scan_swap.tcl) $(FLOW_DIR)/2_power.odb $(FLOW_COMMON)
+$(FLOW_DIR)/4_place.odb: $(call digest,flow/place.tcl) $(FLOW_DIR)/3_scan.odb $(FLOW_COMMON)
+$(FLOW_DIR)/5_stitch.odb: $(call digest,flow/stitch.tcl) $(FLOW_DIR)/4_place.odb $(FLOW_COMMON)
+$(FLOW_DIR)/6_repair.odb: $(call digest,flow/repair.tcl) $(FLOW_DIR)/5_stitch.odb $(FLOW_COMMON)
 
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))):
 	mkdir -p $(FLOW_DIR)
-	$(call pnr_run,$<,$(basename $@).log)
+	$(call pnr_run,$(call source_of,$<),$(basename $@).log)
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 power: $(FLOW_DIR)/2_power.odb
@@ -72,8 +97,8 @@ TIMING_REPORTS = $(addprefix $(FLOW_DIR)/timing_,$(addsuffix .txt,$(MODES)))
 
 timing: $(TIMING_REPORTS)
 
-$(FLOW_DIR)/timing_%.txt: flow/report.tcl $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
-	FLOW_MODE=$* FLOW_SDC=constraints/$*.sdc $(call pnr_run,$<,$(FLOW_DIR)/report_$*.log)
+$(FLOW_DIR)/timing_%.txt: $(call digest,flow/report.tcl) $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
+	FLOW_MODE=$* FLOW_SDC=constraints/$*.sdc $(call pnr_run,flow/report.tcl,$(FLOW_DIR)/report_$*.log)
 
 # the project's own check of the floorplan and scan targets
 OPENROAD = openroad
@@ -92,12 +117,12 @@ picture: $(FLOW_DIR)/6_repair.odb flow/picture.tcl
 		$(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 
 # netlists with and without the scan outputs, placed and synthesized
-$(FLOW_DIR)/$(DESIGN_TOP)_functional.v: flow/write_netlist.tcl $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
-	FLOW_STAGE=6_repair $(call pnr_run,$<,$(FLOW_DIR)/write_netlist.log)
+$(FLOW_DIR)/$(DESIGN_TOP)_functional.v: $(call digest,flow/write_netlist.tcl) $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
+	FLOW_STAGE=6_repair $(call pnr_run,flow/write_netlist.tcl,$(FLOW_DIR)/write_netlist.log)
 
-$(FLOW_DIR)/synth/$(DESIGN_TOP)_functional.v: flow/write_netlist.tcl $(NETLIST) $(FLOW_COMMON)
+$(FLOW_DIR)/synth/$(DESIGN_TOP)_functional.v: $(call digest,flow/write_netlist.tcl) $(NETLIST) $(FLOW_COMMON)
 	mkdir -p $(FLOW_DIR)/synth
-	FLOW_STAGE=synth FLOW_RESULTS=$(FLOW_DIR)/synth $(call pnr_run,$<,$(FLOW_DIR)/synth/write_netlist.log)
+	FLOW_STAGE=synth FLOW_RESULTS=$(FLOW_DIR)/synth $(call pnr_run,flow/write_netlist.tcl,$(FLOW_DIR)/synth/write_netlist.log)
 
 # equivalence with the RTL in functional mode: the placed netlist, or the synthesized one
 equiv: $(FLOW_DIR)/$(DESIGN_TOP)_functional.v
@@ -116,30 +141,30 @@ $(FLOW_DIR)/early.def: $(FLOW_DIR)/6_repair.odb
 ci_flow: timing check_floorplan equiv early_def
 
 # clock tree, hold, routing and the final layout
-$(FLOW_DIR)/7_cts.odb: flow/cts.tcl $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
-	$(call pnr_run,$<,$(basename $@).log)
+$(FLOW_DIR)/7_cts.odb: $(call digest,flow/cts.tcl) $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
+	$(call pnr_run,flow/cts.tcl,$(basename $@).log)
 
 cts: $(FLOW_DIR)/7_cts.odb
 
-$(FLOW_DIR)/8_hold.odb: flow/hold.tcl flow/scenes.tcl $(FLOW_DIR)/7_cts.odb $(FLOW_COMMON)
-	$(call pnr_run,$<,$(basename $@).log)
+$(FLOW_DIR)/8_hold.odb: $(call digest,flow/hold.tcl flow/scenes.tcl) $(FLOW_DIR)/7_cts.odb $(FLOW_COMMON)
+	$(call pnr_run,flow/hold.tcl,$(basename $@).log)
 
 hold: $(FLOW_DIR)/8_hold.odb
 
-$(FLOW_DIR)/10_route.odb: flow/route.tcl flow/scenes.tcl $(FLOW_DIR)/8_hold.odb $(FLOW_COMMON)
-	$(call pnr_run,$<,$(FLOW_DIR)/9_route.log)
+$(FLOW_DIR)/10_route.odb: $(call digest,flow/route.tcl flow/scenes.tcl) $(FLOW_DIR)/8_hold.odb $(FLOW_COMMON)
+	$(call pnr_run,flow/route.tcl,$(FLOW_DIR)/9_route.log)
 
 route: $(FLOW_DIR)/10_route.odb
 
 # last hold misses on extracted wires, repaired on the routed database
-$(FLOW_DIR)/11_eco.odb: flow/eco.tcl flow/scenes.tcl $(FLOW_DIR)/10_route.odb $(FLOW_COMMON)
-	$(call pnr_run,$<,$(basename $@).log)
+$(FLOW_DIR)/11_eco.odb: $(call digest,flow/eco.tcl flow/scenes.tcl tools/routed_repair.tcl) $(FLOW_DIR)/10_route.odb $(FLOW_COMMON)
+	$(call pnr_run,flow/eco.tcl,$(basename $@).log)
 
 eco: $(FLOW_DIR)/11_eco.odb
 
-$(FLOW_DIR)/12_finish.odb: flow/finish.tcl flow/scenes.tcl $(FLOW_DIR)/11_eco.odb $(FLOW_COMMON)
+$(FLOW_DIR)/12_finish.odb: $(call digest,flow/finish.tcl flow/scenes.tcl) $(FLOW_DIR)/11_eco.odb $(FLOW_COMMON)
 	rm -f $(FLOW_DIR)/finish_paths.txt
-	$(call pnr_run,$<,$(basename $@).log)
+	$(call pnr_run,flow/finish.tcl,$(basename $@).log)
 
 finish: $(FLOW_DIR)/12_finish.odb
 
@@ -150,9 +175,9 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/12_finish.odb
 KLAYOUT = klayout
 GDS_EMPTY_CELLS = fakeregfile_.*
 
-$(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.gds: $(call digest,flow/gds.py) $(FLOW_DIR)/final.def $(MACRO_LEFS)
 	$(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(FLOW_DIR)/final.def -rd out=$@ -rd top_name=$(DESIGN_TOP) \
-		-rd empty='$(GDS_EMPTY_CELLS)' > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+		-rd empty='$(GDS_EMPTY_CELLS)' -rd macro_lefs=$(MACRO_LEF_DIR) > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
 
 gds: $(FLOW_DIR)/final.gds
 
@@ -163,13 +188,20 @@ SIGNOFF_CONFIG = signoff/weywot_ftc.toml
 signoff_layout: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only timing,layout,decks --out build/signoff_layout
 
+# the grid's drop estimate and the feed points for sign-off's power.sources
+DROP_STAGE ?= 12_finish
+
+drop: $(FLOW_DIR)/$(DROP_STAGE).odb flow/drop.tcl
+	DROP_STAGE=$(DROP_STAGE) $(call pnr_run,flow/drop.tcl,$(FLOW_DIR)/drop.log)
+	grep -E '^(feed points|Percentage drop|Worstcase IR drop)' $(FLOW_DIR)/drop.log
+
 # the project's own checks of the targets that sign-off does not measure
 CHECK_STAGE = 12_finish
 
 # $(1): script, $(2): log
 define check_run
 $(call pnr_run,$(1),$(2))
-grep -h -E '^(MISS|check_)' $(2)
+grep -h -E '^(MISS|check_|FRL port)' $(2)
 endef
 
 check_clock_tree: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/clock_tree.tcl
@@ -193,3 +225,4 @@ check_outline: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/outline.tcl
 check_layout: check_clock_tree check_hold check_vt check_outline
 
 include checks.mk
+include views.mk

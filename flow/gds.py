@@ -1,4 +1,4 @@
-# klayout -zz -r flow/gds.py -rd layout_def=DEF -rd out=GDS -rd top_name=TOP -rd empty=REGEX
+# klayout -zz -r flow/gds.py -rd layout_def=DEF -rd out=GDS -rd top_name=TOP -rd empty=REGEX -rd macro_lefs=DIR
 import glob
 import os
 import re
@@ -16,7 +16,7 @@ options = tech.load_layout_options
 # every LEF is given here by its full path.
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-lef_files += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeregfile_128x64", "fakeregfile_64x64")]
+lef_files += [os.path.join(macro_lefs, name + ".lef") for name in ("fakeregfile_128x64", "fakeregfile_64x64")]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1

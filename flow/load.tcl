@@ -2,7 +2,7 @@ source $::env(FLOW_SETTINGS)
 set results_dir $::env(FLOW_RESULTS)
 
 proc read_libraries {} {
-    global platform_dir design_vts macro_masters
+    global platform_dir design_vts macro_masters macro_lef_dir
     set lef_dir $platform_dir/lef
     set lib_dir $platform_dir/lib/NLDM
     read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -10,7 +10,7 @@ proc read_libraries {} {
         read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     foreach macro $macro_masters {
-        read_lef $lef_dir/$macro.lef
+        read_lef $macro_lef_dir/$macro.lef
     }
 
     # slow corner; a standard-cell library first for the ps and fF units

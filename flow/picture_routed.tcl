@@ -5,7 +5,7 @@ foreach vt $design_vts {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-    read_lef $lef_dir/$macro.lef
+    read_lef $macro_lef_dir/$macro.lef
 }
 read_def $::env(PICTURE_DEF)
 save_image -resolution 0.35 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

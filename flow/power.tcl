@@ -33,9 +33,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# register files: M4 supply pins to the M5 straps that cross them
+# register files: their own straps from their M4 stripes up to the M8 straps
 define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_halo $macro_halo]
+add_straps macros M5 $macro_m5_strap
+add_straps macros M6 $macro_m6_strap
+add_straps macros M7 $macro_m7_strap
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

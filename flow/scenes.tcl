@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 # Every mode at each of the given corners, as scenes named MODE_CORNER
 # (func_ss, shift_ff and so on). The first corner gives the units.
 proc read_corner_libraries {corners} {
-    global platform_dir design_vts macro_masters corner_libraries
+    global platform_dir design_vts macro_masters macro_lef_dir corner_libraries
     set lef_dir $platform_dir/lef
     set lib_dir $platform_dir/lib/NLDM
     read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -11,7 +11,7 @@ proc read_corner_libraries {corners} {
         read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     foreach macro $macro_masters {
-        read_lef $lef_dir/$macro.lef
+        read_lef $macro_lef_dir/$macro.lef
     }
     foreach corner $corners {
         set names {}

@@ -3,6 +3,10 @@ set design_top weywot_ftc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set design_vts {R L SL}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+# The register files' abstracts are the block's copies of the kit's, written
+# by flow/macro_lef.py with pins and stripes that keep the M4 rules.
+set macro_lef_dir $::env(MACRO_LEF_DIR)
 set thread_count 8
 
 # Repair may use every cell but those the platform bars and DFFHQx4, which
@@ -70,21 +74,44 @@ set macro_x_phase 0.270
 
 # power
 #
-# Straps are given as width, spacing, pitch and offset in um. On M8 and M9
-# each rail has a strap every 50 um and the two rails stand 25 um apart, under
-# the VDD and VSS bump arrays of the splitter.
+# Straps are given as width, spacing, pitch and offset in um. The register
+# files draw 6.6 mW each at the workload (their typical view and the 3 mW
+# of the specification), three quarters of the block's power, in three narrow
+# columns. Sign-off reads M5 to M9 at about 0.4 ohm a square, so 1.6 um
+# straps on a 50 um pitch under the bumps dropped 9 to 14%. M8 and M9 carry
+# a VDD and a VSS strap every 6.4 um, so that every bump has straps of its
+# rail under its 16 um pad and the M7 straps reach an M8 strap within a few
+# microns. Over each register file a grid of its own runs M5 straps every
+# 1.08 um across the M4 stripes, and M6 and M7 straps every 5.4 um up to M8.
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
 set m5_strap {0.120 0.072 5.40 0.300}
 set m6_strap {0.288 0.096 10.80 0.513}
 set m7_strap {0.544 0.128 21.60 2.000}
-set m8_strap {1.600 23.400 50.00 2.000}
-set m9_strap {1.600 23.400 50.00 2.000}
+set m8_strap {1.600 1.600 6.40 2.000}
+set m9_strap {1.600 1.600 6.40 2.000}
+set macro_m5_strap {0.120 0.072 1.08 0.600}
+set macro_m6_strap {0.288 0.096 5.40 0.300}
+set macro_m7_strap {0.544 0.128 5.40 0.600}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# The splitter's bumps: 16 um pads on a 50 um pitch for each rail, the VSS
+# array 25 um from the VDD array, given by the centre of the first pad. The
+# drop estimate takes the register files at 6.6 mW and 22 mW of logic (the
+# workload's figures in the whole sign-off), and the sheet and cut
+# resistance that sign-off reads.
+set bump_pitch 50.0
+set pad_size 16.0
+set bump_vdd {33.48 31.32}
+set bump_vss {8.48 6.32}
+set drop_macro_power 0.0066
+set drop_logic_power 0.022
+set drop_resistance {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+    M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
 
 # scan
 set scan_chain_count 16

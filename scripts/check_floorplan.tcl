@@ -8,7 +8,7 @@ foreach vt $design_vts {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-    read_lef $lef_dir/$macro.lef
+    read_lef $macro_lef_dir/$macro.lef
 }
 read_def $::env(CHECK_DEF)
 
