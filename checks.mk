@@ -45,9 +45,13 @@ early: $(FLOW_DIR)/early.def
 # the test command of the README
 ci: bench_check ci_flow reset_x early
 
-# everything from a clean checkout to GDS, then the whole sign-off
-signoff: ci_flow gds check_layout scan_shift reset_x
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
+# everything from a clean checkout to GDS, then the whole sign-off and the
+# own checks, each run to its end whatever the others gave
+signoff: ci_flow gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) -k check_layout check_views scan_shift reset_x || status=1; \
+	exit $$status
 
 # small picture of the routed layout for the README, reduced to 16 colours
 layout_picture: $(FLOW_DIR)/final.def flow/picture_routed.tcl

@@ -22,8 +22,8 @@ $(VIEW_BASE).gds: $(FLOW_DIR)/final.gds | $(VIEWS_DIR)
 	cp $< $@
 
 # netlist, abstract, parasitics and constraints from one session
-$(VIEW_BASE).v $(VIEW_BASE).lef $(VIEW_BASE).spef $(VIEW_SDCS) &: flow/views.tcl $(FLOW_DIR)/12_finish.odb flow/scenes.tcl $(FLOW_COMMON) | $(VIEWS_DIR) $(VIEWS_WORK)
-	$(call pnr_run,$<,$(VIEWS_WORK)/views.log)
+$(VIEW_BASE).v $(VIEW_BASE).lef $(VIEW_BASE).spef $(VIEW_SDCS) &: $(call digest,flow/views.tcl flow/scenes.tcl) $(FLOW_DIR)/12_finish.odb $(FLOW_COMMON) | $(VIEWS_DIR) $(VIEWS_WORK)
+	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/views.log)
 
 # The timing views are written from the functional constraints without the
 # driving cells, which the model would otherwise count into every arc.
@@ -31,12 +31,12 @@ $(VIEWS_WORK)/model_func.sdc: $(VIEW_BASE)_func.sdc | $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 # one session a corner
-$(VIEW_BASE)_%.lib: flow/timing_model.tcl $(FLOW_DIR)/12_finish.odb $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc flow/scenes.tcl $(FLOW_COMMON)
-	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model_func.sdc $(call pnr_run,$<,$(VIEWS_WORK)/timing_model_$*.log)
+$(VIEW_BASE)_%.lib: $(call digest,flow/timing_model.tcl flow/scenes.tcl) $(FLOW_DIR)/12_finish.odb $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc $(FLOW_COMMON)
+	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model_func.sdc $(call pnr_run,flow/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log)
 
 # read-backs of the views in the open timer, one session a mode and a corner
 VIEW_CHECKS = $(addprefix $(VIEWS_WORK)/check_block_,$(addsuffix .ok,$(MODES))) $(addprefix $(VIEWS_WORK)/check_model_,$(addsuffix .ok,$(VIEW_CORNERS)))
-VIEW_CHECK_COMMON = scripts/view_checks.tcl $(FLOW_DIR)/final.def $(FLOW_COMMON) flow/scenes.tcl
+VIEW_CHECK_COMMON = $(call digest,scripts/view_checks.tcl flow/scenes.tcl) $(FLOW_DIR)/final.def $(FLOW_COMMON)
 
 # $(1): script, $(2): log
 define view_check
@@ -45,15 +45,15 @@ CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -threads $(VIEW_THREADS) -exit $(1) 
 grep -h -E '^(ok|MISS|check_|netlist:|[a-z]+ at SS:)' $(2)
 endef
 
-$(VIEWS_WORK)/check_block_%.ok: scripts/check_view_block.tcl $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_BASE)_%.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
-	CHECK_MODE=$* $(call view_check,$<,$(VIEWS_WORK)/check_block_$*.log)
+$(VIEWS_WORK)/check_block_%.ok: $(call digest,scripts/check_view_block.tcl) $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_BASE)_%.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
+	CHECK_MODE=$* $(call view_check,scripts/check_view_block.tcl,$(VIEWS_WORK)/check_block_$*.log)
 	touch $@
 
-$(VIEWS_WORK)/check_model_%.ok: scripts/check_view_model.tcl $(VIEW_BASE).lef $(VIEW_BASE)_%.lib $(VIEW_BASE).v $(VIEW_BASE)_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
-	CHECK_CORNER=$* $(call view_check,$<,$(VIEWS_WORK)/check_model_$*.log)
+$(VIEWS_WORK)/check_model_%.ok: $(call digest,scripts/check_view_model.tcl) $(VIEW_BASE).lef $(VIEW_BASE)_%.lib $(VIEW_BASE).v $(VIEW_BASE)_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
+	CHECK_CORNER=$* $(call view_check,scripts/check_view_model.tcl,$(VIEWS_WORK)/check_model_$*.log)
 	touch $@
 
 # The port check compares the slack tables that the functional block check
 # and the corner checks write.
 check_views: scripts/check_view_ports.tcl $(VIEW_CHECKS)
-	tclsh $<
+	tclsh scripts/check_view_ports.tcl
