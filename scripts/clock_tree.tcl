@@ -67,8 +67,46 @@ foreach name $domains {
     }
 }
 
+# FRL port registers: the first registers behind the FRL inputs and the
+# registers that drive the FRL outputs
+set max_port_register 200.0
+set port_clocks {}
+foreach port [get_ports -filter "direction == input" frl_*] {
+    foreach pin [get_fanout -from $port -endpoints_only] {
+        set inst [get_cells -of_objects $pin]
+        if {[get_property $inst is_sequential]} {
+            lappend port_clocks [get_pins -of_objects $inst -filter "is_clock"]
+        }
+    }
+}
+foreach port [get_ports -filter "direction == output" frl_*] {
+    foreach pin [get_fanin -to $port -startpoints_only] {
+        if {[get_property $pin is_clock]} {
+            lappend port_clocks $pin
+        }
+    }
+}
+set port_clocks [lsort -unique $port_clocks]
+set latest ""
+foreach pin $port_clocks {
+    set time [latency $pin func_ss [get_clocks link_clk]]
+    if {$time eq ""} {
+        miss "no link_clk arrival at FRL port register [get_full_name $pin]"
+    } elseif {$latest eq "" || $time > [lindex $latest 0]} {
+        set latest [list $time [get_full_name $pin]]
+    }
+}
+if {![llength $port_clocks] || $latest eq ""} {
+    miss "no FRL port register found"
+} else {
+    puts [format "FRL port registers: %d, latest %.1f ps at SS (%s)" [llength $port_clocks] {*}$latest]
+    if {[lindex $latest 0] > $max_port_register} {
+        miss [format "FRL port register %s at %.1f ps at SS, over %.0f ps" [lindex $latest 1] [lindex $latest 0] $max_port_register]
+    }
+}
+
 if {$misses} {
     puts "check_clock_tree: $misses misses"
     exit 1
 }
-puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain"
+puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain, FRL port registers within $max_port_register ps"
