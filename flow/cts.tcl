@@ -260,35 +260,22 @@ foreach {mux port} $clock_roots {
 #
 # The FRL output budget leaves about 200 ps of clock latency at SS, so the
 # registers at the FRL ports move to buffers of their own, fed from a net
-# that is port_register_lift levels above their leaf.
+# that is port_register_lift levels above their leaf. They are the first
+# registers behind the FRL inputs and those that drive the FRL outputs.
 set port_registers {}
-foreach bterm [$block getBTerms] {
-    if {![string match frl_* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        set next NULL
-        if {[$bterm getIoType] eq "INPUT"} {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDF* $master] || [string match DFF* $master]} {
-                    lappend port_registers $inst
-                } elseif {[regexp {^(BUF|INV)} $master]} {
-                    set next [[$inst findITerm Y] getNet]
-                }
-            }
-        } else {
-            set driver [driver_of $net]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master] || [string match DFF* $master]} {
-                lappend port_registers $inst
-            } elseif {[regexp {^(BUF|INV)} $master]} {
-                set next [[$inst findITerm A] getNet]
-            }
+foreach port [get_ports -filter "direction == input" frl_*] {
+    foreach pin [get_fanout -from $port -endpoints_only] {
+        set inst [get_cells -of_objects $pin]
+        if {[get_property $inst is_sequential]} {
+            lappend port_registers [sta::sta_to_db_inst $inst]
         }
-        set net $next
+    }
+}
+foreach port [get_ports -filter "direction == output" frl_*] {
+    foreach pin [get_fanin -to $port -startpoints_only] {
+        if {[get_property $pin is_clock]} {
+            lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
     }
 }
 set port_registers [lsort -unique $port_registers]
