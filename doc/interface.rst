@@ -200,6 +200,9 @@ A transfer in the first cycle after a reset ends is legal. On AXI it is
 accepted once the internal reset has been released, at most four cfg_clk
 cycles later. FRL bits after link_rst_n rises are taken from the first
 cycle in which the internal reset has been released (two link cycles).
+In scan_mode the reset ports drive the domain resets directly, so an AXI
+transfer waiting on cfg_rst_n is accepted at most two scan_clk cycles after
+it rises.
 
 AXI4-Lite slave
 ---------------
