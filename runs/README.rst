@@ -109,6 +109,9 @@ Function runs of the sign-off command, on the RTL:
    * - mutants, run 1 and run 2
      - 25 of 30 caught (83.3%, 85% needed); control mutants pass
      - First testbench runs
+   * - bench and mutants, checks for the survivors
+     - 12 of 12 pass; 28 of 30 caught (93.3%), 20 of 20 in control
+     - Checks for the mutant survivors
    * - coverage
      - 98.6% of lines, 97.6% of branches
      - First testbench runs
