@@ -259,18 +259,12 @@ foreach {mux port} $clock_roots {
 # FRL port registers
 #
 # The FRL output budget leaves about 200 ps of clock latency at SS, so the
-# registers at the FRL ports move to buffers of their own, fed from a net
-# that is port_register_lift levels above their leaf. They are the first
-# registers behind the FRL inputs and those that drive the FRL outputs.
+# registers that drive the FRL outputs move to buffers of their own, fed
+# from a net that is port_register_lift levels above their leaf. The
+# registers behind the FRL inputs stay on their leaves: lifted with the
+# clock nets on M6 and M7, nine of them came 54 ps ahead of the tree's mean
+# arrival, beyond the 50 ps that sign-off allows a port register.
 set port_registers {}
-foreach port [get_ports -filter "direction == input" frl_*] {
-    foreach pin [get_fanout -from $port -endpoints_only] {
-        set inst [get_cells -of_objects $pin]
-        if {[get_property $inst is_sequential]} {
-            lappend port_registers [sta::sta_to_db_inst $inst]
-        }
-    }
-}
 foreach port [get_ports -filter "direction == output" frl_*] {
     foreach pin [get_fanin -to $port -startpoints_only] {
         if {[get_property $pin is_clock]} {

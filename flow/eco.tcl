@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # at the register files and scan inputs. Repair rounds route and extract
 # again and keep only rounds that gain.
 extract_for_timing 10_route
+read_port_budgets
 report_scenes
 
 source tools/routed_repair.tcl

@@ -21,6 +21,7 @@ save_stage 12_finish
 
 # Extraction drops the router's patches, so it comes after the database is written.
 extract_for_timing 12_finish
+read_port_budgets
 report_scenes
 report_design_area
 foreach scene [scene_names] {

@@ -7,6 +7,7 @@ propagate_clocks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
+read_port_budgets
 report_scenes
 
 repair_timing -setup -setup_margin $setup_margin

@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 global_route -congestion_report_file $results_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_port_budgets
 report_scenes
 
 # repair on global routes

@@ -61,6 +61,20 @@ proc load_scenes {stage corners} {
     set_routing_layers -signal $signal_layers
 }
 
+# The test modes' port budgets count from the register nearest the mean
+# clock arrival, which the constraints pick as they are read. Each stage
+# reads them again once its wires are estimated or extracted, as sign-off
+# reads them after its parasitics.
+proc read_port_budgets {} {
+    global flow_modes
+    foreach mode $flow_modes {
+        set_mode $mode
+        read_sdc -mode $mode constraints/$mode.sdc
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $flow_modes 0]
+}
+
 proc propagate_clocks {} {
     global flow_modes
     foreach mode $flow_modes {

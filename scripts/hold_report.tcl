@@ -8,15 +8,7 @@ load_scenes $stage TT
 propagate_clocks
 extract_for_timing check_$stage
 
-# The port budgets of the test modes count from the register nearest the
-# mean clock arrival, which the constraints pick when they are read. They
-# are read again on the extracted wires, as sign-off reads them.
-foreach mode $flow_modes {
-    set_mode $mode
-    read_sdc -mode $mode constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
-}
-set_mode [lindex $flow_modes 0]
+read_port_budgets
 
 set misses 0
 proc miss {text} {
