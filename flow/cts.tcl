@@ -258,12 +258,13 @@ foreach {mux port} $clock_roots {
 
 # FRL port registers
 #
-# The FRL output budget leaves about 200 ps of clock latency at SS, so the
-# registers that drive the FRL outputs move to buffers of their own, fed
-# from a net that is port_register_lift levels above their leaf. The
-# registers behind the FRL inputs stay on their leaves: lifted with the
-# clock nets on M6 and M7, nine of them came 54 ps ahead of the tree's mean
-# arrival, beyond the 50 ps that sign-off allows a port register.
+# The FRL output budget leaves little clock latency at SS, so the registers
+# that drive the FRL outputs move to buffers of their own beside them, fed
+# from a net that is port_register_lift levels above their leaf. With the
+# clock nets on M6 and M7 a lift of one level put them 55 ps ahead of the
+# tree's mean arrival, and sign-off allows a port register 50 ps, so they
+# are fed at the depth of their leaf. The registers behind the FRL inputs
+# stay on their leaves.
 set port_registers {}
 foreach port [get_ports -filter "direction == output" frl_*] {
     foreach pin [get_fanin -to $port -startpoints_only] {

@@ -138,7 +138,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_slew 60
-set port_register_lift 1
+set port_register_lift 0
 set port_register_buffer BUFx8_ASAP7_75t_SL
 
 # timing repair after the tree, every mode at the slow and fast corners

@@ -4,10 +4,10 @@ set stage $::env(CHECK_STAGE)
 set corners {SS TT FF}
 set max_insertion 350.0
 set max_skew 80.0
-set domains {link_clk pix_clk cfg_clk}
+set domains {link_clk func pix_clk func cfg_clk func scan_clk shift}
 
 set ::clock_tree_built 1
-set flow_modes func
+set flow_modes {func shift}
 load_scenes $stage $corners
 set_propagated_clock [all_clocks]
 extract_for_timing check_$stage
@@ -32,7 +32,8 @@ proc latency {pin scene clock} {
 }
 
 puts [format "%-9s %-6s %6s %8s %8s %8s  %s" clock corner sinks first_ps last_ps skew_ps "last sink"]
-foreach name $domains {
+foreach {name mode} $domains {
+    set_mode $mode
     set clock [get_clocks $name]
     set sinks [all_registers -clock $name -edge_triggered -clock_pins]
     if {![llength $sinks]} {
@@ -40,7 +41,7 @@ foreach name $domains {
         continue
     }
     foreach corner $corners {
-        set scene func_[string tolower $corner]
+        set scene ${mode}_[string tolower $corner]
         set first ""
         set last ""
         set count 0
@@ -61,11 +62,15 @@ foreach name $domains {
         if {[lindex $last 0] > $max_insertion} {
             miss [format "%s insertion delay %.1f ps at %s, over %.0f ps" $name [lindex $last 0] $corner $max_insertion]
         }
-        if {$skew > $max_skew} {
+        # In the test modes scan_clk reaches the three trees, which settle at
+        # their own latencies, so only its insertion delay is judged.
+        if {$skew > $max_skew && $name ne "scan_clk"} {
             miss [format "%s skew %.1f ps at %s, over %.0f ps" $name $skew $corner $max_skew]
         }
     }
 }
+
+set_mode func
 
 # FRL port registers: the first registers behind the FRL inputs and the
 # registers that drive the FRL outputs
