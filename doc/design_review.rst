@@ -150,3 +150,23 @@ up from the design work itself.
        than one line. The limit is stated in the specification.
      - none; the testbench avoids it by sending no blanking-line islands with
        short lines
+   * - D3
+     - medium
+     - The plan clocks the FRL port registers at no more than 200 ps at SS.
+       On the routed tree the link domain's mean arrival lies near 240 ps,
+       sign-off allows a port register at most 50 ps from it, and in shift
+       and capture the lane-lock outputs count from that mean, so a register
+       moved early for the 200 ps loses test-mode hold.
+     - Not fixed. The lane-lock registers take a buffer of their own at the
+       depth of their leaf, the input registers stay on their leaves, and
+       the 200 ps target stays open in ``signoff/pending`` with its figure.
+     - ``make check_clock_tree``; sign-off's clocks and slack checks
+   * - D4
+     - medium
+     - No bench run reaches the run state's branches that skip words or send
+       them black when the read pointer is off a line's first word, nor the
+       wait state's discard of a record behind the pointer, so the behaviour
+       of row S1 at those branches is not tested. No legal or error input
+       was found that leads there.
+     - Not fixed. Listed as a gap of the testbench.
+     - none (coverage shows the branches unreached)

@@ -861,3 +861,132 @@ the outputs tied low. The flow swaps flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after global placement. Clock
 gates take scan_en as their test enable. Macros, the reset synchronizers and
 the PLL output registers are not scanned.
+
+Floorplan
+---------
+
+The outline was sized from the first synthesis of the full RTL at 53%
+starting utilization, counted after the scan swap as standard cells and
+macros over the core, before taps, clock trees and repair. The frozen RTL
+synthesizes to 10,211.5 um2 of standard cells (``runs/synth_units.txt``),
+which starts at 52.98% on the same core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after synthesis
+     - 10,194.9
+   * - scan swap, 22,980 flip-flops at 0.0729 um2 each
+     - 1,675.2
+   * - register files, 8 x 8.36 x 33.6 + 8.36 x 28.0
+     - 2,481.3
+   * - core at 53%
+     - 27,078
+
+The core keeps 3:2 with an even number of 0.27 um rows and a width that is a
+whole number of 0.054 um sites: 498 rows give 201.69 x 134.46 um
+(27,119 um2). The die keeps 3:2 too, with east and west margins 1.5 times the
+north and south ones, each a whole number of rows and M1 tracks: 6.48 and
+4.32 um give a die of 214.65 x 143.10 um (30,716 um2).
+
+Data flows from west to east. The link region takes the west 142 um. The
+nine register files stand in three columns of three, each column a 6 um
+channel on the pin (west) side for the write registers and the 8.36 um macro,
+43.1 um in all, every macro placed R0. The packet queue stands at the north
+end of the westmost column, next to the parser, and the pix logic fills the
+east 16.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer, pitch
+   * - west
+     - FRL lanes in lane and bit order, each lane's lock beside it,
+       link_clk, link_rst_n and frl_rx_valid in the middle
+     - M4, 2.16 um
+   * - east
+     - TMDS channels with pix_clk, pix_rst_n and tmds_ready between them,
+       then the PLL pins
+     - M4, 1.44 um
+   * - north
+     - cfg_clk, cfg_rst_n, the AXI channels in order, cfg_irq
+     - M5, 1.44 um
+   * - south
+     - one scan_in and scan_out pair a chain, the test controls in the middle
+     - M5, 4.32 um
+
+The register files are placed from the block's own copies of the kit's
+abstracts. The kit's abstracts draw each signal pin as a 24 nm square 24 nm
+from the macro's M4 supply stripes, which breaks the M4 rules of the kit's
+deck. The copies keep size, pin names and pitch, draw 48 nm pins and start the
+stripes at the M4 obstruction.
+
+Power grid
+----------
+
+The block is fed from the splitter's bumps: 16 um pads on a 50 um pitch for
+each rail, the VSS array 25 um from the VDD array. The static drop budget is
+3% of 0.7 V per rail at TT, with the register files at their typical view plus
+3 mW each, which makes them three quarters of the block's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps (width, pitch of each rail's strap)
+     - over
+   * - M1, M2
+     - rails along the rows
+     - core
+   * - M5
+     - 0.12 um, 5.4 um
+     - core
+   * - M6
+     - 0.288 um, 10.8 um
+     - core
+   * - M7
+     - 0.544 um, 21.6 um
+     - core
+   * - M8, M9
+     - 1.6 um, 6.4 um
+     - die
+   * - M5 over each register file
+     - 0.12 um, 1.08 um, across its M4 stripes
+     - macro
+   * - M6, M7 over each register file
+     - 0.288 and 0.544 um, 5.4 um
+     - macro
+
+Every pad has straps of its rail under it, and the M7 straps reach an M8 strap
+within a few microns. Sign-off reads M5 to M9 at about 0.4 ohm a square, so
+straps of 1.6 um on the bump pitch alone dropped 9% and 14%. Signals route on
+M2 to M7.
+
+Clock trees
+-----------
+
+Each functional tree starts at its clock multiplexer, placed beside its clock
+pin, and its nets route on M6 and M7, the signal layers of least resistance.
+The register files' clock pins hang on buffers of their own at the depth of
+the register leaves of their domain. The four registers that drive
+frl_lane_lock get a buffer of their own beside them at the depth of their
+leaf, because the FRL output budget leaves little clock latency, and sign-off
+allows every FRL port register at most 50 ps from the link tree's mean
+arrival. scan_clk reaches the three multiplexers through one trunk, whose
+branches meet where their lengths differ least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - target at SS
+   * - link_clk, pix_clk, cfg_clk
+     - insertion at most 350 ps, skew at most 80 ps, every corner
+   * - FRL port registers
+     - at most 200 ps, and within 50 ps of the link tree's mean arrival
+   * - scan_clk
+     - insertion at most 350 ps

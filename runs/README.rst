@@ -91,6 +91,33 @@ sign-off ran, without taps.
      - 0
      - 13,402
      - Layout sign-off
+   * - own register-file abstracts, denser grid
+     - GDS
+     - 2.8
+     - 0
+     - -12.4
+     - 10
+     - 0
+     - 13,360
+     - Power grid and register-file abstracts
+   * - clock nets on M6 and M7, all FRL port registers lifted
+     - GDS
+     - 11.1
+     - 0
+     - 4.4
+     - 10
+     - 0
+     - 13,360
+     - FRL lane-lock outputs in shift and capture
+   * - lane-lock registers at their leaf's depth, budgets read on the wires
+     - GDS
+     - 3.3
+     - 0
+     - 2.9
+     - 10
+     - 0
+     - 13,364
+     - FRL lane-lock outputs in shift and capture, Whole sign-off
 
 Function runs of the sign-off command, on the RTL:
 
@@ -130,3 +157,6 @@ Whole sign-off on the routed layout:
    * - ``make signoff`` from a clean checkout of 394b1ae
      - SIGNOFF OPEN, 25 passed; open: mutants, ir, drc (same figures)
      - Sign-off from a clean checkout
+   * - whole sign-off, second run, recorded
+     - SIGNOFF PASS, 28 passed
+     - Whole sign-off
