@@ -160,3 +160,7 @@ Whole sign-off on the routed layout:
    * - whole sign-off, second run, recorded
      - SIGNOFF PASS, 28 passed
      - Whole sign-off
+   * - ``make signoff`` from a clean checkout of 8dd4146
+     - SIGNOFF PASS, 28 passed, figures equal to the record; own checks
+       pass but for the two plan targets in ``signoff/pending``
+     - Sign-off from a clean checkout

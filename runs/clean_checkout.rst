@@ -36,3 +36,35 @@ The 25 passed checks are those of the whole sign-off record (equivalence,
 LVS, gate-level simulation, crossings, slack in every mode and corner among
 them). The lock check needs the specification's lock folder beside the
 checkout, and so ran only in the project's own checkout.
+
+Second run: signed off
+----------------------
+
+``make signoff`` ran again from a fresh clone of commit 8dd4146, with an
+empty ``build/`` and no lock folder beside the clone. It rebuilt synthesis,
+every layout stage, the GDS and the hand-off views, ran the whole sign-off
+and then every own check to its end::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check found every main figure equal to ``signoff.csv`` of the
+second whole run (setup +3.3 ps, hold +2.9 ps, 81.5 mW, 53,839 cells). The
+own checks::
+
+    check_floorplan: all targets met
+    MISS scan_clk insertion delay 385.9 ps at SS, over 350 ps
+    MISS FRL port register u_lane0.bits[11]$_DFF_P_/CLK at 245.0 ps at SS, over 200 ps
+    check_clock_tree: 2 misses
+    check_hold: hold cells under 8.0% of the area and typical hold met in every mode
+    check_vt: SLVT 3.17% of 69674 cells, within 28%
+    check_outline: start passed
+    check_outline: final passed
+    check_view_ports: passed
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+
+``make signoff`` therefore exits with an error, on the two plan targets that
+stand in ``signoff/pending``. The run took 37 minutes at eight threads:
+eight to the GDS, 25 in the sign-off command and the rest in the views and
+the own checks.
