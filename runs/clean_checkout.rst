@@ -25,7 +25,6 @@ Own checks on its result::
 
 Verdict of the sign-off command::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     OPEN  drc          3 of 5 items passed, 954 s
     OPEN  mutants      1 of 2 items passed, 1074 s
     OPEN  ir           0 of 2 items passed, 1179 s
