@@ -953,7 +953,7 @@ each rail, the VSS array 25 um from the VDD array. The static drop budget is
      - core
    * - M8, M9
      - 1.6 um, 6.4 um
-     - die
+     - core
    * - M5 over each register file
      - 0.12 um, 1.08 um, across its M4 stripes
      - macro
