@@ -977,7 +977,9 @@ frl_lane_lock get a buffer of their own beside them at the depth of their
 leaf, because the FRL output budget leaves little clock latency, and sign-off
 allows every FRL port register at most 50 ps from the link tree's mean
 arrival. scan_clk reaches the three multiplexers through one trunk, whose
-branches meet where their lengths differ least.
+branches meet where their lengths differ least. The scan_clk port buffer is
+a BUFx12f in SLVT that drives the wire to the trunk's meeting point alone,
+without repeaters.
 
 .. list-table::
    :header-rows: 1

@@ -116,19 +116,23 @@ foreach iterm $scan_loads {
 [$centre findITerm A] connect $scan_net
 [$centre findITerm Y] connect $trunk_net
 
-# repair buffers between the port and the trunk become evenly spaced repeaters
-lassign [lmap value [$port_buffer_inst getLocation] { um $value }] start_x start_y
-set count [llength $repeaters]
-set index 1
-foreach repeater $repeaters {
-    $repeater swapMaster $buffer_master
-    set share [expr {double($index) / ($count + 1)}]
-    set x [expr {$start_x + $share * ($centre_x - $start_x)}]
-    set y [expr {$start_y + $share * ($centre_y - $start_y)}]
-    $repeater setLocation [dbu [snap $x $site_width $core_west]] [dbu [snap $y $row_height $core_south]]
-    incr index
+# The port buffer becomes a strong SLVT buffer that drives the wire to the
+# trunk alone, and the placement's repair buffers between them are taken
+# out: the weak port buffer (53 ps at SS) and a repeater cost the trunk
+# 60 ps, which put scan_clk's insertion delay over 350 ps.
+$port_buffer_inst swapMaster [[ord::get_db] findMaster $scan_port_buffer]
+set port_out [[$port_buffer_inst findITerm Y] getNet]
+if {[llength $repeaters]} {
+    [$centre findITerm A] disconnect
+    foreach repeater $repeaters {
+        set out [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $out
+    }
+    [$centre findITerm A] connect $port_out
+    puts "scan trunk: [llength $repeaters] repeaters removed"
 }
-set_dont_touch [get_cells [lmap inst [concat [list $port_buffer_inst] $repeaters] { $inst getName }]]
+set_dont_touch [get_cells [$port_buffer_inst getName]]
 
 foreach iterm $scan_loads target $targets {
     lassign $target - x y

@@ -134,6 +134,7 @@ set root_inset 1.5
 set clock_root_cell AO22x2_ASAP7_75t_SL
 set macro_clock_pins {wclk u_link_clk_mux.u_mux rclk u_pix_clk_mux.u_mux}
 set scan_trunk_buffer BUFx12f_ASAP7_75t_SL
+set scan_port_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
