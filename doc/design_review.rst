@@ -160,6 +160,11 @@ up from the design work itself.
      - Not fixed. The lane-lock registers take a buffer of their own at the
        depth of their leaf, the input registers stay on their leaves, and
        the 200 ps target stays open in ``signoff/pending`` with its figure.
+       With all 56 port registers moved to 176 to 200 ps on buffers of
+       their own, and sign-off told of the offset, the lane-lock outputs
+       missed shift and capture hold by up to 6.7 ps at FF, which the hold
+       repair could not mend within their func setup (record Clock tree
+       targets): these registers fit only between about 208 and 222 ps.
      - ``make check_clock_tree``; sign-off's clocks and slack checks
    * - D4
      - medium

@@ -118,6 +118,25 @@ sign-off ran, without taps.
      - 0
      - 13,364
      - FRL lane-lock outputs in shift and capture, Whole sign-off
+   * - FRL port registers moved to 176 to 200 ps on buffers of their own
+       (runs a to c)
+     - GDS
+     - 24.7
+     - 0
+     - -6.7
+     - not kept
+     - not kept
+     - not kept
+     - Clock tree targets
+   * - scan_clk port buffer strong, its repeater out (run d)
+     - GDS
+     - 2.1
+     - 0
+     - 4.0
+     - 17
+     - 0
+     - 13,366
+     - Clock tree targets, Whole sign-off
 
 Function runs of the sign-off command, on the RTL:
 
@@ -164,3 +183,6 @@ Whole sign-off on the routed layout:
      - SIGNOFF PASS, 28 passed, figures equal to the record; own checks
        pass but for the two plan targets in ``signoff/pending``
      - Sign-off from a clean checkout
+   * - whole sign-off, third run, recorded
+     - SIGNOFF PASS, 28 passed
+     - Whole sign-off
