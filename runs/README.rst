@@ -186,3 +186,7 @@ Whole sign-off on the routed layout:
    * - whole sign-off, third run, recorded
      - SIGNOFF PASS, 28 passed
      - Whole sign-off
+   * - ``make signoff`` from a clean checkout of 1ca5c93
+     - SIGNOFF PASS, 28 passed, figures equal to the record; own checks
+       pass but for the FRL port registers in ``signoff/pending``
+     - Sign-off from a clean checkout

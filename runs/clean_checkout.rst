@@ -67,3 +67,36 @@ own checks::
 stand in ``signoff/pending``. The run took 37 minutes at eight threads:
 eight to the GDS, 25 in the sign-off command and the rest in the views and
 the own checks.
+
+Third run: after the scan trunk change
+--------------------------------------
+
+``make signoff`` ran from a fresh clone of commit 1ca5c93, with an empty
+``build/`` and no lock folder beside the clone, and took 29 minutes at eight
+threads::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check found every main figure equal to ``signoff.csv`` of the
+third whole run (setup +2.1 ps, hold +4.0 ps, 81.5 mW, 53,839 cells). The
+own checks::
+
+    check_floorplan: all targets met
+    MISS FRL port register u_lane0.bits[11]$_DFF_P_/CLK at 246.8 ps at SS, over 200 ps
+    check_clock_tree: 1 misses
+    check_hold: hold cells under 8.0% of the area and typical hold met in every mode
+    check_vt: SLVT 3.17% of 69676 cells, within 28%
+    check_outline: start passed
+    check_outline: final passed
+    check_view_block: passed (func, capture, shift)
+    check_view_model: passed (func, capture, shift)
+    check_view_ports: passed
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+
+The clock tree check gave link 217.2 to 254.8 ps, pix 150.4 to 160.1 ps,
+cfg 132.5 to 134.9 ps and scan_clk 219.9 to 341.3 ps at SS, the same as run
+d of the record Clock tree targets. ``make signoff`` exits with an error on
+the one plan target that stands in ``signoff/pending``, the FRL port
+registers.
