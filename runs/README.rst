@@ -190,3 +190,7 @@ Whole sign-off on the routed layout:
      - SIGNOFF PASS, 28 passed, figures equal to the record; own checks
        pass but for the FRL port registers in ``signoff/pending``
      - Sign-off from a clean checkout
+   * - ``make signoff`` from a clean checkout of 0da3664, replaced machine
+     - SIGNOFF PASS, 28 passed, figures equal to the record; own checks
+       as in the run before
+     - Sign-off from a clean checkout

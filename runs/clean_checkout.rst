@@ -100,3 +100,20 @@ cfg 132.5 to 134.9 ps and scan_clk 219.9 to 341.3 ps at SS, the same as run
 d of the record Clock tree targets. ``make signoff`` exits with an error on
 the one plan target that stands in ``signoff/pending``, the FRL port
 registers.
+
+Fourth run: a fresh clone of 0da3664 on a replaced machine
+----------------------------------------------------------
+
+``make signoff`` ran again from a fresh clone of commit 0da3664, which
+changes only documents after 1ca5c93, on a newly laid machine with an empty
+``build/``. It took 64 minutes at eight threads, since this machine ran the
+sign-off command's steps slower (gate-level simulation alone ended after
+1,819 s, against 1,025 s in the third whole run)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The own checks printed the same lines as the third run: the FRL port
+register at 246.8 ps at SS is the one miss, and ``make signoff`` exited with
+status 2 on it; the clock tree, hold, SLVT, outline, view, scan shift and
+four-state reset checks passed.
