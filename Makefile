@@ -201,7 +201,7 @@ CHECK_STAGE = 12_finish
 # $(1): script, $(2): log
 define check_run
 $(call pnr_run,$(1),$(2))
-grep -h -E '^(MISS|check_|FRL port)' $(2)
+grep -h -E '^(MISS|check_|FRL port|FRL output)' $(2)
 endef
 
 check_clock_tree: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/clock_tree.tcl

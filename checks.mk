@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture
+.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault
 
 # no control output unknown after reset, from X
 RESET_X_DIR = build/reset_x
@@ -59,3 +59,17 @@ layout_picture: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(FLOW_SETTINGS) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=build/picture/final.png \
 		openroad -exit flow/picture_routed.tcl > build/picture/picture.log 2>&1 || { tail -5 build/picture/picture.log; exit 1; }
 	convert build/picture/final.png -colors 16 -resize 560x PNG8:runs/layout.png
+
+# the clock tree check on a copy with two clock buffers of a lane-lock register
+# made slower, where it must fail
+CLOCK_FAULT_DIR = build/clock_tree_fault
+
+check_clock_tree_fault: $(FLOW_DIR)/12_finish.odb scripts/clock_tree.tcl tests/clock_tree/slow_buffers.tcl
+	mkdir -p $(CLOCK_FAULT_DIR)
+	FAULT_SOURCE=$(FLOW_DIR) FLOW_RESULTS=$(CLOCK_FAULT_DIR) $(PNR) $(PNR_FLAGS) tests/clock_tree/slow_buffers.tcl > $(CLOCK_FAULT_DIR)/fault.log 2>&1 \
+		|| { tail -5 $(CLOCK_FAULT_DIR)/fault.log; exit 1; }
+	grep "^swapped" $(CLOCK_FAULT_DIR)/fault.log
+	if CHECK_STAGE=fault FLOW_RESULTS=$(CLOCK_FAULT_DIR) $(PNR) $(PNR_FLAGS) scripts/clock_tree.tcl > $(CLOCK_FAULT_DIR)/check.log 2>&1; then \
+		echo "check_clock_tree passed on the fault"; exit 1; fi
+	grep -E '^(MISS|check_)' $(CLOCK_FAULT_DIR)/check.log
+	grep -q '^MISS FRL output register .* (functional output budget)$$' $(CLOCK_FAULT_DIR)/check.log

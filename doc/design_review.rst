@@ -76,8 +76,9 @@ up from the design work itself.
      - high
      - With RVT cells the frl_lane_lock register and port buffer miss the
        650 ps output budget by 39 ps.
-     - Those registers and buffers are SLVT, and the port registers are
-       clocked at no more than 200 ps at SS.
+     - Those registers and buffers are SLVT, and the lane-lock registers
+       are clocked inside the window that the output budget and test-mode
+       hold leave (specification, Clock trees).
      - sign-off setup on frl_lane_lock in func at SS
    * - R10
      - medium
@@ -157,15 +158,17 @@ up from the design work itself.
        sign-off allows a port register at most 50 ps from it, and in shift
        and capture the lane-lock outputs count from that mean, so a register
        moved early for the 200 ps loses test-mode hold.
-     - Not fixed. The lane-lock registers take a buffer of their own at the
-       depth of their leaf, the input registers stay on their leaves, and
-       the 200 ps target stays open in ``signoff/pending`` with its figure.
-       With all 56 port registers moved to 176 to 200 ps on buffers of
-       their own, and sign-off told of the offset, the lane-lock outputs
-       missed shift and capture hold by up to 6.7 ps at FF, which the hold
-       repair could not mend within their func setup (record Clock tree
-       targets): these registers fit only between about 208 and 222 ps.
-     - ``make check_clock_tree``; sign-off's clocks and slack checks
+     - Fixed in the specification. The 200 ps figure was a budget derived
+       for the FRL port timing, not a requirement, and is withdrawn. The
+       requirements it served are the FRL port budgets, which sign-off times
+       in every mode and corner, and the hold-cell share. The specification
+       now gives the lane-lock registers a window between the functional
+       output budget at SS and test-mode output hold at FF, and every FRL
+       port register 50 ps around the link tree's mean, derived from the
+       routed figures. Moving all 56 registers to 176 to 200 ps had cost up
+       to 6.7 ps of test-mode hold at FF (record Clock tree targets).
+     - ``make check_clock_tree`` (window and mean at SS and FF),
+       ``make check_clock_tree_fault``; sign-off's clocks and slack checks
    * - D4
      - medium
      - No bench run reaches the run state's branches that skip words or send

@@ -988,7 +988,64 @@ without repeaters.
      - target at SS
    * - link_clk, pix_clk, cfg_clk
      - insertion at most 350 ps, skew at most 80 ps, every corner
-   * - FRL port registers
-     - at most 200 ps, and within 50 ps of the link tree's mean arrival
+   * - FRL input registers
+     - within 50 ps of the link tree's mean arrival, at SS and FF
+   * - lane-lock output registers
+     - within 50 ps of the link tree's mean arrival, no later than the
+       functional output budget allows at SS, and no earlier than test-mode
+       output hold allows at FF
    * - scan_clk
      - insertion at most 350 ps
+
+The lane-lock registers drive frl_lane_lock, whose 650 ps output budget in
+func counts from the clock pin, so the register's link_clk latency at SS
+plus its clock-to-output path must stay within the period less 650 ps and
+the setup uncertainty. In shift and capture the same outputs count from the
+mean scan_clk arrival with no hold margin, so the register's scan_clk
+latency at FF plus its fastest clock-to-output path must stay at or after
+that mean plus the hold uncertainty. The window lies between these two
+edges. Its place depends on the routed output paths, so it is derived from
+the routed layout, and ``make check_clock_tree`` measures both edges for
+each of the four registers. On the signed-off layout (record Sign-off from a
+clean checkout, fourth run) it measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - link_clk latency at SS (ps)
+     - latest at SS (ps)
+     - scan_clk latency at FF (ps)
+     - earliest at FF (ps)
+     - window in link_clk terms at SS (ps)
+   * - frl_lane_lock[0]
+     - 229.1
+     - 231.5
+     - 215.9
+     - 203.5
+     - 210.8 to 231.5
+   * - frl_lane_lock[1]
+     - 217.2
+     - 231.7
+     - 209.2
+     - 200.1
+     - 204.0 to 231.7
+   * - frl_lane_lock[2]
+     - 219.2
+     - 233.6
+     - 210.9
+     - 201.7
+     - 205.8 to 233.6
+   * - frl_lane_lock[3]
+     - 218.3
+     - 232.8
+     - 209.3
+     - 201.4
+     - 206.8 to 232.8
+
+The last column moves the FF edge to SS by the ratio of the register's own
+link_clk latencies at the two corners. The window is about 20 to 28 ps wide,
+less than the 35 ps that the smallest hold cell adds at SS, so hold repair
+cannot move an output path into it. The 56 FRL port registers lie between
+217.2 and 246.8 ps at SS, against a link mean of 241.6 ps, and between 149.3
+and 166.4 ps at FF, against 162.3 ps.

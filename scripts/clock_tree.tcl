@@ -7,11 +7,13 @@ set max_skew 80.0
 set domains {link_clk func pix_clk func cfg_clk func scan_clk shift}
 
 set ::clock_tree_built 1
-set flow_modes {func shift}
+set flow_modes {func shift capture}
 load_scenes $stage $corners
-set_propagated_clock [all_clocks]
+propagate_clocks
 extract_for_timing check_$stage
+read_port_budgets
 
+set link_latency {}
 set misses 0
 proc miss {text} {
     global misses
@@ -49,6 +51,9 @@ foreach {name mode} $domains {
             set time [latency $pin $scene $clock]
             if {$time eq ""} continue
             incr count
+            if {$name eq "link_clk"} {
+                dict set link_latency $corner [get_full_name $pin] $time
+            }
             if {$first eq "" || $time < [lindex $first 0]} { set first [list $time [get_full_name $pin]] }
             if {$last eq "" || $time > [lindex $last 0]} { set last [list $time [get_full_name $pin]] }
         }
@@ -72,41 +77,98 @@ foreach {name mode} $domains {
 
 set_mode func
 
-# FRL port registers: the first registers behind the FRL inputs and the
-# registers that drive the FRL outputs
-set max_port_register 200.0
-set port_clocks {}
+# FRL port registers: the first registers behind the FRL inputs, and the
+# lane-lock registers that drive the FRL outputs
+set input_registers {}
 foreach port [get_ports -filter "direction == input" frl_*] {
     foreach pin [get_fanout -from $port -endpoints_only] {
         set inst [get_cells -of_objects $pin]
         if {[get_property $inst is_sequential]} {
-            lappend port_clocks [get_pins -of_objects $inst -filter "is_clock"]
+            lappend input_registers [get_full_name [get_pins -of_objects $inst -filter "is_clock"]]
         }
     }
 }
+set input_registers [lsort -unique $input_registers]
+set output_registers {}
 foreach port [get_ports -filter "direction == output" frl_*] {
     foreach pin [get_fanin -to $port -startpoints_only] {
         if {[get_property $pin is_clock]} {
-            lappend port_clocks $pin
+            lappend output_registers [list [get_full_name $pin] [get_full_name $port]]
         }
     }
 }
-set port_clocks [lsort -unique $port_clocks]
-set latest ""
-foreach pin $port_clocks {
-    set time [latency $pin func_ss [get_clocks link_clk]]
-    if {$time eq ""} {
-        miss "no link_clk arrival at FRL port register [get_full_name $pin]"
-    } elseif {$latest eq "" || $time > [lindex $latest 0]} {
-        set latest [list $time [get_full_name $pin]]
+if {![llength $input_registers] || ![llength $output_registers]} {
+    miss "no FRL port register found"
+}
+
+# worst slack of the paths from a register to a port in one scene
+proc port_slack {register port scene delay} {
+    set paths [find_timing_paths -from [get_pins $register] -to [get_ports $port] -path_delay $delay -scenes $scene]
+    if {![llength $paths]} {
+        return ""
+    }
+    get_property [lindex $paths 0] slack
+}
+
+# Every port register lies within 50 ps of the link tree's mean arrival, as
+# sign-off allows, at SS and FF.
+set max_from_mean 50.0
+foreach corner {SS FF} {
+    set times [dict values [dict get $link_latency $corner]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest ""
+    set latest ""
+    foreach pin [concat $input_registers [lmap entry $output_registers {lindex $entry 0}]] {
+        if {![dict exists $link_latency $corner $pin]} {
+            miss "no link_clk arrival at FRL port register $pin at $corner"
+            continue
+        }
+        set time [dict get $link_latency $corner $pin]
+        if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $pin] }
+        if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $pin] }
+        if {abs($time - $mean) > $max_from_mean} {
+            miss [format "FRL port register %s at %.1f ps at %s, %.1f ps from the link mean %.1f ps" $pin $time $corner [expr {$time - $mean}] $mean]
+        }
+    }
+    if {$latest ne ""} {
+        puts [format "FRL port registers %s: %d, %.1f to %.1f ps, link mean %.1f ps" $corner \
+            [expr {[llength $input_registers] + [llength $output_registers]}] [lindex $earliest 0] [lindex $latest 0] $mean]
     }
 }
-if {![llength $port_clocks] || $latest eq ""} {
-    miss "no FRL port register found"
-} else {
-    puts [format "FRL port registers: %d, latest %.1f ps at SS (%s)" [llength $port_clocks] {*}$latest]
-    if {[lindex $latest 0] > $max_port_register} {
-        miss [format "FRL port register %s at %.1f ps at SS, over %.0f ps" [lindex $latest 1] [lindex $latest 0] $max_port_register]
+
+# The lane-lock registers must be late enough for test-mode output hold at
+# FF, where the outputs count from the mean scan_clk arrival, and early
+# enough for the functional output budget at SS, which counts from the clock
+# pin. The window edges are the registers' latencies moved by those slacks.
+foreach entry $output_registers {
+    lassign $entry pin port
+    set late [latency $pin func_ss [get_clocks link_clk]]
+    set setup [port_slack $pin $port func_ss max]
+    set_mode shift
+    set early [latency $pin shift_ff [get_clocks scan_clk]]
+    set hold [port_slack $pin $port shift_ff min]
+    set_mode capture
+    set capture_hold [port_slack $pin $port capture_ff min]
+    set_mode func
+    if {$late eq "" || $setup eq "" || $early eq "" || $hold eq "" || $capture_hold eq ""} {
+        miss "FRL output register $pin to $port not timed at SS and FF"
+        continue
+    }
+    set hold [expr {min($hold, $capture_hold)}]
+    set latest_allowed [expr {$late + $setup}]
+    set earliest_allowed [expr {$early - $hold}]
+
+    # the hold edge in link_clk terms at SS, scaled by the register's own
+    # link latencies at SS and FF
+    set scale [expr {$late / [dict get $link_latency FF $pin]}]
+    set window_start [expr {$late - $hold * $scale}]
+    puts [format "FRL output %-17s SS link %6.1f ps, at most %6.1f; FF scan %6.1f ps, at least %6.1f; window at SS %.1f to %.1f ps" \
+        $port $late $latest_allowed $early $earliest_allowed $window_start $latest_allowed]
+    if {$late > $latest_allowed} {
+        miss [format "FRL output register %s at %.1f ps at SS, after %.1f ps (functional output budget)" $pin $late $latest_allowed]
+    }
+    if {$early < $earliest_allowed} {
+        miss [format "FRL output register %s at %.1f ps at FF, before %.1f ps (test-mode output hold)" $pin $early $earliest_allowed]
     }
 }
 
@@ -114,4 +176,4 @@ if {$misses} {
     puts "check_clock_tree: $misses misses"
     exit 1
 }
-puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain, FRL port registers within $max_port_register ps"
+puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain, FRL port registers within $max_from_mean ps of the link mean and the lane-lock registers inside their window"
