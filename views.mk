@@ -35,18 +35,25 @@ $(VIEW_BASE)_%.lib: $(call digest,flow/timing_model.tcl flow/scenes.tcl) $(FLOW_
 	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model_func.sdc $(call pnr_run,flow/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log)
 
 # read-backs of the views in the open timer, one session a mode and a corner
-VIEW_CHECKS = $(addprefix $(VIEWS_WORK)/check_block_,$(addsuffix .ok,$(MODES))) $(addprefix $(VIEWS_WORK)/check_model_,$(addsuffix .ok,$(VIEW_CORNERS)))
+VIEW_CHECKS = $(addprefix $(VIEWS_WORK)/check_block_,$(addsuffix .ok,$(MODES))) $(addprefix $(VIEWS_WORK)/check_model_,$(addsuffix .ok,$(VIEW_CORNERS))) \
+	$(VIEWS_WORK)/check_corner_tt.ok $(VIEWS_WORK)/check_corner_ff.ok
 VIEW_CHECK_COMMON = $(call digest,scripts/view_checks.tcl flow/scenes.tcl) $(FLOW_DIR)/final.def $(FLOW_COMMON)
 
 # $(1): script, $(2): log
 define view_check
 CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -threads $(VIEW_THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { grep -E '^(MISS|check_)' $(2) || tail -5 $(2); exit 1; }
-grep -h -E '^(ok|MISS|check_|netlist:|[a-z]+ at SS:)' $(2)
+grep -h -E '^(ok|MISS|check_|netlist:|[a-z]+ at (SS|TT|FF):)' $(2)
 endef
 
 $(VIEWS_WORK)/check_block_%.ok: $(call digest,scripts/check_view_block.tcl) $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_BASE)_%.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
 	CHECK_MODE=$* $(call view_check,scripts/check_view_block.tcl,$(VIEWS_WORK)/check_block_$*.log)
+	touch $@
+
+# the block's functional port timing at the faster corners; SS comes with
+# the functional block check
+$(VIEWS_WORK)/check_corner_%.ok: $(call digest,scripts/check_view_block.tcl) $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_BASE)_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
+	CHECK_MODE=func CHECK_CORNER=$* $(call view_check,scripts/check_view_block.tcl,$(VIEWS_WORK)/check_corner_$*.log)
 	touch $@
 
 $(VIEWS_WORK)/check_model_%.ok: $(call digest,scripts/check_view_model.tcl) $(VIEW_BASE).lef $(VIEW_BASE)_%.lib $(VIEW_BASE).v $(VIEW_BASE)_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
@@ -57,3 +64,20 @@ $(VIEWS_WORK)/check_model_%.ok: $(call digest,scripts/check_view_model.tcl) $(VI
 # and the corner checks write.
 check_views: scripts/check_view_ports.tcl $(VIEW_CHECKS)
 	tclsh scripts/check_view_ports.tcl
+
+# the port comparison on a copy whose FF view gives frl_lane_lock[0] 10 ps
+# more setup slack, where it must fail
+VIEWS_FAULT = build/views_fault
+
+.PHONY: check_views_fault
+
+check_views_fault: $(VIEW_CHECKS)
+	rm -rf $(VIEWS_FAULT)
+	cp -r $(VIEWS_WORK) $(VIEWS_FAULT)
+	python3 -c "import sys; path = sys.argv[1]; lines = [l.split() for l in open(path)]; \
+		[l.__setitem__(2, str(float(l[2]) + 10.0)) for l in lines if l[0] == '{frl_lane_lock[0]}']; \
+		open(path, 'w').write(''.join(' '.join(l) + '\n' for l in lines))" $(VIEWS_FAULT)/ports_ff.txt
+	if VIEWS_WORK=$(VIEWS_FAULT) tclsh scripts/check_view_ports.tcl > $(VIEWS_FAULT)/check.log; then \
+		echo "check_view_ports passed on the fault"; exit 1; fi
+	grep -E '^(MISS|check_)' $(VIEWS_FAULT)/check.log
+	grep -q -E '^MISS slack of the ports timed from the clock pin differs by up to [0-9.]+ ps between the ff view and the block \(frl_lane_lock.0.\)$$' $(VIEWS_FAULT)/check.log

@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] .. flow scenes.tcl]
 source [file join [file dirname [info script]] view_checks.tcl]
 
 set mode $::env(CHECK_MODE)
-read_corner_libraries SS
+set corner ss
+if {[info exists ::env(CHECK_CORNER)]} {
+    set corner $::env(CHECK_CORNER)
+}
+read_corner_libraries [string toupper $corner]
 
 # netlist
 checked "netlist reads" {read_verilog $view.v}
@@ -55,9 +59,26 @@ if {$mode eq "func"} {
 
 # constraints
 checked "$mode constraints read" {read_sdc ${view}_$mode.sdc}
-puts [format "%s at SS: setup %.1f ps, hold %.1f ps" $mode [worst_slack -max] [worst_slack -min]]
+puts [format "%s at %s: setup %.1f ps, hold %.1f ps" $mode [string toupper $corner] [worst_slack -max] [worst_slack -min]]
 if {$mode eq "func"} {
-    write_port_table $work_dir/ports_block.txt
+    write_port_table $work_dir/ports_block_$corner.txt
+
+    # rising clock arrival, early and late, at the reference pins of the
+    # port budgets
+    set channel [open ${view}_func.sdc]
+    set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} [read $channel]]]
+    close $channel
+    set channel [open $work_dir/references_block_$corner.txt w]
+    foreach reference $references {
+        regexp {\{([^\}]*)\}} $reference -> name
+        with_output_to_variable text [list report_arrival -digits 3 [get_pins $name]]
+        if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            miss "no rising arrival at reference pin $name"
+            continue
+        }
+        puts $channel [list $name $early $late]
+    }
+    close $channel
 }
 
 finish check_view_block
