@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture
+.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture margins
 
 # no control output unknown after reset, from X
 RESET_X_DIR = build/reset_x
@@ -59,3 +59,11 @@ layout_picture: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(FLOW_SETTINGS) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=build/picture/final.png \
 		openroad -exit flow/picture_routed.tcl > build/picture/picture.log 2>&1 || { tail -5 build/picture/picture.log; exit 1; }
 	convert build/picture/final.png -colors 16 -resize 560x PNG8:runs/layout.png
+
+# worst endpoints of the whole sign-off, kept in runs/
+MARGINS_RUN ?= build/signoff_full
+MARGINS_NAME ?= $(MARGINS_RUN)
+
+margins:
+	python3 scripts/worst_endpoints.py $(MARGINS_RUN) --name "$(MARGINS_NAME)" > build/margins.txt
+	mv build/margins.txt runs/margins.txt
