@@ -144,28 +144,11 @@ Ports
 Port timing
 ~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge
-     - budget in func
-   * - frl_*
-     - west
-     - input delay 40 ps min, 650 ps max; output delay 650 ps; against the
-       clock at the pin
-   * - tmds_*, pll_*
-     - east
-     - input and output delay 1.5 ns
-   * - s_axi_*, cfg_irq
-     - north
-     - input and output delay 1.0 ns
-   * - scan_*
-     - south
-     - input and output delay 2.5 ns against scan_clk in shift and capture
-
-Every input is driven by BUFx4_ASAP7_75t_R and every output loads 4 fF.
-pll_lock and the three resets are asynchronous and are synchronized inside.
+Each port is timed against the clock of its row above. The budgets that the
+constraints of each mode assume, with the driving cell and the load, are
+given in Port budgets, and the pins of each edge in Placement and pins, both
+under Integration. pll_lock and the three resets are asynchronous and are
+synchronized inside.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -439,11 +422,302 @@ Meeting requests
 Integration
 -----------
 
-The PLL must take pll_freq_word while pix_rst_n is low and afterwards only on
-pll_freq_load, and must accept words from 0x480000 to 0x4B0000. pix_rst_n
-should be held low until the PLL has started. A source must pace its video as
-the specification's section on source pacing gives. Two instances share
-nothing but their input stream.
+The splitter top holds two instances of ``weywot_ftc`` as hard blocks, one
+for each legacy TMDS output, and they share nothing but their input stream.
+A source must pace its video as the specification's section on
+source pacing gives. The figures in this section come from the run
+Sign-off from a clean checkout, fourth run, on the routed layout of commit
+0da3664, unless another run is named.
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The block is 214.65 by 143.10 um, with its origin at the lower left corner,
+and is blocked on every layer from M1 to M9. Data enters at the west edge
+and leaves at the east edge. Each signal pin is a shape of 84 by 24 nm on M4
+or 24 by 84 nm on M5 at the die edge. The table gives the pins of each edge
+from its south or west end, with the span of the pin centres along the edge,
+read from the LEF view. Every pin with its position is listed in Pin
+placement, at the end of this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer, pitch
+     - pins, from the south or west end
+     - centres (um)
+   * - west
+     - M4, 2.16 um
+     - frl_rx_data[0] to [11], frl_lane_lock[0], frl_rx_data[12] to [23],
+       frl_lane_lock[1], link_rst_n, link_clk, frl_rx_valid,
+       frl_rx_data[24] to [35], frl_lane_lock[2], frl_rx_data[36] to [47],
+       frl_lane_lock[3] (55 pins)
+     - y 13.212 to 129.852
+   * - east
+     - M4, 1.44 um
+     - tmds_data[0] to [29], pix_clk, pix_rst_n, tmds_ready,
+       tmds_data[30] to [59], pll_lock, pll_freq_load, pll_freq_word[0] to
+       [23] (89 pins)
+     - y 8.172 to 134.892
+   * - north
+     - M5, 1.44 um
+     - cfg_clk, cfg_rst_n, the write address, write data, write response,
+       read address and read data channels, each channel's ports in
+       alphabetical order, cfg_irq (109 pins)
+     - x 29.580 to 185.100
+   * - south
+     - M5, 4.32 um
+     - scan_in[0], scan_out[0] and so on to scan_out[7], scan_mode,
+       scan_clk, scan_en, scan_in[8], scan_out[8] and so on to scan_out[15]
+       (35 pins)
+     - x 33.900 to 180.780
+
+VDD and VSS have no edge pins. Each is a set of M9 straps, 1.6 um wide and
+spanning the core from y 4.311 to 138.789 um, one strap of each rail every
+6.4 um (32 for VDD and 33 for VSS).
+
+Clocks
+~~~~~~
+
+Each functional clock reaches its tree through the clock multiplexer placed
+beside its pin, and scan_clk reaches the three multiplexers through one
+trunk. The functional clocks are asynchronous to each other, and scan_clk
+replaces all three in shift and capture (specification, Clocks and modes). The mean arrival is the sign-off's mean clock latency of
+the registers of each tree, from the pin, midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - pin
+     - period in the constraints
+     - mean arrival at SS, TT, FF (ps)
+   * - link_clk
+     - FRL PHY
+     - west, M4, y 71.532
+     - 1.000 ns
+     - 241.3, 189.5, 162.5
+   * - pix_clk
+     - external fractional PLL
+     - east, M4, y 51.372
+     - 3.333 ns (297 MHz nominal, up to 300 MHz)
+     - 156.2, 118.4, 98.6
+   * - cfg_clk
+     - control fabric
+     - north, M5, x 29.580
+     - 2.000 ns
+     - 137.1, 109.8, 95.5
+   * - scan_clk
+     - tester
+     - south, M5, x 107.340
+     - 10.000 ns
+     - 321.4, 253.4, 218.2 (shift and capture)
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints of each mode assume the budgets below, in ps. An input delay
+is the earliest (min) and latest (max) time after the clock edge at which the
+port changes. A max output delay is the time before the next edge by which
+the port must be valid, and a min output delay of 0 asks the port to hold
+its value up to the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - input delay, min and max
+     - output delay, min and max
+     - counted from
+   * - func
+     - frl_rx_data, frl_rx_valid
+     - 40, 650
+     -
+     - link_clk at its pin
+   * - func
+     - frl_lane_lock
+     -
+     - 0, 650
+     - link_clk at its pin
+   * - func
+     - tmds_ready
+     - 1,500, 1,500
+     -
+     - pix_clk at its mean arrival
+   * - func
+     - tmds_data, pll_freq_word, pll_freq_load
+     -
+     - 0, 1,500
+     - pix_clk at its mean arrival
+   * - func
+     - s_axi_* inputs
+     - 1,000, 1,000
+     -
+     - cfg_clk at its mean arrival
+   * - func
+     - s_axi_* outputs, cfg_irq
+     -
+     - 0, 1,000
+     - cfg_clk at its mean arrival
+   * - func
+     - link_rst_n, pix_rst_n, cfg_rst_n, pll_lock
+     - at most 1,000 to the synchronizer, no hold check
+     -
+     - the port
+   * - func
+     - scan_in
+     - 0 to 1,000 to the first chain stage
+     -
+     - the port
+   * - func
+     - scan_out
+     -
+     - 0 to 1,000 from the last chain stage
+     - the port
+   * - shift, capture
+     - every input but scan_clk
+     - 0, 2,500
+     -
+     - scan_clk at its mean arrival
+   * - shift, capture
+     - every output
+     -
+     - 0, 2,500
+     - scan_clk at its mean arrival
+
+scan_mode and scan_en are held by the constraints (0 and 0 in func, 1 and 1
+in shift, 1 and 0 in capture). A budget counted from the mean arrival is set
+on the register of that tree which lies nearest the tree's mean arrival
+(``-reference_pin``), which the constraints pick as they are read on the
+routed database. Seen at the block's clock pin, such a budget therefore
+starts the mean arrival of Clocks after the edge. At SS, for example,
+tmds_data is valid at the pin by 3,333 + 156.2 - 1,500 = 1,989.2 ps after
+the pix_clk edge there. The FRL budgets count from the pin, so they hold the
+block's own clock latency. Every input is driven by BUFx4_ASAP7_75t_R and
+every output loads 4 fF, in every mode. A weaker driver or a larger load in
+the top must be timed again with the netlist.
+
+Resets and PLL start-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets are asserted asynchronously and released inside through the
+synchronizer of each domain, so the top adds no reset synchronizer. They may
+be asserted and released in any order, together or apart (specification,
+Resets). Each must stay low for the minimum length of Ports in reset,
+counted while the clocks run, because that length covers the synchronizers
+and the configuration handshake. The PLL must take pll_freq_word while
+pix_rst_n is low, without a strobe or a clock, and afterwards only on a
+pll_freq_load pulse, and must accept every word from 0x480000 to 0x4B0000.
+While pix_rst_n is low the word is 0x4A4000 (297 MHz). At power-up the top
+therefore follows this order:
+
+#. Hold link_rst_n, pix_rst_n and cfg_rst_n low.
+#. Start link_clk and cfg_clk, and let the PLL start at the word on
+   pll_freq_word.
+#. Once pix_clk runs, keep each reset low for its minimum length, then
+   release the three in any order.
+
+The steering loop moves the word only once the synchronized pll_lock is high
+and steer_en is set. In shift and capture the reset ports drive the domain
+resets directly, so the tester drives them under the test-mode budgets.
+
+Power
+~~~~~
+
+The splitter's bumps feed the block from above: 16 um pads on a 50 um pitch
+for each rail, the VSS array 25 um from the VDD array, each pad over M9
+straps of its rail. Sign-off and ``make drop`` model each pad as feed points
+every 2 um along those straps (``power.sources`` in
+``signoff/weywot_ftc.toml``). The pads lie at these centres, in um from the
+block's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+     - pads
+   * - VDD
+     - 33.48, 83.48, 133.48, 183.48
+     - 31.32, 81.32, 131.32
+     - 12
+   * - VSS
+     - 8.48, 58.48, 108.48, 158.48, 208.48
+     - 6.32, 56.32, 106.32
+     - 15
+
+With this feed the static drop at TT is 1.25% on VDD and 1.34% on VSS,
+within the 3% of 0.7 V that the specification gives each rail (Whole
+sign-off, third run, and the same in the fourth clean-checkout run). The
+figure takes each register file at the power of its typical view plus 3 mW
+(``macro_mw`` in ``signoff/weywot_ftc.limits.toml``), 6.6 mW each and
+59.6 mW of the block's 81.5 mW at the workload. A top whose bump array
+lands elsewhere on the block must run the drop again with its own pad
+positions (``bump_vdd`` and ``bump_vss`` in ``flow/settings.tcl``, then
+``make drop``). The 3% belongs to the block alone, and the top's own drop
+adds to it.
+
+Register files
+~~~~~~~~~~~~~~
+
+The nine register files (eight fakeregfile_128x64 and one
+fakeregfile_64x64) are the kit's fake macros. The layout uses the project's
+own copies of their abstracts (specification, Floorplan), which keep size,
+pin names and pitch but draw longer pins and move the supply stripes. The
+GDS holds them as empty cells, and their only timing view is the kit's
+typical one, which the constraints use at every corner with twice the
+cells' derate (0.90 early, 1.10 late). The chip must therefore check the
+pins, obstructions and timing of the real macros against these abstracts.
+Every timing figure through a register file, and every power and drop
+figure that uses their typical power, is an estimate.
+
+Scan
+~~~~
+
+The block has 16 scan chains, each with its own scan_in and scan_out pin on
+the south edge and each within one domain (specification, Test). In shift
+the tester holds scan_mode and scan_en at 1 and clocks scan_clk at 100 MHz,
+which reaches all three trees through the clock multiplexers. In capture
+scan_en is 0. The test-mode budgets of Port budgets apply to every port. The
+length and domain of each chain are listed in Scan chains, at the end of
+this section. ``make scan_shift`` shifts through every chain of the stitched
+netlist, and passed for all 16 in the fourth clean-checkout run.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Every mode meets setup and hold at SS, TT and FF with 5% OCV, but some
+endpoints near the boundary have little margin. The record Timing margins
+of the signed-off layout gives the cause of each and what would give more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - mode, corner, check
+     - slack (ps)
+   * - frl_lane_lock[0], [1] to [3]
+     - func, SS, setup
+     - +2.1, +12.9 to +13.2
+   * - FRL input registers, worst from frl_rx_data[4]
+     - func, SS, setup
+     - +32.9
+   * - frl_lane_lock[3]
+     - shift and capture, FF, hold
+     - +24.3
+   * - first chain stages from scan_in, worst from scan_in[7]
+     - shift and capture, FF, hold
+     - +14.6
+   * - scan paths inside the block buffer
+     - every mode, FF, hold
+     - +4.0
+
+The FRL PHY must need no more than the 650 ps output budget at
+frl_lane_lock, since the block leaves only 2.1 ps of it at SS.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -515,11 +789,9 @@ inputs (s_axi_araddr[1:0], s_axi_awaddr[1:0], s_axi_wdata[31:24] and
 s_axi_wstrb[3]) and the constant outputs (s_axi_rdata[27], [29] and [31]) have
 no arcs either.
 
-In the functional SDC the FRL port budgets count from the clock pin. Every
-other port budget, and every one in shift and capture, counts from a register
-clock pin inside the block (``-reference_pin``) at the mean arrival of its
-tree, so these budgets apply with the netlist and not with the Liberty views.
-Times are in ps and capacitance in fF in the SDC and Liberty files, and in ns
+The budgets that count from a tree's mean arrival (Port budgets) apply with
+the netlist and not with the Liberty views, whose arcs start at the clock
+pins. Times are in ps and capacitance in fF in the SDC and Liberty files, and in ns
 and pF in the SPEF.
 
 ``make check_views`` reads every view but the GDS back in OpenROAD. It fails
@@ -552,3 +824,7 @@ copy of the file that sign-off checks.
 
 OpenSTA 3.1.0 stops with a segmentation fault in ``report_lib_cell`` on these
 views, while timing through them works.
+
+.. include:: pins.rst
+
+.. include:: scan_chains.rst
