@@ -825,6 +825,48 @@ copy of the file that sign-off checks.
 OpenSTA 3.1.0 stops with a segmentation fault in ``report_lib_cell`` on these
 views, while timing through them works.
 
+Own layout checks
+~~~~~~~~~~~~~~~~~
+
+``make check_hold`` reports the two figures that the hand-off must give from
+the routed database and that sign-off does not judge: the share of
+standard-cell area taken by hold buffers and delay cells, and the hold
+slack at TT. ``scripts/hold_report.tcl`` runs in the router on the routed
+database ``build/flow/12_finish.odb`` (``CHECK_STAGE`` names another stage).
+It reads the kit's TT libraries, the register files' typical views and the
+constraints of func, capture and shift, one scene a mode at TT. It extracts
+the routed wires with the platform's RC rules into
+``build/flow/check_12_finish.spef``, reads that file back, propagates the
+clocks and reads the constraints again, so that the test-mode budgets count
+from the mean arrival of the extracted trees.
+
+The hold share counts every cell of the database whose master is a standard
+cell (taps, fillers and register files are not). A cell is a hold cell when
+the hold repair named it (``holdN``) or when its master is a delay cell
+(``HB*`` or ``DLY*``), wherever it stands. The check passes when the share
+is under 8% and the worst TT hold slack of every mode is not negative. On a
+miss it prints a ``MISS`` line for each target, the three worst hold
+endpoints of a failing mode and ``check_hold: N misses``, and make stops with
+an error and the last 20 lines of the log. On a pass make shows the verdict
+line alone. The whole output stays in ``build/flow/check_hold.log``, which
+held these lines in the fourth clean-checkout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``hold cells 9779, 744.2 um2 of 13340.1 um2 standard-cell area: 5.58%``
+     - hold cells, their area, the standard-cell area and the share
+   * - ``hold slack func     typical     17.0 ps``
+     - worst TT hold slack of func on the extracted wires
+   * - ``hold slack capture  typical     12.3 ps``
+     - the same in capture
+   * - ``hold slack shift    typical     12.3 ps``
+     - the same in shift
+   * - ``check_hold: hold cells under 8.0% of the area and typical hold met in every mode``
+     - verdict, all targets met
+
 .. include:: pins.rst
 
 .. include:: scan_chains.rst
