@@ -1,0 +1,124 @@
+Weywot-FTC release 1.0
+======================
+
+Release 1.0 hands over ``weywot_ftc``, the FRL-to-TMDS rate converter of the
+HDMI 2.1 splitter, as one flat routed block in ASAP7 with nine register-file
+macros. It takes four 12 Gbps FRL lanes on a 1.0 GHz link clock and sends
+4K60 8-bit video as three TMDS lanes on the pixel clock of an external PLL.
+Ports, registers and the rules for the top are given in the interface
+specification (Weywot-FTC interface), whose section Integration is written
+for the chip team.
+
+Release run: to be recorded
+
+The sign-off command passes on the routed layout (``SIGNOFF PASS``, 28
+checks, in the run Sign-off from a clean checkout, fourth run). The block is
+not signed off in full, because ``make signoff`` ends with an error on one
+of the project's own checks, the clock latency of the FRL port registers
+(Known limits).
+
+Views
+-----
+
+``make views`` writes the views of the final routed database into
+``build/views``. The interface specification (Integration, Hand-off views)
+gives how each is made and what it leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``weywot_ftc.gds``
+   * - abstract
+     - ``weywot_ftc.lef``
+   * - timing at SS, TT and FF
+     - ``weywot_ftc_ss.lib``, ``weywot_ftc_tt.lib``, ``weywot_ftc_ff.lib``
+   * - netlist
+     - ``weywot_ftc.v``
+   * - parasitics
+     - ``weywot_ftc.spef``
+   * - constraints of func, shift and capture
+     - ``weywot_ftc_func.sdc``, ``weywot_ftc_shift.sdc``,
+       ``weywot_ftc_capture.sdc``
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, ``make signoff`` synthesizes the RTL, runs every
+layout stage to the merged GDS, writes the views, runs the whole sign-off
+and then the own checks, among them ``make check_views``. In a build folder
+that already holds the routed database, ``make views`` writes the views
+alone and ``make check_views`` reads every view but the GDS back and
+compares it with the final DEF. Stages follow the content of their sources,
+so only what changed is built again.
+
+Tools
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - tool
+     - used for
+     - version
+   * - ``signoff``
+     - the sign-off command, configured in ``signoff/``
+     - 1.6d
+   * - OpenROAD
+     - view read-backs, layout checks and pictures
+     - 26Q2
+   * - Verilator
+     - testbench and gate-level runs of the sign-off command
+     - 5.046
+   * - KLayout
+     - GDS merge
+     - 0.30.8
+   * - ASAP7 platform of OpenROAD-flow-scripts
+     - cell libraries, LEF, RC rules and the register files' views, in
+       ``$FLOW_HOME``
+     -
+
+The tools that run synthesis, layout, simulation and equivalence are named
+only in ``tools/``, whose README gives their versions and the step that
+each runs.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - effect
+     - recorded in
+   * - thin timing margins
+     - setup +2.1 ps at frl_lane_lock[0] (func, SS), hold +4.0 ps on scan
+       paths of the block buffer (FF), test-mode hold +24.3 ps at
+       frl_lane_lock[3] and +14.6 ps after scan_in[7] (FF)
+     - Timing margins of the signed-off layout
+   * - FRL port registers
+     - clocked at up to 246.8 ps at SS against the specification's 200 ps,
+       where ``make signoff`` fails
+     - Clock tree targets, ``signoff/pending``
+   * - typical-only register-file view
+     - timing through the register files, and the power and static drop
+       that take their typical power, are estimates at every corner
+     - Power grid and register-file abstracts
+   * - own register-file abstracts
+     - the pins and obstructions of the real macros must be checked against
+       the project's copies of the kit's fake macros
+     - Power grid and register-file abstracts
+   * - locked cell limit
+     - the locked limits allow 100,000 cells where about 50,000 are planned
+       (53,839 synthesized)
+     - ``signoff/pending``
+   * - mutant survivors
+     - two of 30 mutants survive, and the run state's skip and black-word
+       branches are never reached by the testbench
+     - Checks for the mutant survivors
+
+The test-mode hold of the lane-lock outputs depends on where the link
+tree's mean falls, so any change to the link tree must time them again
+(record FRL lane-lock outputs in shift and capture).
