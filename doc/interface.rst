@@ -437,8 +437,8 @@ and is blocked on every layer from M1 to M9. Data enters at the west edge
 and leaves at the east edge. Each signal pin is a shape of 84 by 24 nm on M4
 or 24 by 84 nm on M5 at the die edge. The table gives the pins of each edge
 from its south or west end, with the span of the pin centres along the edge,
-read from the LEF view. Every pin with its position is listed in Pin
-placement, at the end of this section.
+read from the LEF view. The table in Pin placement, at the end of this
+section, lists the pins one by one.
 
 .. list-table::
    :header-rows: 1
@@ -682,10 +682,10 @@ The block has 16 scan chains, each with its own scan_in and scan_out pin on
 the south edge and each within one domain (specification, Test). In shift
 the tester holds scan_mode and scan_en at 1 and clocks scan_clk at 100 MHz,
 which reaches all three trees through the clock multiplexers. In capture
-scan_en is 0. The test-mode budgets of Port budgets apply to every port. The
-length and domain of each chain are listed in Scan chains, at the end of
-this section. ``make scan_shift`` shifts through every chain of the stitched
-netlist, and passed for all 16 in the fourth clean-checkout run.
+scan_en is 0. The test-mode budgets of Port budgets apply to every port but
+scan_clk. The chains are listed in Scan chains, at the end of this section.
+``make scan_shift`` shifts through every chain of the stitched netlist, and
+passed for all 16 in the fourth clean-checkout run.
 
 Timing margins
 ~~~~~~~~~~~~~~
