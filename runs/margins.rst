@@ -71,8 +71,9 @@ leave by 320 ps (the 1,000 ps period less 30 ps of uncertainty and the
     arrival 317.9, required 320.0, slack +2.1
 
 The cells are SLVT already, so latency is the only large term. Lane 0's
-register is clocked 13 ps later than those of lanes 1 to 3 (235.0 and
-236.4 ps at SS). Its branch passes clkbuf_leaf_0, a 19-load buffer, and the
+register is clocked about 13 ps later than those of lanes 1 to 3 (235.0 ps
+for lane 1 and 236.4 ps for lane 3 at SS, lane 2 alike by its slack). Its
+branch passes clkbuf_leaf_0, a 19-load buffer, and the
 BUFx8 clkbuf_4_8_0 (39.0 ps), where lane 1's passes clkbuf_3_0_0 and the
 BUFx12f clkbuf_4_4_0 (27.6 ps). Feeding lane 0's port buffer from the branch
 of lanes 1 to 3 would give it up to 13 ps, an estimate from these delays
