@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault
+.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault margins
 
 # no control output unknown after reset, from X
 RESET_X_DIR = build/reset_x
@@ -73,3 +73,11 @@ check_clock_tree_fault: $(FLOW_DIR)/12_finish.odb scripts/clock_tree.tcl tests/c
 		echo "check_clock_tree passed on the fault"; exit 1; fi
 	grep -E '^(MISS|check_)' $(CLOCK_FAULT_DIR)/check.log
 	grep -q '^MISS FRL output register .* (functional output budget)$$' $(CLOCK_FAULT_DIR)/check.log
+
+# worst endpoints of the whole sign-off, kept in runs/
+MARGINS_RUN ?= build/signoff_full
+MARGINS_NAME ?= $(MARGINS_RUN)
+
+margins:
+	python3 scripts/worst_endpoints.py $(MARGINS_RUN) --name "$(MARGINS_NAME)" > build/margins.txt
+	mv build/margins.txt runs/margins.txt
