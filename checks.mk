@@ -32,6 +32,7 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tes
 
 # the sign-off command's function checks, each group in its own folder
 SIGNOFF_CONFIG = signoff/weywot_ftc.toml
+SIGNOFF_FLAGS ?=
 
 bench_check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
@@ -46,10 +47,11 @@ early: $(FLOW_DIR)/early.def
 ci: bench_check ci_flow reset_x early
 
 # everything from a clean checkout to GDS, then the whole sign-off and the
-# own checks, each run to its end whatever the others gave
+# own checks, each run to its end whatever the others gave; SIGNOFF_FLAGS=--release
+# applies the release bars to the whole run
 signoff: ci_flow gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) -k check_layout check_views scan_shift reset_x || status=1; \
 	exit $$status
 
