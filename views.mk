@@ -11,7 +11,7 @@ VIEW_SDCS = $(addprefix $(VIEW_BASE)_,$(addsuffix .sdc,$(MODES)))
 VIEW_LIBS = $(addprefix $(VIEW_BASE)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 VIEW_FILES = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_SDCS) $(VIEW_LIBS)
 
-.PHONY: views check_views
+.PHONY: views check_views scan_table
 
 views: $(VIEW_FILES)
 
@@ -57,3 +57,13 @@ $(VIEWS_WORK)/check_model_%.ok: $(call digest,scripts/check_view_model.tcl) $(VI
 # and the corner checks write.
 check_views: scripts/check_view_ports.tcl $(VIEW_CHECKS)
 	tclsh scripts/check_view_ports.tcl
+
+# the scan chain table for integration, traced on the routed layout
+SCAN_DEF ?= $(FLOW_DIR)/final.def
+TABLE_THREADS = 4
+
+scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl
+	mkdir -p build
+	SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=doc/scan_chains.rst $(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl \
+		> build/scan_table.log 2>&1 || { grep -E '^(MISS|scan_table:)' build/scan_table.log || tail -5 build/scan_table.log; exit 1; }
+	grep '^scan_table:' build/scan_table.log
