@@ -11,7 +11,7 @@ VIEW_SDCS = $(addprefix $(VIEW_BASE)_,$(addsuffix .sdc,$(MODES)))
 VIEW_LIBS = $(addprefix $(VIEW_BASE)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 VIEW_FILES = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_SDCS) $(VIEW_LIBS)
 
-.PHONY: views check_views scan_table
+.PHONY: views check_views scan_table pin_table
 
 views: $(VIEW_FILES)
 
@@ -67,3 +67,9 @@ scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl
 	SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=doc/scan_chains.rst $(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl \
 		> build/scan_table.log 2>&1 || { grep -E '^(MISS|scan_table:)' build/scan_table.log || tail -5 build/scan_table.log; exit 1; }
 	grep '^scan_table:' build/scan_table.log
+
+# the pin table for integration, from the block LEF view
+PIN_LEF ?= $(VIEW_BASE).lef
+
+pin_table: $(PIN_LEF) scripts/pin_table.py
+	python3 scripts/pin_table.py $(PIN_LEF) doc/pins.rst
