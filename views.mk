@@ -11,7 +11,7 @@ VIEW_SDCS = $(addprefix $(VIEW_BASE)_,$(addsuffix .sdc,$(MODES)))
 VIEW_LIBS = $(addprefix $(VIEW_BASE)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 VIEW_FILES = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_SDCS) $(VIEW_LIBS)
 
-.PHONY: views check_views
+.PHONY: views check_views scan_table pin_table
 
 views: $(VIEW_FILES)
 
@@ -81,3 +81,19 @@ check_views_fault: $(VIEW_CHECKS)
 		echo "check_view_ports passed on the fault"; exit 1; fi
 	grep -E '^(MISS|check_)' $(VIEWS_FAULT)/check.log
 	grep -q -E '^MISS slack of the ports timed from the clock pin differs by up to [0-9.]+ ps between the ff view and the block \(frl_lane_lock.0.\)$$' $(VIEWS_FAULT)/check.log
+
+# the scan chain table for integration, traced on the routed layout
+SCAN_DEF ?= $(FLOW_DIR)/final.def
+TABLE_THREADS = 4
+
+scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl
+	mkdir -p build
+	SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=doc/scan_chains.rst $(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl \
+		> build/scan_table.log 2>&1 || { grep -E '^(MISS|scan_table:)' build/scan_table.log || tail -5 build/scan_table.log; exit 1; }
+	grep '^scan_table:' build/scan_table.log
+
+# the pin table for integration, from the block LEF view
+PIN_LEF ?= $(VIEW_BASE).lef
+
+pin_table: $(PIN_LEF) scripts/pin_table.py
+	python3 scripts/pin_table.py $(PIN_LEF) doc/pins.rst
