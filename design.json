@@ -92,8 +92,7 @@
       "+test=handshake",
       "+test=startup",
       "+test=islands",
-      "+test=fast",
-      "+test=slow",
+      "+test=steering",
       "+test=pacing",
       "+test=registers"
     ]

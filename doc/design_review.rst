@@ -58,14 +58,14 @@ up from the design work itself.
      - pix_clk was timed at 297 MHz, so a source 0.5% fast either overflows
        the buffer or runs the PLL above the timed frequency.
      - pix_clk is timed at 3.333 ns and the word is clamped at 300 MHz.
-     - bench runs ``test=fast`` and ``test=slow``; func SDC
+     - bench run ``test=steering``; func SDC
    * - R7
      - medium
      - The fill was sampled on every line, and vertical blanking lines read
        low and slowed the PLL.
      - The fill is sampled only on active lines and the loop holds through
        vertical blanking.
-     - bench runs ``test=fast`` and ``test=slow``
+     - bench run ``test=steering``
    * - R8
      - medium
      - The first line after start-up started without fill margin and
