@@ -94,6 +94,7 @@
       "+test=islands",
       "+test=steering",
       "+test=pacing",
+      "+test=pointer",
       "+test=registers"
     ]
   },
