@@ -92,9 +92,9 @@
       "+test=handshake",
       "+test=startup",
       "+test=islands",
-      "+test=fast",
-      "+test=slow",
+      "+test=steering",
       "+test=pacing",
+      "+test=pointer",
       "+test=registers"
     ]
   },
