@@ -168,10 +168,26 @@ up from the design work itself.
      - ``make check_clock_tree``; sign-off's clocks and slack checks
    * - D4
      - medium
-     - No bench run reaches the run state's branches that skip words or send
+     - No bench run reached the run state's branches that skip words or send
        them black when the read pointer is off a line's first word, nor the
        wait state's discard of a record behind the pointer, so the behaviour
-       of row S1 at those branches is not tested. No legal or error input
-       was found that leads there.
-     - Not fixed. Listed as a gap of the testbench.
-     - none (coverage shows the branches unreached)
+       of row S1 at those branches was untested. With the set point of those
+       runs every next record was held long before the line's last word was
+       read.
+     - No design change. A run now holds the next record back with islands
+       sent late, so that a line that lost its last word reads the next
+       line's first word. The specification states the wait state's discard
+       and which pixel pairs go black.
+     - bench run ``test=pointer``
+   * - D5
+     - low
+     - A late island whose position record reaches the queue head in the
+       last cycle of a line is fetched there and stays staged into the next
+       line until its old position passes. By the RTL, that line's own
+       islands cannot be fetched meanwhile. When the stale island is dropped
+       in the cycle in which the next line's pixel 0 discards another late
+       position record, one pulse stands for both, and LATE_ISLAND counts
+       one island for two.
+     - Open. The RTL is unchanged.
+     - bench run ``test=pointer`` given ``+period_ns=1.002`` fails on the
+       LATE_ISLAND count; at 1 ns the run does not meet the case

@@ -690,11 +690,20 @@ The generator has three states.
   record with the active flag is there. The generator then waits until its
   configuration has arrived, video_en is set, tmds_ready is high, the
   record's first word is available and the fill has reached the set point.
-  It then starts the raster at pixel 0 of that record's line and enters Run.
+  Meanwhile the read pointer is moved to the record's first word, one word
+  a cycle. An active line record whose first word the pointer has already
+  passed (because the line before it read on into its words) is discarded
+  as well, and the pointer stays where it is. The generator then starts
+  the raster at pixel 0 of the held record's line and enters Run.
   The set point must be reachable with the video of the lines whose records
   fit in the queue behind the held record. A larger set point waits for
   ever, because later line records are dropped and the parser then writes
-  no video.
+  no video. The set point must also cover the spread in the delay of line
+  records, because the raster keeps the phase at which it started and every
+  later record must be at the queue head by its pixel 0. The corrector's
+  block release alone spreads that delay over about 20 pix cycles at
+  12 Gbps, and a set point of 256 bytes let records arrive late in the
+  pointer run's traffic (run record Survivors 9 and 28).
 - Run. The next line record is taken from the queue head as soon as it
   arrives during the previous line, so that the islands behind it can be
   staged before its pixel 0. At pixel 0 it must be a line record for exactly
@@ -707,14 +716,16 @@ The generator has three states.
   carries video. During the blanking of an
   active line, the read pointer is moved to the record's first word. If it
   lies d words ahead (as a signed 11-bit distance), d words are skipped, one a
-  cycle. If the pointer is already d words past it, it stays, and the first d
-  words of pixels of the line are sent as black, so that a lost word costs at
-  most that line and the first pixels of the next. During active video two pixels are read per cycle from the
-  byte stream, which holds ceil(3 h_active / 8) words a line. Reads stop at
-  the first word of the next line when its record is already held. A pixel
-  pair whose six bytes have not arrived is sent black, UNDERRUN rises by two,
-  and the stream does not advance. Words that the line leaves
-  unread are skipped at the next line.
+  cycle. If the pointer is already d words past it, it stays, and the pixel
+  pairs that start in the first d words of the line are sent black and
+  counted in UNDERRUN, so that a lost word costs at most that line and the
+  first pixels of the next. During active video two pixels are read per
+  cycle from the byte stream, which holds ceil(3 h_active / 8) words a line.
+  Reads stop at the first word of the next line when its record is already
+  held. When it is not, a line that lost words reads on into the next line's
+  words, up to its own count of words. A pixel pair whose six bytes have not
+  arrived is sent black, UNDERRUN rises by two, and the stream does not
+  advance. Words that the line leaves unread are skipped at the next line.
 - Islands. After a line record, the island records behind it belong to that
   line. Each is sent when the raster reaches its pixel position, if island_en
   is set. An island occupies 44 characters (22 cycles): an 8-character
