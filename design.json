@@ -94,7 +94,7 @@
       "+test=islands",
       "+test=steering",
       "+test=pacing",
-      "+test=pointer",
+      "+test=pointer +period_ns=1.002",
       "+test=registers"
     ]
   },

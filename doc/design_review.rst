@@ -191,6 +191,10 @@ up from the design work itself.
        in the cycle in which the next line's pixel 0 discards another late
        position record, one pulse stands for both, and LATE_ISLAND counts
        one island for two.
-     - Open. The RTL is unchanged.
-     - bench run ``test=pointer`` given ``+period_ns=1.002`` fails on the
-       LATE_ISLAND count; at 1 ns the run does not meet the case
+     - Fixed. The timing generator fetches no island record in a line's
+       last cycle unless the next line's record is held, so such a position
+       record stays at the head and is discarded and counted at the next
+       pixel 0. The run's link period is now 1.002 ns, where the frozen RTL
+       failed it (LATE_ISLAND rose by 9, expected 10). With the fix it
+       passes at every period from 0.990 to 1.010 ns in steps of 2 ps.
+     - bench run ``test=pointer`` (``+period_ns=1.002``)

@@ -736,8 +736,11 @@ The generator has three states.
   the video preamble, and on blanking lines at most h_total - 48. An island
   whose position the raster has already passed, or is reached while another
   island is being sent, or lies beyond those bounds, is discarded and
-  counted as late. With island_en clear, islands are discarded without
-  being counted.
+  counted as late. Each such island counts once. A position record that
+  first reaches the queue head in the last cycle of a line, with no record
+  of the next line held, is not staged there. It is discarded as late at
+  the next pixel 0, so that it is never taken for an island of the next
+  line. With island_en clear, islands are discarded without being counted.
 
 The video preamble (8 characters) and the video guard band (2 characters)
 take the last five cycles of the blanking of every active line. hsync is

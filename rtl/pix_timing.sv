@@ -189,7 +189,11 @@ module pix_timing (
     logic fetch_stray;
     logic go;
 
-    assign fetch_allowed = pend_valid || (running && !record_due);
+    // A position record that reaches the head in a line's last cycle, with no
+    // record of the next line held, is left to pixel 0 of the next line, where
+    // it is discarded as late. Fetched here, it would be taken for an island
+    // of the next line once the raster wraps.
+    assign fetch_allowed = pend_valid || (running && !record_due && !line_end);
     assign collecting = (stage_count != 3'd0) && (stage_count != 3'd5);
     assign fetch_position = fetch_allowed && head_is_position && (stage_count == 3'd0);
     assign fetch_sub = fetch_allowed && head_is_sub && collecting;

@@ -169,13 +169,22 @@ passed and stays staged into line 4. It is dropped at ``hp`` 9
 (15,206.768 ns), in the cycle in which the pixel-0 discard (``due_discard``)
 takes another position record, and ``late_island`` is one pulse for both.
 The specification counts every island discarded as late. This is row D5 of
-the design review, and it stays open. The trials at set points of 352, 480
-and 608 bytes failed the same way.
+the design review. The trials at set points of 352, 480 and 608 bytes failed
+the same way.
+
+The timing generator now fetches no island record in a line's last cycle
+unless the next line's record is held. The record then stays at the head
+and the pixel-0 discard takes it and counts it. With that change the
+pointer run passed at 0.990 to 1.010 ns in steps of 2 ps (seed 1, the
+bench built by Verilator outside the sign-off command), and its entry in
+the run list now carries ``+period_ns=1.002``. The whole sign-off of the
+rebuilt layout ran the run list with the change (record Sign-off from a
+clean checkout).
 
 Not run
 -------
 
 The gate-level check was not run. Its random starts move the clocks'
 phases, and the pointer run may then meet the late-island case above and
-fail on LATE_ISLAND. The whole sign-off was not run, and the RTL was not
-changed for the late-island case.
+fail on LATE_ISLAND. The whole sign-off was not run on this branch. Both
+ran later on the rebuilt layout with the change above.
