@@ -216,6 +216,7 @@ foreach inst [$block getInsts] {
 # that feeds the nearest leaf, so that it sits at the depth of the registers
 # without loading their leaf.
 set index 0
+set macro_feeds {}
 foreach entry $macro_pins {
     lassign $entry iterm root
     lassign [lmap value [$iterm getAvgXY] { um $value }] - pin_x pin_y
@@ -237,7 +238,22 @@ foreach entry $macro_pins {
     $iterm connect $net
     puts [format "macro %s/%s from %s, beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$parent getName] [$leaf_buffer getName]]
+    dict incr macro_feeds [$parent getName]
     incr index
+}
+
+# The builder sized each tree buffer for its own loads. A net that now also
+# feeds two or more macro buffers takes the root buffer as its driver, or
+# its branch comes late: seven write clocks on one BUFx8 put the latest
+# link_clk registers, and scan_clk's insertion delay, 20 ps later.
+dict for {name count} $macro_feeds {
+    if {$count < 2} continue
+    set driver [driver_of [$block findNet $name]]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $clock_root_buffer} continue
+    $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    puts "macro feed $name: [$inst getName] from $master to $clock_root_buffer for $count macro buffers"
 }
 global_connect
 

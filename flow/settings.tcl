@@ -146,7 +146,11 @@ set port_register_buffer BUFx8_ASAP7_75t_SL
 set flow_modes {func capture shift}
 set repair_corners {SS FF}
 set setup_margin 10
-set hold_margin 10
+
+# Most hold cells go on the scan hops from QN to SI. With a 10 ps margin
+# ahead of routing they took 8.2% of the cell area, over the 8% allowed;
+# the routed repair below mends what the smaller margin leaves.
+set hold_margin 5
 
 # Clock nets route on M6 and M7, the signal layers of least resistance
 # (about 12 ohm/um against 20 on M4 and M5). Most of the link tree's latency
