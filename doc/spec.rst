@@ -986,7 +986,8 @@ Clock trees
 Each functional tree starts at its clock multiplexer, placed beside its clock
 pin, and its nets route on M6 and M7, the signal layers of least resistance.
 The register files' clock pins hang on buffers of their own at the depth of
-the register leaves of their domain. The four registers that drive
+the register leaves of their domain, and a tree net that feeds two or more
+of them is driven by the root buffer (BUFx24). The four registers that drive
 frl_lane_lock get a buffer of their own beside them at the depth of their
 leaf, because the FRL output budget leaves little clock latency, and sign-off
 allows every FRL port register at most 50 ps from the link tree's mean
@@ -1021,7 +1022,7 @@ that mean plus the hold uncertainty. The window lies between these two
 edges. Its place depends on the routed output paths, so it is derived from
 the routed layout, and ``make check_clock_tree`` measures both edges for
 each of the four registers. On the signed-off layout (record Sign-off from a
-clean checkout, fourth run) it measured:
+clean checkout, fifth run) it measured:
 
 .. list-table::
    :header-rows: 1
@@ -1033,33 +1034,32 @@ clean checkout, fourth run) it measured:
      - earliest at FF (ps)
      - window in link_clk terms at SS (ps)
    * - frl_lane_lock[0]
-     - 229.1
-     - 231.5
-     - 215.9
-     - 203.5
-     - 210.8 to 231.5
+     - 214.0
+     - 221.7
+     - 214.8
+     - 195.9
+     - 187.2 to 221.7
    * - frl_lane_lock[1]
-     - 217.2
-     - 231.7
-     - 209.2
-     - 200.1
-     - 204.0 to 231.7
+     - 213.1
+     - 226.8
+     - 213.9
+     - 198.6
+     - 191.3 to 226.8
    * - frl_lane_lock[2]
-     - 219.2
-     - 233.6
-     - 210.9
-     - 201.7
-     - 205.8 to 233.6
+     - 212.8
+     - 227.3
+     - 214.3
+     - 199.5
+     - 192.0 to 227.3
    * - frl_lane_lock[3]
-     - 218.3
-     - 232.8
-     - 209.3
-     - 201.4
-     - 206.8 to 232.8
+     - 212.8
+     - 228.8
+     - 214.2
+     - 200.4
+     - 193.4 to 228.8
 
 The last column moves the FF edge to SS by the ratio of the register's own
-link_clk latencies at the two corners. The window is about 20 to 28 ps wide,
-less than the 35 ps that the smallest hold cell adds at SS, so hold repair
-cannot move an output path into it. The 56 FRL port registers lie between
-217.2 and 246.8 ps at SS, against a link mean of 241.6 ps, and between 149.3
-and 166.4 ps at FF, against 162.3 ps.
+link_clk latencies at the two corners. The window is about 34 ps wide, and
+the registers sit near its middle, 8 to 16 ps inside its late edge. The 56
+FRL port registers lie between 212.8 and 231.1 ps at SS, against a link mean
+of 236.8 ps, and between 150.2 and 161.5 ps at FF, against 160.2 ps.
