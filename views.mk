@@ -36,7 +36,7 @@ $(VIEW_BASE)_%.lib: $(call digest,flow/timing_model.tcl flow/scenes.tcl) $(FLOW_
 
 # read-backs of the views in the open timer, one session a mode and a corner
 VIEW_CHECKS = $(addprefix $(VIEWS_WORK)/check_block_,$(addsuffix .ok,$(MODES))) $(addprefix $(VIEWS_WORK)/check_model_,$(addsuffix .ok,$(VIEW_CORNERS))) \
-	$(VIEWS_WORK)/check_corner_tt.ok $(VIEWS_WORK)/check_corner_ff.ok
+	$(addprefix $(VIEWS_WORK)/check_corner_,$(addsuffix .ok,$(VIEW_CORNERS)))
 VIEW_CHECK_COMMON = $(call digest,scripts/view_checks.tcl flow/scenes.tcl) $(FLOW_DIR)/final.def $(FLOW_COMMON)
 
 # $(1): script, $(2): log
@@ -50,10 +50,10 @@ $(VIEWS_WORK)/check_block_%.ok: $(call digest,scripts/check_view_block.tcl) $(VI
 	CHECK_MODE=$* $(call view_check,scripts/check_view_block.tcl,$(VIEWS_WORK)/check_block_$*.log)
 	touch $@
 
-# the block's functional port timing at the faster corners; SS comes with
-# the functional block check
-$(VIEWS_WORK)/check_corner_%.ok: $(call digest,scripts/check_view_block.tcl) $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_BASE)_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
-	CHECK_MODE=func CHECK_CORNER=$* $(call view_check,scripts/check_view_block.tcl,$(VIEWS_WORK)/check_corner_$*.log)
+# the block's functional port timing at each corner, under the constraints
+# that the timing views were written from
+$(VIEWS_WORK)/check_corner_%.ok: $(call digest,scripts/check_view_block.tcl) $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)
+	CHECK_MODE=func CHECK_CORNER=$* CHECK_TABLES=1 $(call view_check,scripts/check_view_block.tcl,$(VIEWS_WORK)/check_corner_$*.log)
 	touch $@
 
 $(VIEWS_WORK)/check_model_%.ok: $(call digest,scripts/check_view_model.tcl) $(VIEW_BASE).lef $(VIEW_BASE)_%.lib $(VIEW_BASE).v $(VIEW_BASE)_func.sdc $(VIEW_CHECK_COMMON) | $(VIEWS_WORK)

@@ -58,9 +58,18 @@ if {$mode eq "func"} {
 }
 
 # constraints
-checked "$mode constraints read" {read_sdc ${view}_$mode.sdc}
+# The port tables come from the constraints that the timing views were
+# written from, without the driving cells, so that the block and the views
+# are compared alike. With the drivers the inputs differed by up to 20 ps at
+# FF, from the slews that a driver gives into the view's pin capacitance.
+set tables [info exists ::env(CHECK_TABLES)]
+set constraints_file ${view}_$mode.sdc
+if {$tables} {
+    set constraints_file $work_dir/model_func.sdc
+}
+checked "$mode constraints read" {read_sdc $constraints_file}
 puts [format "%s at %s: setup %.1f ps, hold %.1f ps" $mode [string toupper $corner] [worst_slack -max] [worst_slack -min]]
-if {$mode eq "func"} {
+if {$tables} {
     write_port_table $work_dir/ports_block_$corner.txt
 
     # rising clock arrival, early and late, at the reference pins of the

@@ -103,9 +103,11 @@ if {![checked "timing view links with the abstract" {link_design ${design_top}_v
 }
 
 # The reference pins of the port budgets lie inside the block, so the budgets
-# count from the clock ports here. The wrapper is the current design.
+# count from the clock ports here. The driving cells are left out, as when
+# the views were written. The wrapper is the current design.
 regsub -all {\-reference_pin \[get_pins \{[^\}]*\}\] } $constraints {} constraints
 regsub -all -line {^current_design .*$} $constraints {} constraints
+regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 set port_constraints $work_dir/model_ports_$corner.sdc
 set channel [open $port_constraints w]
 puts -nonewline $channel $constraints

@@ -2,7 +2,7 @@ set work_dir $::env(VIEWS_WORK)
 set constraints_file $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_func.sdc
 set corners {ss tt ff}
 set pin_margin 5.0
-set reference_margin 20.0
+set reference_margin 5.0
 set misses 0
 
 proc miss {text} {
@@ -74,9 +74,7 @@ if {![dict size $budgets]} {
 # At each corner a port's slack in the view equals the block's. Budgets that
 # count from a reference pin inside the block count from the clock port in
 # the view, so there the view differs by the pin's clock arrival: late for
-# setup, early for hold, with the sign of the port's direction. Those ports
-# are allowed a wider margin, because the inputs among them came up to 18 ps
-# apart at TT and FF, for a cause not traced, with over 800 ps of slack.
+# setup, early for hold, with the sign of the port's direction.
 foreach corner $corners {
     set worst {pin {0.0 ""} reference {0.0 ""}}
     set compared {pin 0 reference 0}
