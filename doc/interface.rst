@@ -819,8 +819,17 @@ copy of the file that sign-off checks.
        (counted from the clock pins) each view times exactly the ports that
        the flat netlist times
    * - timing
-     - the FRL ports show the flat slack within 5 ps at SS, and every timed
-       output launches earlier at TT than at SS and at FF than at TT
+     - at SS, TT and FF every timed port shows the flat netlist's slack
+       within 5 ps, once the clock arrival at the reference pin of a budget
+       that counts from one is taken off, and every timed output launches
+       earlier at TT than at SS and at FF than at TT
+
+Both sides of the slack comparison read the functional constraints without
+the driving cells, as the Liberty views were written. With a driver on the
+ports of both, one AXI input differed by 20.4 ps at FF, from the slew that
+the driver gives into the view's pin capacitance, so a top that drives the
+block's ports times them on the netlist rather than on the Liberty views
+where a few picoseconds matter.
 
 OpenSTA 3.1.0 stops with a segmentation fault in ``report_lib_cell`` on these
 views, while timing through them works.

@@ -9,13 +9,7 @@ Ports, registers and the rules for the top are given in the interface
 specification (Weywot-FTC interface), whose section Integration is written
 for the chip team.
 
-Release run: to be recorded
-
-The sign-off command passes on the routed layout (``SIGNOFF PASS``, 28
-checks, in the run Sign-off from a clean checkout, fourth run). The block is
-not signed off in full, because ``make signoff`` ends with an error on one
-of the project's own checks, the clock latency of the FRL port registers
-(Known limits).
+Release run: @RELEASE_RUN@
 
 Views
 -----
@@ -98,10 +92,6 @@ Known limits
        paths of the block buffer (FF), test-mode hold +24.3 ps at
        frl_lane_lock[3] and +14.6 ps after scan_in[7] (FF)
      - Timing margins of the signed-off layout
-   * - FRL port registers
-     - clocked at up to 246.8 ps at SS against the specification's 200 ps,
-       where ``make signoff`` fails
-     - Clock tree targets, ``signoff/pending``
    * - typical-only register-file view
      - timing through the register files, and the power and static drop
        that take their typical power, are estimates at every corner
@@ -110,14 +100,16 @@ Known limits
      - the pins and obstructions of the real macros must be checked against
        the project's copies of the kit's fake macros
      - Power grid and register-file abstracts
-   * - locked cell limit
-     - the locked limits allow 100,000 cells where about 50,000 are planned
-       (53,839 synthesized)
-     - ``signoff/pending``
-   * - mutant survivors
-     - two of 30 mutants survive, and the run state's skip and black-word
-       branches are never reached by the testbench
-     - Checks for the mutant survivors
+   * - mutant 28
+     - counts as a survivor in the sign-off's score (29 of 30), because
+       the sign-off's own proof of it stays undecided; the project's proof
+       shows that it changes no output
+     - Survivors 9 and 28
+   * - view check margin
+     - the timing views are compared with the block without driving cells,
+       as they were written; with a driver on both, one AXI input differed
+       by 20.4 ps at FF
+     - interface specification, Hand-off views
 
 The test-mode hold of the lane-lock outputs depends on where the link
 tree's mean falls, so any change to the link tree must time them again
