@@ -426,8 +426,8 @@ The splitter top holds two instances of ``weywot_ftc`` as hard blocks, one
 for each legacy TMDS output, and they share nothing but their input stream.
 A source must pace its video as the specification's section on
 source pacing gives. The figures in this section come from the run
-Sign-off from a clean checkout, fourth run, on the routed layout of commit
-0da3664, unless another run is named.
+Sign-off from a clean checkout, fifth run (the release run of release 1.0),
+on the routed layout of commit f9b1914, unless another run is named.
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
@@ -858,20 +858,20 @@ miss it prints a ``MISS`` line for each target, the three worst hold
 endpoints of a failing mode and ``check_hold: N misses``, and make stops with
 an error and the last 20 lines of the log. On a pass make shows the verdict
 line alone. The whole output stays in ``build/flow/check_hold.log``, which
-held these lines in the fourth clean-checkout run:
+held these lines in the fifth clean-checkout run:
 
 .. list-table::
    :header-rows: 1
 
    * - line
      - meaning
-   * - ``hold cells 9779, 744.2 um2 of 13340.1 um2 standard-cell area: 5.58%``
+   * - ``hold cells 10469, 836.5 um2 of 13450.7 um2 standard-cell area: 6.22%``
      - hold cells, their area, the standard-cell area and the share
-   * - ``hold slack func     typical     17.0 ps``
+   * - ``hold slack func     typical     13.7 ps``
      - worst TT hold slack of func on the extracted wires
-   * - ``hold slack capture  typical     12.3 ps``
+   * - ``hold slack capture  typical     10.1 ps``
      - the same in capture
-   * - ``hold slack shift    typical     12.3 ps``
+   * - ``hold slack shift    typical     10.1 ps``
      - the same in shift
    * - ``check_hold: hold cells under 8.0% of the area and typical hold met in every mode``
      - verdict, all targets met
