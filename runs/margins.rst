@@ -2,14 +2,15 @@ Timing margins of the signed-off layout
 =======================================
 
 The layout of the latest whole sign-off (record Sign-off from a clean
-checkout, fourth run, a fresh clone of 0da3664) meets setup and hold in
-every mode and corner, but with little to spare in a few places.
-``make margins`` runs ``scripts/worst_endpoints.py`` on the sign-off's
-timing folders and writes ``runs/margins.txt``: the ten worst setup and
-hold endpoints of func, shift and capture at SS and FF, and the five worst
-paths from input ports and to output ports, each with its slack, start
-point and path group. The slacks are the sign-off's own (extracted wires,
-5% OCV). The classes below cover every thin endpoint of that file.
+checkout, fifth run, a fresh clone of f9b1914, the rebuild after the
+late-island fix) meets setup and hold in every mode and corner, but with
+little to spare in a few places. ``make margins`` runs
+``scripts/worst_endpoints.py`` on the sign-off's timing folders and writes
+``runs/margins.txt``: the ten worst setup and hold endpoints of func, shift
+and capture at SS and FF, and the five worst paths from input ports and to
+output ports, each with its slack, start point and path group. The slacks
+are the sign-off's own (extracted wires, 5% OCV). The classes below cover
+every thin endpoint of that file.
 
 .. list-table::
    :header-rows: 1
@@ -23,141 +24,143 @@ point and path group. The slacks are the sign-off's own (extracted wires,
    * - lane-lock outputs
      - func, SS, setup
      - frl_lane_lock[0]
-     - +2.1
+     - +5.9
      - clock latency of the register under the 650 ps output budget
-     - lane 0 on the branch of lanes 1 to 3, a link tree with a lower mean
+     - a shorter clock path to the four lane-lock registers
    * - FRL input registers
      - func, SS, setup
-     - u_lane0.bits[4] from frl_rx_data[4]
-     - +32.9
+     - u_lane2.bits[3] from frl_rx_data[27]
+     - +14.7
      - hold cells for the 40 ps minimum input delay
-     - fewer hold cells, a clock nearer the pin
+     - fewer hold cells
    * - scan paths in the block buffer
      - every mode, FF, hold
-     - u_rs.u_cbuf.g_bank[13].g_row[13].data[15] (SI)
-     - +4.0
+     - u_rs.u_cbuf.g_bank[6].g_row[5].data[1] (SI)
+     - +5.9
      - skew between two gated branches, no cell on the path
      - a larger hold margin on the routed wires
    * - test-mode outputs
      - shift and capture, FF, hold
      - frl_lane_lock[3]
-     - +24.3
-     - lane-lock register ahead of the tester's reference register
-     - a link tree with a lower mean
+     - +27.1
+     - lane-lock register against the register at the mean scan_clk
+       arrival (path not read)
+     - a later lane-lock clock at FF
    * - test-mode scan inputs
      - shift and capture, FF, hold
-     - u_rs.u_cbuf.g_bank[11].g_row[9].data[44] from scan_in[7]
-     - +14.6
-     - first chain stage 38 ps after the reference register
-     - more hold cells
+     - u_rs.u_cbuf.g_bank[14].g_row[8].data[46] from scan_in[9]
+     - +12.1
+     - path not read
+     - more hold cells on the scan inputs
 
-Everything else has room: func setup at FF is at least +109.3 ps (the same
-lane-lock outputs), hold at SS at least +30.3 ps, and setup in shift and
-capture at least +6,007 ps (pix_rst_n to u_lbuf.rd_ptr[9] under the 2.5 ns
-tester budget).
+Everything else has room. Func setup at FF is at least +105.3 ps (the same
+lane-lock outputs) and hold at SS at least +20.3 ps (a block buffer scan path
+into u_rs.u_cbuf.g_bank[4].g_row[1].data[63]). In func mode scan_in[15]
+keeps +27.3 ps of hold at FF into u_timing.word[1][23] under its 0 ps
+minimum delay, with one BUFx2 hold cell after the input buffer. Setup in
+shift and capture is at least +5,907.0 ps (pix_rst_n to u_timing.word[1][43]
+under the 2.5 ns input delay of the 10 ns scan_clk period).
+
+Compared with the fourth run, the layout before the fix, the thinnest setup
+rose from +2.1 to +5.9 ps and the thinnest hold from +4.0 to +5.9 ps. The FRL
+inputs lost 18.2 ps of setup (+32.9 before), test-mode output hold gained
+2.8 ps and the scan inputs lost 2.5 ps.
 
 Lane-lock outputs
 -----------------
 
-The FRL output budget counts from the clock at the pin, so the whole
-latency of the lane-lock register adds to the data path. At SS the data must
-leave by 320 ps (the 1,000 ps period less 30 ps of uncertainty and the
-650 ps output delay)::
+The FRL output budget counts from the clock at the pin, so the whole latency
+of the lane-lock register adds to the data path. At SS the data must leave by
+320 ps (the 1,000 ps period less 30 ps of uncertainty and the 650 ps output
+delay)::
 
-    u_lane0.locked/CLK              248.4 ps
-    clock to QN (SDFHx4, SLVT)       43.8
-    inverter and port buffer         24.8
-    port wire                         0.9
-    arrival 317.9, required 320.0, slack +2.1
+    u_lane0.locked/CLK              235.2 ps
+    clock to QN (SDFHx4, SLVT)       46.7
+    inverter (INVx6)                  8.6
+    port buffer (BUFx12f)            21.5
+    port wire                         2.1
+    arrival 314.1, required 320.0, slack +5.9
 
-The cells are SLVT already, so latency is the only large term. Lane 0's
-register is clocked about 13 ps later than those of lanes 1 to 3 (235.0 ps
-for lane 1 and 236.4 ps for lane 3 at SS, lane 2 alike by its slack). Its
-branch passes clkbuf_leaf_0, a 19-load buffer, and the
-BUFx8 clkbuf_4_8_0 (39.0 ps), where lane 1's passes clkbuf_3_0_0 and the
-BUFx12f clkbuf_4_4_0 (27.6 ps). Feeding lane 0's port buffer from the branch
-of lanes 1 to 3 would give it up to 13 ps, an estimate from these delays
-that was not run. Any earlier clock for all four registers is bounded by
-test-mode output hold, below.
+Each lane-lock register now has its own BUFx8 clock buffer (clkbuf_port_0
+to clkbuf_port_3) below clkbuf_4_1__f (lanes 0 and 1) or clkbuf_4_2__f
+(lanes 2 and 3), and the four are clocked within 1.3 ps of each other
+(233.9 to 235.2 ps at SS). Lane 0 is the worst because of its output stage.
+Its QN drives 3.5 fF against 2.4 fF for the other lanes, and its inverter
+drives two loads (5.7 fF), so it takes 78.9 ps from clock to pin where
+lane 3 takes 71.9 ps. An output stage like lane 3's would give lane 0 about
+7 ps (estimate from these delays, not run). More than that needs an earlier
+clock for all four registers, which costs test-mode output hold at FF
+(below).
 
 FRL input registers
 -------------------
 
-frl_rx_data[4] arrives at 650 ps and passes the input buffer and twelve hold
-cells (nine BUFx4, three BUFx2), 494 ps at SS, to reach u_lane0.bits[4] at
-1,146.2 ps. The register is clocked at 224.0 ps, so the data is required by
-1,179.0 ps. The hold cells serve FF, where the minimum input delay is 40 ps
-and the register clocks at 173.0 ps. Every FRL input keeps at least
-+40.7 ps of hold at FF (frl_rx_data[31] into u_lane2.bits[7]), 30 ps more
-than the flow's 10 ps hold margin. A BUFx4 hold cell costs 41 ps at SS and
-16.5 ps at FF, so one fewer on each input would leave about 24 ps of hold
-at FF and give about 40 ps of setup at SS (estimate, not run). An earlier
-clock at these registers helps as well, since the hold cells that it saves
-at SS outweigh the latency that it takes from the setup requirement.
+frl_rx_data[27] arrives at 650 ps and passes eight BUFx4 hold cells, the
+input buffer (BUFx2) and four more hold cells (two BUFx4, two BUFx2), 498.2 ps
+at SS, to reach u_lane2.bits[3] at 1,148.2 ps. The register is clocked at
+207.9 ps on the early capture edge (clkbuf_leaf_14, a BUFx8 with 51 loads),
+so with 30 ps of uncertainty and 15 ps of setup time the data is required by
+1,162.9 ps. The hold cells serve FF, where the minimum input delay is 40 ps.
+Every FRL input keeps at least +40.9 ps of hold at FF (frl_rx_data[2] into
+u_lane0.bits[2]). A BUFx4 hold cell takes 41 ps at SS, so one fewer on each
+input would give about 41 ps of setup (estimate, not run). What it would
+take from hold at FF was not read from this run.
 
 Scan paths in the block buffer
 ------------------------------
 
-The worst hold of the block, +4.0 ps at FF, lies on scan paths of the block
-buffer, QN of one row's register straight into SI of the next stage. The
-SI check of a scan flip-flop stays timed in func mode with scan_en low, so
-func, shift and capture share these figures. The two registers hang on
-clock gates under different branches of the link tree::
+The worst hold of the block, +5.9 ps at FF, lies on scan paths of the block
+buffer, QN of one row's register straight into SI of the next stage. The SI
+check of a scan flip-flop stays timed in func mode with scan_en low, so func,
+shift and capture share these figures. The two rows hang on their own clock
+gates below clkbuf_leaf_6__2070_::
 
-    launch  u_rs.u_cbuf.g_bank[13].g_row[9].data[15]/CLK    145.1 ps
-    clock to QN, wire to SI                                   40.8     arrival 185.9
-    capture u_rs.u_cbuf.g_bank[13].g_row[13].data[15]/CLK   178.2
-    uncertainty +8.0, CRPR -9.6, hold time +5.3                        required 181.9
+    launch  u_rs.u_cbuf.g_bank[6].g_row[4].data[1]/CLK     144.6 ps
+    clock to QN, wire to SI                                 42.0     arrival 186.6
+    capture u_rs.u_cbuf.g_bank[6].g_row[5].data[1]/CLK     180.9
+    uncertainty +8.0, CRPR -15.1, hold time +6.8                     required 180.7
 
-The 33 ps of skew between the two gated branches is the limit. The routed
-repair of the ECO stage works to a 3 ps hold margin, and the ten worst of
-these paths stopped between 4.0 and 6.1 ps. A larger routed margin would
-lift them at no cost to setup, since the same paths keep more than 500 ps
-of setup in func at SS. Hold cells take 5.58% of the standard-cell area,
-against 8% allowed.
+Below the common buffer the capture branch takes 86.7 ps and the launch
+branch 65.4 ps, and the 21.3 ps of skew is the limit. The routed repair works
+to a 3 ps hold margin, and the ten worst of these paths stop between 5.9 and
+6.6 ps. A larger routed margin would lift them. Their setup was not read.
+The router's hold cells take 6.22% of the standard-cell area against 8%
+allowed (record Rebuild after the late-island fix).
 
 Test-mode outputs and scan inputs
 ---------------------------------
 
 In shift and capture every port budget counts from the register nearest the
-mean scan_clk arrival (218.2 ps at FF), u_rs.u_cbuf.g_bank[15].g_row[14].data[2],
-whose early clock arrives at 201.7 ps. frl_lane_lock[3] at FF::
-
-    launch  u_lane3.locked/CLK (early)                       198.2 ps
-    clock to QN, inverter, port buffer and wire               35.8     arrival 234.0
-    reference 201.7, uncertainty +8.0, output delay 0                  required 209.7
-    slack +24.3
-
-A lane-lock register clocked earlier by some time at FF loses the same time
-here, so the two lane-lock classes pull against each other: lane 3 could
-move about 24 ps earlier at FF, and lane 0 only 2.1 ps later at SS. Only a
-link tree whose mean lies nearer the lane-lock registers gives both, as the
-records FRL lane-lock outputs in shift and capture and Clock tree targets
-found.
-
-scan_in[7] reaches the first stage of its chain, clocked at 239.7 ps, 38 ps
-after the reference register, through the input buffer and five BUFx2 hold
-cells (69 ps at FF), which leave +14.6 ps. In func mode the same paths keep
-more than 770 ps of setup under their 1 ns bound, so more hold cells on the
-scan inputs cost nothing.
+mean scan_clk arrival. frl_lane_lock[3] has +27.1 ps of hold at FF (lanes 2,
+1 and 0 +28.0, +28.8 and +32.3 ps), and +41.9 ps at SS. A lane-lock register
+clocked earlier at FF loses the same time here, so the two lane-lock classes
+pull against each other. scan_in[9] reaches the first stage of its chain,
+u_rs.u_cbuf.g_bank[14].g_row[8].data[46], with +12.1 ps of hold at FF, and
+scan_in[11], [7], [1] and [13] follow within 1.1 ps. Neither path is among
+the reports' paths, so their clock arrivals and cells were not read.
 
 How the figures were read
 -------------------------
 
-The sign-off keeps five path reports for each path group, which hold the
-lane 0 output and the FRL input setup paths at SS and the block buffer's
-scan path at FF. The other paths above (lanes 1 and 3 at SS, the FRL input
-hold and the test-mode paths at FF) were reported in an OpenROAD session on
-the run's final database with its parasitics and libraries and the
-project's constraints. That session gave the sign-off's slacks to 0.1 ps.
-TT was not listed, and the estimates above were not tried in a layout.
+The sign-off keeps five path reports for each path group. They hold the four
+lane-lock outputs and the FRL input setup path at SS, the block buffer's scan
+path and scan_in[15] at FF. The test-mode paths and the FRL input hold were
+not among them. No timing session was run for this record, TT was not
+listed, and the estimates above were not tried in a layout.
+
+The record run's slacks in ``runs/margins.txt`` were taken from its own
+folders. A release sign-off (``signoff run --release``) of the same clone and
+the same routed database then wrote over those folders before the path
+reports had been read in full, so the path lines above are from the release
+run's reports. ``scripts/worst_endpoints.py`` gives the same file on both
+runs but for the first line, so the two agree on every listed endpoint.
 
 The script reads every record of ``sta.tsv`` and every line of
 ``setup.rpt`` and ``hold.rpt``. It stops on a missing file, an unknown
 record or line, a file without its last record or slack line, a report
 path that ``sta.tsv`` lacks or puts in another path group, and a worst
-slack that differs from ``report.json``. It was run on copies of the run's
-folders with one file cut short, and stopped::
+slack that differs from ``report.json``. It was run on copies of the fourth
+run's folders with one file cut short, and stopped::
 
     worst_endpoints: build/margins/bad_report/timing/func/FF/hold.rpt: last path has no slack line, the file is cut short
     worst_endpoints: build/margins/bad_tsv/timing/shift/SS/sta.tsv: no end record, the file is cut short
@@ -165,3 +168,5 @@ folders with one file cut short, and stopped::
 ``make margins`` then ended with an error and left ``runs/margins.txt`` as
 it was. A report line replaced by other text, a removed ``hold.rpt`` and a
 report whose link_clk paths were renamed to pix_clk were refused as well.
+On the release run's folder, read while ``report.json`` was not yet
+written, it stopped with ``report.json: missing``.
