@@ -702,22 +702,24 @@ of the signed-off layout gives the cause of each and what would give more.
      - slack (ps)
    * - frl_lane_lock[0], [1] to [3]
      - func, SS, setup
-     - +2.1, +12.9 to +13.2
-   * - FRL input registers, worst from frl_rx_data[4]
+     - +5.9, +11.9 to +14.2
+   * - FRL input registers, worst from frl_rx_data[27]
      - func, SS, setup
-     - +32.9
+     - +14.7
    * - frl_lane_lock[3]
      - shift and capture, FF, hold
-     - +24.3
-   * - first chain stages from scan_in, worst from scan_in[7]
+     - +27.1
+   * - first chain stages from scan_in, worst from scan_in[9]
      - shift and capture, FF, hold
-     - +14.6
+     - +12.1
    * - scan paths inside the block buffer
      - every mode, FF, hold
-     - +4.0
+     - +5.9
 
-The FRL PHY must need no more than the 650 ps output budget at
-frl_lane_lock, since the block leaves only 2.1 ps of it at SS.
+The figures are from the record Sign-off from a clean checkout, fifth run.
+The FRL PHY must need no more than the 650 ps output budget at frl_lane_lock
+and must drive frl_rx_data within its 650 ps input budget, since the block
+leaves only 5.9 ps and 14.7 ps of them at SS.
 
 Hand-off views
 ~~~~~~~~~~~~~~

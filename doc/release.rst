@@ -94,9 +94,10 @@ Known limits
      - effect
      - recorded in
    * - thin timing margins
-     - setup +2.1 ps at frl_lane_lock[0] (func, SS), hold +4.0 ps on scan
-       paths of the block buffer (FF), test-mode hold +24.3 ps at
-       frl_lane_lock[3] and +14.6 ps after scan_in[7] (FF)
+     - setup +5.9 ps at frl_lane_lock[0] and +14.7 ps after
+       frl_rx_data[27] (func, SS), hold +5.9 ps on scan paths of the block
+       buffer (FF), test-mode hold +27.1 ps at frl_lane_lock[3] and
+       +12.1 ps after scan_in[9] (FF)
      - Timing margins of the signed-off layout
    * - FRL port registers
      - clocked at up to 246.8 ps at SS against the specification's 200 ps,
