@@ -498,22 +498,22 @@ the registers of each tree, from the pin, midway between early and late.
      - FRL PHY
      - west, M4, y 71.532
      - 1.000 ns
-     - 241.3, 189.5, 162.5
+     - 236.5, 186.1, 160.4
    * - pix_clk
      - external fractional PLL
      - east, M4, y 51.372
      - 3.333 ns (297 MHz nominal, up to 300 MHz)
-     - 156.2, 118.4, 98.6
+     - 159.6, 121.8, 101.4
    * - cfg_clk
      - control fabric
      - north, M5, x 29.580
      - 2.000 ns
-     - 137.1, 109.8, 95.5
+     - 148.0, 116.3, 99.5
    * - scan_clk
      - tester
      - south, M5, x 107.340
      - 10.000 ns
-     - 321.4, 253.4, 218.2 (shift and capture)
+     - 321.1, 253.9, 219.6 (shift and capture)
 
 Port budgets
 ~~~~~~~~~~~~
@@ -594,7 +594,7 @@ on the register of that tree which lies nearest the tree's mean arrival
 (``-reference_pin``), which the constraints pick as they are read on the
 routed database. Seen at the block's clock pin, such a budget therefore
 starts the mean arrival of Clocks after the edge. At SS, for example,
-tmds_data is valid at the pin by 3,333 + 156.2 - 1,500 = 1,989.2 ps after
+tmds_data is valid at the pin by 3,333 + 159.6 - 1,500 = 1,992.6 ps after
 the pix_clk edge there. The FRL budgets count from the pin, so they hold the
 block's own clock latency. Every input is driven by BUFx4_ASAP7_75t_R and
 every output loads 4 fF, in every mode. A weaker driver or a larger load in
@@ -650,12 +650,12 @@ block's origin:
      - 6.32, 56.32, 106.32
      - 15
 
-With this feed the static drop at TT is 1.25% on VDD and 1.34% on VSS,
-within the 3% of 0.7 V that the specification gives each rail (Whole
-sign-off, third run, and the same in the fourth clean-checkout run). The
+With this feed the static drop at TT is 1.26% on VDD and 1.35% on VSS,
+within the 3% of 0.7 V that the specification gives each rail (release run,
+Sign-off from a clean checkout, fifth run). The
 figure takes each register file at the power of its typical view plus 3 mW
 (``macro_mw`` in ``signoff/weywot_ftc.limits.toml``), 6.6 mW each and
-59.6 mW of the block's 81.5 mW at the workload. A top whose bump array
+59.6 mW of the block's 81.6 mW at the workload. A top whose bump array
 lands elsewhere on the block must run the drop again with its own pad
 positions (``bump_vdd`` and ``bump_vss`` in ``flow/settings.tcl``, then
 ``make drop``). The 3% belongs to the block alone, and the top's own drop
@@ -685,7 +685,7 @@ which reaches all three trees through the clock multiplexers. In capture
 scan_en is 0. The test-mode budgets of Port budgets apply to every port but
 scan_clk. The chains are listed in Scan chains, at the end of this section.
 ``make scan_shift`` shifts through every chain of the stitched netlist, and
-passed for all 16 in the fourth clean-checkout run.
+passed for all 16 in the fifth clean-checkout run.
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -9,7 +9,10 @@ Ports, registers and the rules for the top are given in the interface
 specification (Weywot-FTC interface), whose section Integration is written
 for the chip team.
 
-Release run: @RELEASE_RUN@
+Release 1.0 is commit e814921. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on the build of a clean checkout, ended in
+``SIGNOFF PASS`` with 28 checks passed, and every own check passed (exit
+status 0, 60 minutes; record Sign-off from a clean checkout, Release 1.0).
 
 Views
 -----

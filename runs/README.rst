@@ -137,6 +137,33 @@ sign-off ran, without taps.
      - 0
      - 13,366
      - Clock tree targets, Whole sign-off
+   * - late-island fix, RTL change only (run a)
+     - GDS
+     - 8.7
+     - 0
+     - 10.1
+     - not read
+     - 0
+     - not read
+     - Rebuild after the late-island fix
+   * - root buffer on macro clock feeds (run b)
+     - GDS
+     - 8.0
+     - 0
+     - 8.2
+     - not read
+     - 0
+     - 13,738
+     - Rebuild after the late-island fix
+   * - hold margin 5 ps ahead of routing (run c, kept)
+     - GDS
+     - 5.9
+     - 0
+     - 5.9
+     - 43 before rerouting, 0 after
+     - 0
+     - 13,477
+     - Rebuild after the late-island fix, Sign-off from a clean checkout
 
 Function runs of the sign-off command, on the RTL:
 
@@ -161,6 +188,14 @@ Function runs of the sign-off command, on the RTL:
    * - coverage
      - 98.6% of lines, 97.6% of branches
      - First testbench runs
+   * - bench run pointer, proof of mutant 28
+     - 12 of 12 pass; 29 of 30 caught, mutant 28 proved to change no
+       output; 99.2% of lines, 98.2% of branches; pointer fails at a
+       1.002 ns link period
+     - Survivors 9 and 28
+   * - late-island fix, bench and gate-level simulation
+     - 12 of 12 pass, pointer at 1.002 ns; gate-level 24 of 24
+     - Rebuild after the late-island fix
 
 Whole sign-off on the routed layout:
 
@@ -193,4 +228,13 @@ Whole sign-off on the routed layout:
    * - ``make signoff`` from a clean checkout of 0da3664, replaced machine
      - SIGNOFF PASS, 28 passed, figures equal to the record; own checks
        as in the run before
+     - Sign-off from a clean checkout
+   * - whole sign-off of the rebuilt layout, recorded, from a clean
+       checkout of f9b1914
+     - SIGNOFF PASS, 27 passed (lock not applicable outside the project)
+     - Sign-off from a clean checkout
+   * - release run, ``make signoff SIGNOFF_FLAGS=--release`` on the same
+       build
+     - SIGNOFF PASS, 28 passed under the release bars, record 16 of 16;
+       own checks pass; exit status 0 in 60 minutes
      - Sign-off from a clean checkout
