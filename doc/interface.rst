@@ -219,14 +219,15 @@ Registers
      - CONTROL
      - RW
      - 0x0000000D
-     - 0 video_en, 1 scramble_en, 2 steer_en, 3 island_en
+     - 0 video_en, 1 scramble_en, 2 steer_en, 3 island_en, 4 mute_en
    * - 0x008
      - STATUS
      - RO
      -
      - 3:0 lane locked, 4 aligned, 5 raster running, 6 pll_lock, 7
        tmds_ready, 8 configuration delivered (no resend pending, handshake
-       idle, pix side out of reset)
+       idle, pix side out of reset), 9 muted (mute state of the raster's
+       current line, in Wait the delivered mute_en)
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -373,6 +374,17 @@ Bit 0 of the horizontal timing registers is not stored and reads 0.
 UNDERRUN counts in steps of two, because an underrun sends a whole pixel
 pair black. Any accepted write to CONTROL or to 0x020 to 0x048 sends the
 configuration again, even when the value is unchanged.
+
+Setting mute_en blanks the active video of one output from the next line on
+while the input keeps running. Every active pixel pair of a muted line
+leaves black on all three channels, and everything else in the stream
+(raster, syncs, preambles, guard bands, islands, scrambling) stays as
+unmuted, so the sink keeps its timing. Mute does not hold the raster when
+the input stream stops, changes phase or loses its configuration. The
+generator returns to Wait as it does unmuted, and the output sends control
+characters until the stream returns. STATUS bit 9 shows when the mute has
+taken effect. UNDERRUN, FILL and PLL_WORD read the same whether muted or
+not.
 
 Counters are 16 bits, count up and wrap, and are cleared only by the reset of
 the domain that counts (link for 0x080 to 0x094 and 0x0A8, pix for 0x098 to

@@ -746,9 +746,26 @@ The video preamble (8 characters) and the video guard band (2 characters)
 take the last five cycles of the blanking of every active line. hsync is
 active during pixels h_front to h_front + h_sync - 1 of every line, vsync
 during lines v_front to v_front + v_sync - 1, both at the polarity of the
-current line record. Timing, island_en and scramble_en take effect at the
-next pixel 0 of the raster, or at once in Wait. The steering settings,
-set_point and video_en take effect as they arrive.
+current line record. Timing, island_en, scramble_en and mute_en take
+effect at the next pixel 0 of the raster, or at once in Wait. The steering
+settings, set_point and video_en take effect as they arrive.
+
+Video mute blanks the picture of one output while the FRL stream keeps
+arriving, for example while that output's content protection is not yet
+authorized. With mute_en (CONTROL bit 4) set, every pixel pair of active
+video on a muted line leaves as the black pair that an underrun sends, on
+all three channels. Because mute_en is taken at pixel 0, a line is muted
+throughout or not at all. Everything else in the stream is that of the
+unmuted stream: the raster, hsync and vsync, control periods, preambles,
+guard bands, data islands, TERC4 and the scrambler keys. The line buffer is
+read as before, so the fill samples, the PLL words and UNDERRUN do not
+change, and a pair that an underrun blacks on a muted line is still
+counted. Mute does not hold the raster through a loss of the input stream.
+A missing or mismatched line record, a peer reset or a loss of the
+configuration returns the generator to Wait exactly as without mute, and a
+free-running raster across a source change is not provided. STATUS bit 9
+(muted) reads the mute state that the raster applies to its current line,
+and in Wait the delivered mute_en.
 
 Island encoder
 ~~~~~~~~~~~~~~
@@ -816,7 +833,9 @@ acknowledge, so that a reset of either side abandons a transfer without a
 second delivery. Status and counters come back the same way: the link
 and pix sides each send a fresh snapshot as soon as the previous one has
 been taken. The interrupt status bit of a counter sets when its snapshot
-changes.
+changes. mute_en is the top bit of the configuration vector (bit 142) and
+the raster's mute state the top bit of the pix snapshot (bit 107), so that
+the bits below keep their places in the crossing registers.
 
 Crossings
 ---------
