@@ -25,6 +25,7 @@ module axi_regs (
   output logic        scramble_en,
   output logic        steer_en,
   output logic        island_en,
+  output logic        mute_en,
   output logic [12:1] h_active,
   output logic [11:1] h_front,
   output logic [11:1] h_sync,
@@ -58,6 +59,7 @@ module axi_regs (
   input  logic [6:0]  link_changed,
 
   input  logic        pix_update,
+  input  logic        muted,
   input  logic        raster_running,
   input  logic        pll_locked,
   input  logic        tmds_ready,
@@ -108,7 +110,7 @@ module axi_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h5746_5443;
 
-  localparam logic [3:0]  CONTROL_RESET  = 4'hD;
+  localparam logic [4:0]  CONTROL_RESET  = 5'h0D;
   localparam logic [12:0] H_ACTIVE_RESET = 13'd3840;
   localparam logic [11:0] H_FRONT_RESET  = 12'd176;
   localparam logic [11:0] H_SYNC_RESET   = 12'd88;
@@ -147,7 +149,7 @@ module axi_regs (
   logic        read_mapped;
   logic        write_mapped;
 
-  logic [3:0]  control_q;
+  logic [4:0]  control_q;
   logic [10:0] irq_status_q;
   logic [10:0] irq_enable_q;
   logic [12:1] h_active_q;
@@ -177,7 +179,7 @@ module axi_regs (
   logic        config_dirty;
   logic        config_taken;
   logic        config_acked;
-  logic [8:0]  status_word;
+  logic [9:0]  status_word;
 
   // write channel
   assign aw_fire    = s_axi_awvalid & aw_ready_q;
@@ -324,7 +326,8 @@ module axi_regs (
   assign read_mapped  = is_mapped(read_addr);
   assign write_mapped = is_mapped(write_addr);
 
-  assign status_word = {config_acked,
+  assign status_word = {muted,
+                        config_acked,
                         tmds_ready,
                         pll_locked,
                         raster_running,
@@ -336,8 +339,8 @@ module axi_regs (
     read_value = '0;
     case (read_addr)
       ADDR_ID:            read_value = BLOCK_ID[23:0];
-      ADDR_CONTROL:       read_value[3:0] = control_q;
-      ADDR_STATUS:        read_value[8:0] = status_word;
+      ADDR_CONTROL:       read_value[4:0] = control_q;
+      ADDR_STATUS:        read_value[9:0] = status_word;
       ADDR_IRQ_STATUS:    read_value[10:0] = irq_status_q;
       ADDR_IRQ_ENABLE:    read_value[10:0] = irq_enable_q;
       ADDR_H_ACTIVE:      read_value[12:1] = h_active_q;
@@ -396,7 +399,7 @@ module axi_regs (
       i_shift_q   <= I_SHIFT_RESET;
     end else if (write_go) begin
       case (write_addr)
-        ADDR_CONTROL:      control_q   <= (control_q & keep_bits[3:0]) | write_bits[3:0];
+        ADDR_CONTROL:      control_q   <= (control_q & keep_bits[4:0]) | write_bits[4:0];
         ADDR_H_ACTIVE:     h_active_q  <= (h_active_q & keep_bits[12:1]) | write_bits[12:1];
         ADDR_H_FRONT:      h_front_q   <= (h_front_q & keep_bits[11:1]) | write_bits[11:1];
         ADDR_H_SYNC:       h_sync_q    <= (h_sync_q & keep_bits[11:1]) | write_bits[11:1];
@@ -474,6 +477,7 @@ module axi_regs (
   assign scramble_en  = control_q[1];
   assign steer_en     = control_q[2];
   assign island_en    = control_q[3];
+  assign mute_en      = control_q[4];
   assign h_active     = h_active_q;
   assign h_front      = h_front_q;
   assign h_sync       = h_sync_q;

@@ -16,6 +16,7 @@ module pix_timing (
     input  logic        video_en,
     input  logic        scramble_en,
     input  logic        island_en,
+    input  logic        mute_en,
     input  logic [12:0] set_point,
     input  logic        cfg_valid,
     input  logic        tmds_ready,
@@ -48,6 +49,7 @@ module pix_timing (
 
     output logic        sample,
     output logic        running,
+    output logic        muted,
     output logic        underrun,
     output logic        realign,
     output logic        skipped,
@@ -97,6 +99,7 @@ module pix_timing (
     logic [11:0] line_words;
     logic        island_on;
     logic        scramble_on;
+    logic        mute_on;
 
     // raster
     logic [13:0] hp;
@@ -311,6 +314,7 @@ module pix_timing (
     assign isl_sub_write = enable && fetch_sub;
     assign isl_rec = pq_rd_data[57:0];
     assign sample = enable && running && (hp == 14'd0) && line_active;
+    assign muted = mute_on;
 
     // read rules of the line buffer and the packet queue
     assert property (@(posedge clk) disable iff (!rst_n) !(lb_rd_req && lb_rd_skip));
@@ -331,6 +335,7 @@ module pix_timing (
             line_words <= 12'd0;
             island_on <= 1'b0;
             scramble_on <= 1'b0;
+            mute_on <= 1'b0;
         end else if (!running || line_end) begin
             hsync_begin <= h_front[11:1];
             hsync_end <= cfg_hsync_end;
@@ -343,6 +348,7 @@ module pix_timing (
             line_words <= cfg_line_words;
             island_on <= island_en;
             scramble_on <= scramble_en;
+            mute_on <= mute_en;
         end
     end
 
@@ -511,7 +517,7 @@ module pix_timing (
 
     // registered symbol stream and events
     always_ff @(posedge clk) begin
-        sym_data <= (video_pair && !pair_black) ? pixels : 48'd0;
+        sym_data <= (video_pair && !pair_black && !mute_on) ? pixels : 48'd0;
     end
 
     always_ff @(posedge clk) begin

@@ -57,9 +57,9 @@ module weywot_ftc #(
   // as its difference from the reset values. A pix domain in reset then
   // decodes to the reset configuration. Horizontal values travel without
   // bit 0.
-  localparam int CONFIG_WIDTH = 142;
+  localparam int CONFIG_WIDTH = 143;
   localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {
-    4'hD,
+    5'h0D,
     12'd1920,
     11'd88,
     11'd44,
@@ -75,7 +75,7 @@ module weywot_ftc #(
   };
 
   localparam int LINK_SNAPSHOT_WIDTH = 152;
-  localparam int PIX_SNAPSHOT_WIDTH = 107;
+  localparam int PIX_SNAPSHOT_WIDTH = 108;
 
   // clocks and resets
   logic link_clock;
@@ -333,6 +333,7 @@ module weywot_ftc #(
   logic        scramble_en;
   logic        steer_en;
   logic        island_en;
+  logic        mute_en;
   logic [12:0] h_active;
   logic [11:0] h_front;
   logic [11:0] h_sync;
@@ -368,6 +369,7 @@ module weywot_ftc #(
   logic        fill_sample;
   logic [12:0] fill_bytes;
   logic        raster_running;
+  logic        muted;
   logic        underrun;
   logic        realign;
   logic        skipped;
@@ -396,6 +398,7 @@ module weywot_ftc #(
     .video_en         (video_en),
     .scramble_en      (scramble_en),
     .island_en        (island_en),
+    .mute_en          (mute_en),
     .set_point        (set_point),
     .cfg_valid        (config_valid),
     .tmds_ready       (tmds_ready),
@@ -422,6 +425,7 @@ module weywot_ftc #(
     .isl_rec          (isl_rec),
     .sample           (fill_sample),
     .running          (raster_running),
+    .muted            (muted),
     .underrun         (underrun),
     .realign          (realign),
     .skipped          (skipped),
@@ -526,6 +530,7 @@ module weywot_ftc #(
   logic                           cfg_scramble_en;
   logic                           cfg_steer_en;
   logic                           cfg_island_en;
+  logic                           cfg_mute_en;
   logic [12:1]                    cfg_h_active;
   logic [11:1]                    cfg_h_front;
   logic [11:1]                    cfg_h_sync;
@@ -591,6 +596,7 @@ module weywot_ftc #(
   logic                           cfg_tmds_ready;
   logic                           cfg_pll_locked;
   logic                           cfg_raster_running;
+  logic                           cfg_muted;
 
   link_status u_link_status (
     .clk                 (link_clock),
@@ -632,7 +638,8 @@ module weywot_ftc #(
     .config_valid      (config_valid)
   );
 
-  assign config_sent = {cfg_island_en,
+  assign config_sent = {cfg_mute_en,
+                        cfg_island_en,
                         cfg_steer_en,
                         cfg_scramble_en,
                         cfg_video_en,
@@ -663,7 +670,8 @@ module weywot_ftc #(
     .dst_update (config_update)
   );
 
-  assign {island_en,
+  assign {mute_en,
+          island_en,
           steer_en,
           scramble_en,
           video_en,
@@ -752,7 +760,8 @@ module weywot_ftc #(
   // as with the configuration, a cleared copy reads the nominal word
   assign pll_word_sent = pll_freq_word ^ NOMINAL_WORD;
 
-  assign pix_snapshot = {pix_changed,
+  assign pix_snapshot = {muted,
+                         pix_changed,
                          late_island_count,
                          skipped_count,
                          realign_count,
@@ -777,7 +786,8 @@ module weywot_ftc #(
     .dst_update (pix_snapshot_update)
   );
 
-  assign {cfg_pix_changed,
+  assign {cfg_muted,
+          cfg_pix_changed,
           cfg_late_island_count,
           cfg_skipped_count,
           cfg_realign_count,
@@ -813,6 +823,7 @@ module weywot_ftc #(
     .scramble_en         (cfg_scramble_en),
     .steer_en            (cfg_steer_en),
     .island_en           (cfg_island_en),
+    .mute_en             (cfg_mute_en),
     .h_active            (cfg_h_active),
     .h_front             (cfg_h_front),
     .h_sync              (cfg_h_sync),
@@ -843,6 +854,7 @@ module weywot_ftc #(
     .hdr_error_count     (cfg_hdr_error_count),
     .link_changed        (cfg_link_changed),
     .pix_update          (pix_snapshot_update),
+    .muted               (cfg_muted),
     .raster_running      (cfg_raster_running),
     .pll_locked          (cfg_pll_locked),
     .tmds_ready          (cfg_tmds_ready),
