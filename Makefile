@@ -47,9 +47,28 @@ $(MACRO_LEF_DIR)/%.lef: $(call digest,flow/macro_lef.py)
 	python3 flow/macro_lef.py $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@
 
 STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
+
+# Release 1.1 is release 1.0's routed database with a functional ECO. The
+# start is rebuilt from release 1.0's own commit, in a folder of its own, at
+# that release's pinned thread counts, and must give the released final DEF
+# byte for byte (its digest from two rebuilds of that commit). The variables
+# that this file exports are cleared for that build, whose own files set
+# them.
+RELEASE10_COMMIT = e814921a0493b00ef541f415d3c05a6bd7095f3f
+RELEASE10_DEF_MD5 = 4dd13c369015cf978eab24daf5252360
+RELEASE10_DIR = build/release10
+RELEASE10_FLOW = $(RELEASE10_DIR)/build/flow
+RELEASE10_VIEWS = $(RELEASE10_DIR)/build/views
+RELEASE10_ENV = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(addprefix -u ,$(RELEASE10_EXPORTS))
+RELEASE10_EXPORTS = FLOW_HOME DESIGN_TOP DESIGN_MACROS DESIGN_RTL SYNTH_SDC FLOW_SETTINGS FLOW_SDC FLOW_RESULTS FLOW_NETLIST \
+	MACRO_LEF_DIR SYNTH_THREADS SYNTH_EFFORT SYNTH_VTS EQUIV_THREADS EQUIV_WALL EQUIV_RESET_CYCLES FINAL_STAGE \
+	VIEWS_DIR VIEWS_WORK VIEW_THREADS
+
+FINAL_STAGE = 13_mute
+export FINAL_STAGE
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 mute final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -131,6 +150,23 @@ equiv: $(FLOW_DIR)/$(DESIGN_TOP)_functional.v
 equiv_synth: $(FLOW_DIR)/synth/$(DESIGN_TOP)_functional.v
 	DESIGN_RTL="$(SNAPSHOT_RTL)" $(call equiv_run,$<,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equiv_synth)
 
+# the final layout's netlists, and its floorplan and scan rules checked
+# against release 1.0's floorplan
+FINAL_NETLIST_DIR = $(FLOW_DIR)/final
+
+$(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_functional.v &: $(call digest,flow/write_netlist.tcl) $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_COMMON)
+	mkdir -p $(FINAL_NETLIST_DIR)
+	FLOW_STAGE=$(FINAL_STAGE) NETLIST_DIR=$(FINAL_NETLIST_DIR) $(call pnr_run,flow/write_netlist.tcl,$(FINAL_NETLIST_DIR)/write_netlist.log)
+
+final_netlist: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v
+
+check_floorplan_final: $(RELEASE10_FLOW)/final.def $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
+	CHECK_STAGE=start CHECK_DEF=$(RELEASE10_FLOW)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
+		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \
+		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_placed.log; exit 1; }
+	grep -h -E '^(ok|MISS|check_)' $(FLOW_DIR)/check_final_start.log $(FLOW_DIR)/check_final_placed.log
+
 # placed DEF for signoff run signoff/weywot_ftc.toml --early build/flow/early.def
 early_def: $(FLOW_DIR)/early.def
 
@@ -168,8 +204,35 @@ $(FLOW_DIR)/12_finish.odb: $(call digest,flow/finish.tcl flow/scenes.tcl) $(FLOW
 
 finish: $(FLOW_DIR)/12_finish.odb
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_finish.odb
-	cp $(FLOW_DIR)/12_finish.def $@
+# release 1.0 from its commit, and the check that it is the released layout
+$(RELEASE10_DIR)/Makefile:
+	rm -rf $(RELEASE10_DIR)
+	mkdir -p $(RELEASE10_DIR)
+	git archive $(RELEASE10_COMMIT) | tar -x -C $(RELEASE10_DIR)
+
+$(RELEASE10_FLOW)/final.def: $(RELEASE10_DIR)/Makefile
+	cd $(RELEASE10_DIR) && $(RELEASE10_ENV) $(MAKE) build/flow/final.def build/views/weywot_ftc.lef > release10.log 2>&1 \
+		|| { tail -20 $(RELEASE10_DIR)/release10.log; exit 1; }
+	echo "$(RELEASE10_DEF_MD5)  $@" | md5sum -c
+
+release10: $(RELEASE10_FLOW)/final.def
+
+# the start of the ECO, with its parasitics and scan chain list
+$(FLOW_DIR)/12_release10.odb: $(RELEASE10_FLOW)/final.def
+	mkdir -p $(FLOW_DIR)
+	cp $(RELEASE10_FLOW)/12_finish.spef $(FLOW_DIR)/12_release10.spef
+	cp $(RELEASE10_FLOW)/scan_chains.txt $(FLOW_DIR)/12_release10_scan_chains.txt
+	cp $(RELEASE10_FLOW)/12_finish.odb $@
+
+# release 1.1: the video mute patched into release 1.0's routed database
+$(FLOW_DIR)/13_mute.odb: $(call digest,flow/mute_eco.tcl flow/scenes.tcl) $(FLOW_DIR)/12_release10.odb $(FLOW_COMMON)
+	rm -f $(FLOW_DIR)/mute_paths.txt
+	$(call pnr_run,flow/mute_eco.tcl,$(basename $@).log)
+
+mute: $(FLOW_DIR)/13_mute.odb
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
 
 # GDS: the kit's cell layouts merged in, the register files as black boxes
 KLAYOUT = klayout
@@ -189,14 +252,14 @@ signoff_layout: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only timing,layout,decks --out build/signoff_layout
 
 # the grid's drop estimate and the feed points for sign-off's power.sources
-DROP_STAGE ?= 12_finish
+DROP_STAGE ?= $(FINAL_STAGE)
 
 drop: $(FLOW_DIR)/$(DROP_STAGE).odb flow/drop.tcl
 	DROP_STAGE=$(DROP_STAGE) $(call pnr_run,flow/drop.tcl,$(FLOW_DIR)/drop.log)
 	grep -E '^(feed points|Percentage drop|Worstcase IR drop)' $(FLOW_DIR)/drop.log
 
 # the project's own checks of the targets that sign-off does not measure
-CHECK_STAGE = 12_finish
+CHECK_STAGE = $(FINAL_STAGE)
 
 # $(1): script, $(2): log
 define check_run
@@ -215,8 +278,11 @@ check_vt: $(FLOW_DIR)/final.def scripts/vt_share.tcl
 		> $(FLOW_DIR)/check_vt.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_vt.log; exit 1; }
 	grep -h -E '^(SL |MISS|check_)' $(FLOW_DIR)/check_vt.log
 
-check_outline: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/outline.tcl
-	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(OPENROAD) -exit scripts/outline.tcl \
+# the outline against the floorplan of release 1.0, the start of the ECO
+START_FLOW = $(RELEASE10_FLOW)
+
+check_outline: $(START_FLOW)/final.def $(FLOW_DIR)/final.def scripts/outline.tcl
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_STAGE=start CHECK_DEF=$(START_FLOW)/3_scan.def $(OPENROAD) -exit scripts/outline.tcl \
 		> $(FLOW_DIR)/check_outline_start.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_outline_start.log; exit 1; }
 	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_STAGE=final CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -exit scripts/outline.tcl \
 		> $(FLOW_DIR)/check_outline_final.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_outline_final.log; exit 1; }

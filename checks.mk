@@ -18,7 +18,7 @@ reset_x: tests/reset_x/weywot_ftc_reset_x_tb.sv $(RTL_FILES)
 		[ $$status -eq 0 ] && grep -q '^RESET_X PASS' $(RESET_X_DIR)/run.log
 
 # scan shift through every chain of the stitched netlist
-SCAN_NETLIST ?= $(FLOW_DIR)/$(DESIGN_TOP).v
+SCAN_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_DIR ?= build/scan_shift
 
@@ -49,10 +49,10 @@ ci: bench_check ci_flow reset_x early
 # everything from a clean checkout to GDS, then the whole sign-off and the
 # own checks, each run to its end whatever the others gave; SIGNOFF_FLAGS=--release
 # applies the release bars to the whole run
-signoff: ci_flow gds views
+signoff: synth release10 mute gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
-	$(MAKE) -k check_layout check_views scan_shift reset_x || status=1; \
+	$(MAKE) -k check_floorplan_final check_layout check_views scan_shift reset_x || status=1; \
 	exit $$status
 
 # pictures of the routed layout for the README and the records: the
@@ -79,7 +79,7 @@ layout_picture: $(FLOW_DIR)/final.def $(FLOW_COMMON) flow/layout_pictures.tcl
 # made slower, where it must fail
 CLOCK_FAULT_DIR = build/clock_tree_fault
 
-check_clock_tree_fault: $(FLOW_DIR)/12_finish.odb scripts/clock_tree.tcl tests/clock_tree/slow_buffers.tcl
+check_clock_tree_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl tests/clock_tree/slow_buffers.tcl
 	mkdir -p $(CLOCK_FAULT_DIR)
 	FAULT_SOURCE=$(FLOW_DIR) FLOW_RESULTS=$(CLOCK_FAULT_DIR) $(PNR) $(PNR_FLAGS) tests/clock_tree/slow_buffers.tcl > $(CLOCK_FAULT_DIR)/fault.log 2>&1 \
 		|| { tail -5 $(CLOCK_FAULT_DIR)/fault.log; exit 1; }

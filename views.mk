@@ -22,7 +22,7 @@ $(VIEW_BASE).gds: $(FLOW_DIR)/final.gds | $(VIEWS_DIR)
 	cp $< $@
 
 # netlist, abstract, parasitics and constraints from one session
-$(VIEW_BASE).v $(VIEW_BASE).lef $(VIEW_BASE).spef $(VIEW_SDCS) &: $(call digest,flow/views.tcl flow/scenes.tcl) $(FLOW_DIR)/12_finish.odb $(FLOW_COMMON) | $(VIEWS_DIR) $(VIEWS_WORK)
+$(VIEW_BASE).v $(VIEW_BASE).lef $(VIEW_BASE).spef $(VIEW_SDCS) &: $(call digest,flow/views.tcl flow/scenes.tcl) $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_COMMON) | $(VIEWS_DIR) $(VIEWS_WORK)
 	$(call pnr_run,flow/views.tcl,$(VIEWS_WORK)/views.log)
 
 # The timing views are written from the functional constraints without the
@@ -31,7 +31,7 @@ $(VIEWS_WORK)/model_func.sdc: $(VIEW_BASE)_func.sdc | $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 # one session a corner
-$(VIEW_BASE)_%.lib: $(call digest,flow/timing_model.tcl flow/scenes.tcl) $(FLOW_DIR)/12_finish.odb $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc $(FLOW_COMMON)
+$(VIEW_BASE)_%.lib: $(call digest,flow/timing_model.tcl flow/scenes.tcl) $(FLOW_DIR)/$(FINAL_STAGE).odb $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc $(FLOW_COMMON)
 	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model_func.sdc $(call pnr_run,flow/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log)
 
 # read-backs of the views in the open timer, one session a mode and a corner

@@ -172,3 +172,9 @@ set eco_hold_margin 3
 
 # finish
 set fill_masters {FILLERxp5 FILLER}
+
+# release 1.1 functional ECO: fillers cleared around each new cell, and the
+# hold margin that stands in for the new nets' wires ahead of routing
+set mute_clear_x 4.0
+set mute_clear_rows 2
+set mute_hold_margin 10

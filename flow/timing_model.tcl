@@ -7,7 +7,7 @@ set_thread_count $::env(VIEW_THREADS)
 # Only this corner's libraries are read. With several corners loaded, the
 # fast view took the slow corner's clock-to-output.
 read_corner_libraries [list [string toupper $corner]]
-read_db $results_dir/12_finish.odb
+read_db $results_dir/$::env(FINAL_STAGE).odb
 read_sdc $::env(VIEW_SDC)
 read_spef $views_dir/$design_top.spef
 

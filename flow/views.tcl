@@ -5,7 +5,7 @@ set thread_count $::env(VIEW_THREADS)
 
 # The port budgets of the SDC are taken at the mean clock arrival of the routed trees.
 set ::clock_tree_built 1
-load_scenes 12_finish $repair_corners
+load_scenes $::env(FINAL_STAGE) $repair_corners
 propagate_clocks
 
 # constraints, one file a mode

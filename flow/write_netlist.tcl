@@ -9,8 +9,12 @@ if {$::env(FLOW_STAGE) eq "synth"} {
     read_db $results_dir/$::env(FLOW_STAGE).odb
 }
 set block [ord::get_db_block]
+set netlist_dir $results_dir
+if {[info exists ::env(NETLIST_DIR)]} {
+    set netlist_dir $::env(NETLIST_DIR)
+}
 
-write_verilog -remove_cells [list $tap_master] $results_dir/$design_top.v
+write_verilog -remove_cells [list $tap_master] $netlist_dir/$design_top.v
 
 # The scan outputs are test ports that the RTL ties low, so a copy without
 # them is the one that is compared with the RTL.
@@ -19,4 +23,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog -remove_cells [list $tap_master] $results_dir/${design_top}_functional.v
+write_verilog -remove_cells [list $tap_master] $netlist_dir/${design_top}_functional.v

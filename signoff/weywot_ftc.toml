@@ -31,6 +31,14 @@ name = "fakeregfile_64x64"
 lef = "build/macros/fakeregfile_64x64.lef"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# Release 1.1 is a functional ECO on the routed database of release 1.0,
+# rebuilt from that release's commit (make release10).
+[frozen]
+start = "build/release10/build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_mute_control_4", "eco_mute_config_source_142", "eco_mute_config_target_142", "eco_mute_line", "eco_mute_snapshot_source_107", "eco_mute_snapshot_target_107"]
+reason = "the six flip-flops of the video mute are new sinks of their domains' trees, each on the nearest leaf buffer of its domain; fillers are taken out only where the patch and its hold cells go, and the gaps are filled again after routing"
+
 # scan, added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
@@ -95,7 +103,7 @@ reason = "a domain's reset seen by its peers through two-flop synchronizers, whi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_xfer.src_hold", "u_link_snapshot_xfer.src_hold", "u_pix_snapshot_xfer.src_hold"]
+from = ["u_config_xfer.src_hold", "u_link_snapshot_xfer.src_hold", "u_pix_snapshot_xfer.src_hold", "eco_mute_config_source_142", "eco_mute_snapshot_source_107"]
 reason = "held source words of the handshakes, taken under the synchronized request"
 
 # The splitter feeds the block from its bumps: 16 um pads on a 50 um pitch

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. .. flow load.tcl]
 
 set_thread_count 4
 read_libraries
-read_db $::env(FAULT_SOURCE)/12_finish.odb
+read_db $::env(FAULT_SOURCE)/$::env(FINAL_STAGE).odb
 
 set block [ord::get_db_block]
 set register [get_cells -of_objects [lindex [get_fanin -to [get_ports {frl_lane_lock[0]}] -startpoints_only] 0]]
