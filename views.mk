@@ -97,3 +97,25 @@ PIN_LEF ?= $(VIEW_BASE).lef
 
 pin_table: $(PIN_LEF) scripts/pin_table.py
 	python3 scripts/pin_table.py $(PIN_LEF) doc/pins.rst
+
+# the block LEF view's pins against release 1.0's, which a top may have placed
+LEF_PINS_BLOCK ?= $(VIEW_BASE).lef
+LEF_PINS_REFERENCE ?= build/release10/build/views/$(DESIGN_TOP).lef
+
+.PHONY: check_lef_pins check_lef_pins_fault
+
+check_lef_pins: scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py $(LEF_PINS_BLOCK) $(LEF_PINS_REFERENCE)
+
+# the comparison on a copy with frl_lane_lock[0] moved one M4 track north,
+# where it must fail
+LEF_PINS_FAULT = build/lef_pins_fault
+
+check_lef_pins_fault: scripts/compare_lef_pins.py tests/lef_pins/move_pin.py
+	rm -rf $(LEF_PINS_FAULT)
+	mkdir -p $(LEF_PINS_FAULT)
+	python3 tests/lef_pins/move_pin.py $(LEF_PINS_BLOCK) $(LEF_PINS_FAULT)/$(DESIGN_TOP).lef 'frl_lane_lock[0]' 0.144
+	if python3 scripts/compare_lef_pins.py $(LEF_PINS_FAULT)/$(DESIGN_TOP).lef $(LEF_PINS_BLOCK) > $(LEF_PINS_FAULT)/check.log; then \
+		echo "check_lef_pins passed on the fault"; exit 1; fi
+	cat $(LEF_PINS_FAULT)/check.log
+	grep -q '^MISS pin frl_lane_lock\[0\] port 0: M4 .* not in the reference$$' $(LEF_PINS_FAULT)/check.log
