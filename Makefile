@@ -49,7 +49,7 @@ $(MACRO_LEF_DIR)/%.lef: $(call digest,flow/macro_lef.py)
 STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -110,6 +110,21 @@ check_floorplan: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/6_repair.odb scripts/check_f
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/6_repair.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_placed.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_placed.log; exit 1; }
 	grep -h -E '^(ok|MISS|check_)' $(FLOW_DIR)/check_start.log $(FLOW_DIR)/check_placed.log
+
+# the same check on a copy of the placed DEF with one scan flop made plain
+# again and left off its chain, where it must fail once
+FLOORPLAN_FAULT_DIR = build/floorplan_fault
+
+check_floorplan_fault: $(FLOW_DIR)/6_repair.odb scripts/check_floorplan.tcl tests/floorplan/plain_flop.tcl
+	mkdir -p $(FLOORPLAN_FAULT_DIR)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) FAULT_SOURCE=$(FLOW_DIR)/6_repair.def FAULT_DEF=$(FLOORPLAN_FAULT_DIR)/fault.def \
+		$(OPENROAD) -exit tests/floorplan/plain_flop.tcl > $(FLOORPLAN_FAULT_DIR)/fault.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT_DIR)/fault.log; exit 1; }
+	grep '^swapped' $(FLOORPLAN_FAULT_DIR)/fault.log
+	if CHECK_STAGE=placed CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/fault.def $(CHECK_FLOORPLAN) > $(FLOORPLAN_FAULT_DIR)/check.log 2>&1; then \
+		echo "check_floorplan passed on the fault"; exit 1; fi
+	grep -E '^(MISS|check_)' $(FLOORPLAN_FAULT_DIR)/check.log
+	test "$$(grep -c '^MISS' $(FLOORPLAN_FAULT_DIR)/check.log)" -eq 1
+	grep -q '^MISS .* (DFFHQNx[1-3]_ASAP7_75t_[A-Z]*) is not a scan flop and not excluded from scan$$' $(FLOORPLAN_FAULT_DIR)/check.log
 
 # layout picture of the placed design
 picture: $(FLOW_DIR)/6_repair.odb flow/picture.tcl

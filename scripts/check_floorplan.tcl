@@ -229,6 +229,30 @@ foreach net [$block getNets] {
 }
 pass "routing layers $signal_layers"
 
+# registers out of scan
+# Every standard cell with a CLK pin counts as a register but the clock
+# gates, which take scan_en on their own test enable.
+set plain_flops 0
+set unscanned 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master getType] eq "BLOCK" || [string match SDFH* $master_name] || [string match ICG* $master_name]} continue
+    if {[$master findMTerm CLK] eq "NULL"} continue
+    set name [$inst getName]
+    set allowed 0
+    foreach pattern $scan_excluded_instances {
+        if {[string match $pattern $name]} { set allowed 1 }
+    }
+    if {$allowed} {
+        incr plain_flops
+    } else {
+        miss "$name ($master_name) is not a scan flop and not excluded from scan"
+        incr unscanned
+    }
+}
+if {!$unscanned} { pass "$plain_flops registers out of scan, each excluded" }
+
 # scan chains: count, one domain each, every scan flop once, no synchronizer first stage at an end
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
