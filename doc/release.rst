@@ -51,6 +51,61 @@ alone and ``make check_views`` reads every view but the GDS back and
 compares it with the final DEF. Stages follow the content of their sources,
 so only what changed is built again.
 
+DRC
+---
+
+The release run of release 1.0 (``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout at e814921) ran the ASAP7 platform's KLayout deck of 258
+rules on 66 of the die's 330 windows of 10 um. On a die of this size the
+sign-off checks a fifth of the windows and draws them itself, so 264
+windows were not run through the deck. In the windows that were run, no
+rule that the sign-off judges has a marker. The 53,392 markers of the run
+lie in 16 rules that stock ASAP7 blocks break too, which the sign-off
+counts as ``drc_stock_markers`` and does not judge. The counts by rule are those of
+the run's ``drc/violations.txt``, whose total and number of rules match the
+notes of its ``report.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+   * - V7.M8.AUX.2
+     - 18,639
+   * - V4.M5.AUX.2
+     - 8,715
+   * - M1.S.2
+     - 6,032
+   * - LIG.S.4-5
+     - 5,985
+   * - V5.M6.AUX.2
+     - 5,762
+   * - V2.M3.AUX.2
+     - 3,766
+   * - V6.M7.AUX.2
+     - 2,894
+   * - M4.S.5
+     - 989
+   * - LIG.LISD.S.7
+     - 208
+   * - M5.S.5
+     - 208
+   * - V0.S.1
+     - 114
+   * - M4.S.3
+     - 24
+   * - GATE.S.1
+     - 22
+   * - V1.S.4
+     - 17
+   * - M4.S.4
+     - 10
+   * - LIG.SDT.S.8
+     - 7
+
+The five via-array rules (AUX.2) hold 39,776 of the markers, the M1, LIG,
+GATE, V0 and V1 rules 12,385 and the M4 and M5 spacing rules 1,231.
+
 Tools
 -----
 
@@ -109,6 +164,11 @@ Known limits
        the sign-off's own proof of it stays undecided; the project's proof
        shows that it changes no output
      - Survivors 9 and 28
+   * - DRC coverage
+     - the deck ran on 66 of the die's 330 windows, and 53,392 markers in
+       16 rules that stock blocks break too are not judged; no run has
+       covered every window
+     - DRC (above)
    * - view check margin
      - the timing views are compared with the block without driving cells,
        as they were written; with a driver on both, one AXI input differed
