@@ -1032,53 +1032,82 @@ without repeaters.
      - insertion at most 350 ps
 
 The lane-lock registers drive frl_lane_lock, whose 650 ps output budget in
-func counts from the clock pin, so the register's link_clk latency at SS
+func counts from the clock pin, so the register's link_clk arrival at SS
 plus its clock-to-output path must stay within the period less 650 ps and
 the setup uncertainty. In shift and capture the same outputs count from the
 mean scan_clk arrival with no hold margin, so the register's scan_clk
-latency at FF plus its fastest clock-to-output path must stay at or after
+arrival at FF plus its fastest clock-to-output path must stay at or after
 that mean plus the hold uncertainty. The window lies between these two
 edges. Its place depends on the routed output paths, so it is derived from
 the routed layout, and ``make check_clock_tree`` measures both edges for
-each of the four registers. On the signed-off layout (record Sign-off from a
-clean checkout, fifth run) it measured:
+each of the four registers.
+
+The check times the routed database in the router's timer, with the SS, TT
+and FF libraries loaded in one session, the router's own extraction of the
+routed wires, propagated clocks without source latency, and the
+constraints' derates of 5% early and late on cells and nets. Each edge is
+taken from the arrival that its check launches from, the late arrival at SS
+for the output budget and the early arrival at FF for test-mode hold, so
+the margin to an edge is the slack of that check. The late edge must keep
+2 ps of margin, because sign-off's timer clocks these registers 1.7 to
+1.9 ps later at SS. On a copy of release 1.0's routed database (e814921) it
+measured:
 
 .. list-table::
    :header-rows: 1
 
    * - output
-     - link_clk latency at SS (ps)
-     - latest at SS (ps)
-     - scan_clk latency at FF (ps)
-     - earliest at FF (ps)
+     - link_clk late arrival at SS (ps)
+     - setup margin (ps)
+     - scan_clk early arrival at FF (ps)
+     - hold margin (ps)
      - window in link_clk terms at SS (ps)
    * - frl_lane_lock[0]
-     - 214.0
-     - 221.7
-     - 214.8
-     - 195.9
-     - 187.2 to 221.7
+     - 233.4
+     - 7.7
+     - 197.6
+     - 19.0
+     - 206.5 to 241.1
    * - frl_lane_lock[1]
-     - 213.1
-     - 226.8
-     - 213.9
-     - 198.6
-     - 191.3 to 226.8
+     - 232.4
+     - 13.8
+     - 196.8
+     - 15.4
+     - 210.6 to 246.2
    * - frl_lane_lock[2]
-     - 212.8
-     - 227.3
-     - 214.3
-     - 199.5
-     - 192.0 to 227.3
+     - 232.1
+     - 14.5
+     - 197.1
+     - 14.7
+     - 211.2 to 246.6
    * - frl_lane_lock[3]
-     - 212.8
-     - 228.8
-     - 214.2
-     - 200.4
-     - 193.4 to 228.8
+     - 232.1
+     - 16.0
+     - 197.1
+     - 13.8
+     - 212.6 to 248.1
 
 The last column moves the FF edge to SS by the ratio of the register's own
-link_clk latencies at the two corners. The window is about 34 ps wide, and
-the registers sit near its middle, 8 to 16 ps inside its late edge. The 56
-FRL port registers lie between 212.8 and 231.1 ps at SS, against a link mean
-of 236.8 ps, and between 150.2 and 161.5 ps at FF, against 160.2 ps.
+late link_clk arrivals at the two corners. The window is about 35 ps wide,
+and the registers sit 7.7 to 16.0 ps inside its late edge.
+
+Sign-off times each mode and corner in a session of its own, with OpenROAD's
+timer, its own extraction and the same constraints, derates and clocks. Its
+path reports give the same registers' late arrival at SS as 233.9 to 235.2
+ps and setup slacks of 5.9 to 14.2 ps, 1.7 to 1.9 ps below the check's. The
+whole difference lies in the clock path. With sign-off's parasitics read
+into the router's timer the registers stay at 232.2 to 233.5 ps, and the two
+timers give the link clock multiplexer (AO22x2) an output slew of 20.0 and
+26.9 ps, which makes the tree's first buffer (BUFx24) 1.6 ps slower in
+sign-off. At the early edge the check is the stricter one. Its test-mode
+hold margins are 13.3 ps below sign-off's (27.1 to 32.3 ps), and with three
+corners loaded its constraints take another register as the mean scan_clk
+arrival than sign-off does at FF alone (record Timing margins). Release 1.0
+quoted the registers' link_clk latency as 212.8 to 214.0 ps, the midpoint of
+the early and late arrivals, which is about the latency without derates and
+the figure that sign-off's clock check lists for them (213.7 to 214.9 ps).
+
+The 56 FRL port registers are judged on that midpoint, as sign-off's clock
+check judges them. They lie between 212.8 and 231.1 ps at SS, against a
+link mean of 236.8 ps, and between 150.2 and 161.5 ps at FF, against
+160.2 ps.

@@ -81,16 +81,80 @@ delay)::
     port wire                         2.1
     arrival 314.1, required 320.0, slack +5.9
 
-Each lane-lock register now has its own BUFx8 clock buffer (clkbuf_port_0
-to clkbuf_port_3) below clkbuf_4_1__f (lanes 0 and 1) or clkbuf_4_2__f
-(lanes 2 and 3), and the four are clocked within 1.3 ps of each other
-(233.9 to 235.2 ps at SS). Lane 0 is the worst because of its output stage.
-Its QN drives 3.5 fF against 2.4 fF for the other lanes, and its inverter
-drives two loads (5.7 fF), so it takes 78.9 ps from clock to pin where
-lane 3 takes 71.9 ps. An output stage like lane 3's would give lane 0 about
-7 ps (estimate from these delays, not run). More than that needs an earlier
-clock for all four registers, which costs test-mode output hold at FF
-(below).
+Each lane-lock register now has its own BUFx8 clock buffer (clkbuf_port_0 to
+clkbuf_port_3) below clkbuf_4_1__f (lanes 0 and 1) or clkbuf_4_2__f (lanes 2
+and 3), and the four are clocked within 1.3 ps of each other (233.9 to 235.2
+ps at SS). These are late arrivals of the launching clock, as the setup path
+reports give them: OpenROAD's timer with the SS libraries alone, sign-off's
+own extraction, propagated clocks without source latency and the
+constraints' 5% late derate on cells and nets. Lane 0 is the worst because
+of its output stage. Its QN drives 3.5 fF against 2.4 fF for the other
+lanes, and its inverter drives two loads (5.7 fF), so it takes 78.9 ps from
+clock to pin where lane 3 takes 71.9 ps. An output stage like lane 3's would
+give lane 0 about 7 ps (estimate from these delays, not run). More than that
+needs an earlier clock for all four registers, which costs test-mode output
+hold at FF (below).
+
+Lane-lock clock in the clock tree check
+---------------------------------------
+
+The specification's window table, from ``make check_clock_tree``, gave these
+registers 212.8 to 214.0 ps at SS in release 1.0. That figure was the
+midpoint of the early and late arrival in the router's timer, with the SS,
+TT and FF libraries in one session and the router's own extraction, in which
+the 5% derates about cancel. The check now takes the late arrival at SS, as
+the setup check launches from it, and the early arrival of scan_clk at FF,
+as test-mode hold does. It was run on a copy of release 1.0's routed
+database and compared with the release run's timing folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - late arrival at SS, check / sign-off (ps)
+     - setup, check / sign-off (ps)
+     - test-mode hold at FF, check / sign-off (ps)
+   * - frl_lane_lock[0]
+     - 233.4 / 235.2
+     - +7.7 / +5.9
+     - +19.0 / +32.3
+   * - frl_lane_lock[1]
+     - 232.4 / 234.2
+     - +13.8 / +11.9
+     - +15.4 / +28.8
+   * - frl_lane_lock[2]
+     - 232.1 / 234.0
+     - +14.5 / +12.7
+     - +14.7 / +28.0
+   * - frl_lane_lock[3]
+     - 232.1 / 233.9
+     - +16.0 / +14.2
+     - +13.8 / +27.1
+
+The data path from the register to the pin takes 78.9 ps in both timers, so
+the 1.7 to 1.9 ps of setup lie in the clock path. Sessions were set up by
+hand to split it, on the same database and constraints. Two sessions of the
+router's timer with sign-off's SS parasitics, one with the three corners
+and one with SS alone, still put the registers at 232.2 to 233.5 ps. A
+session of OpenROAD with SS alone and func mode, on the release DEF and the
+same parasitics, gave 235.2 ps and +5.9 ps for lane 0, as sign-off does.
+The timers differ at the link clock multiplexer, whose output slew is
+20.0 ps in the router's timer and 26.9 ps in OpenROAD's (router / OpenROAD,
+in ps)::
+
+    u_link_clk_mux.u_mux/Y (AO22x2)   slew 20.0 / 26.9   at 28.6 / 28.6
+    clkbuf_0__2070_/Y (BUFx24)        slew 16.2 / 16.8   at 54.1 / 55.7
+
+The check therefore requires 2 ps of setup margin at the late edge. The
+test-mode hold margins of the check are 13.3 ps smaller than sign-off's.
+Its session picks u_rs.u_cbuf.g_bank[10].g_row[13].data[35] as the register
+nearest the mean scan_clk arrival over the three corners, where sign-off at
+FF alone picks u_rs.u_cbuf.g_bank[14].g_row[3].data[28]. How much of the
+13.3 ps that choice accounts for was not split out. The check errs on the
+safe side there. The midpoint figure remains the one that sign-off's clock
+check lists for the registers (213.7 to 214.9 ps at SS in the release run),
+and the check still judges the 56 FRL port registers against the link mean
+on it.
 
 FRL input registers
 -------------------

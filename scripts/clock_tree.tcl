@@ -21,16 +21,33 @@ proc miss {text} {
     incr misses
 }
 
-# Latency of a sink is its rising arrival midway between early and late, as
-# the port budgets count it, so that derates do not show as skew.
-proc latency {pin scene clock} {
+# rising arrival at a sink, early and late, with the constraints' derates
+proc arrivals {pin scene clock} {
     set head "([get_name $clock] ^) r "
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         return ""
     }
-    expr {($early + $late) / 2}
+    list $early $late
+}
+
+# Latency of a sink is its rising arrival midway between early and late, as
+# the port budgets count it, so that derates do not show as skew.
+proc latency {pin scene clock} {
+    set times [arrivals $pin $scene $clock]
+    if {$times eq ""} {
+        return ""
+    }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+proc late_arrival {pin scene clock} {
+    lindex [arrivals $pin $scene $clock] 1
+}
+
+proc early_arrival {pin scene clock} {
+    lindex [arrivals $pin $scene $clock] 0
 }
 
 puts [format "%-9s %-6s %6s %8s %8s %8s  %s" clock corner sinks first_ps last_ps skew_ps "last sink"]
@@ -139,18 +156,28 @@ foreach corner {SS FF} {
 # The lane-lock registers must be late enough for test-mode output hold at
 # FF, where the outputs count from the mean scan_clk arrival, and early
 # enough for the functional output budget at SS, which counts from the clock
-# pin. The window edges are the registers' latencies moved by those slacks.
+# pin. Each edge is the register's derated arrival as its check launches
+# from it (late at SS for setup, early at FF for hold) moved by that check's
+# slack, so the margin to an edge is the slack itself.
+#
+# Sign-off's timer puts these registers' SS clock 1.7 to 1.9 ps later than
+# this one on release 1.0, from a slower output slew at the link clock
+# multiplexer, so the late edge must keep a setup margin of 2 ps. The hold
+# edge here is about 13 ps tighter than sign-off's. With three corners
+# loaded the constraints take another register as the mean scan_clk arrival.
+set late_tolerance 2.0
 foreach entry $output_registers {
     lassign $entry pin port
-    set late [latency $pin func_ss [get_clocks link_clk]]
+    set late [late_arrival $pin func_ss [get_clocks link_clk]]
+    set late_ff [late_arrival $pin func_ff [get_clocks link_clk]]
     set setup [port_slack $pin $port func_ss max]
     set_mode shift
-    set early [latency $pin shift_ff [get_clocks scan_clk]]
+    set early [early_arrival $pin shift_ff [get_clocks scan_clk]]
     set hold [port_slack $pin $port shift_ff min]
     set_mode capture
     set capture_hold [port_slack $pin $port capture_ff min]
     set_mode func
-    if {$late eq "" || $setup eq "" || $early eq "" || $hold eq "" || $capture_hold eq ""} {
+    if {$late eq "" || $late_ff eq "" || $setup eq "" || $early eq "" || $hold eq "" || $capture_hold eq ""} {
         miss "FRL output register $pin to $port not timed at SS and FF"
         continue
     }
@@ -159,13 +186,13 @@ foreach entry $output_registers {
     set earliest_allowed [expr {$early - $hold}]
 
     # the hold edge in link_clk terms at SS, scaled by the register's own
-    # link latencies at SS and FF
-    set scale [expr {$late / [dict get $link_latency FF $pin]}]
-    set window_start [expr {$late - $hold * $scale}]
-    puts [format "FRL output %-17s SS link %6.1f ps, at most %6.1f; FF scan %6.1f ps, at least %6.1f; window at SS %.1f to %.1f ps" \
-        $port $late $latest_allowed $early $earliest_allowed $window_start $latest_allowed]
-    if {$late > $latest_allowed} {
-        miss [format "FRL output register %s at %.1f ps at SS, after %.1f ps (functional output budget)" $pin $late $latest_allowed]
+    # late link arrivals at SS and FF
+    set window_start [expr {$late - $hold * $late / $late_ff}]
+    puts [format "FRL output %-17s SS link late %6.1f ps, at most %6.1f (setup %5.1f); FF scan early %6.1f ps, at least %6.1f (hold %5.1f); window at SS %.1f to %.1f ps" \
+        $port $late $latest_allowed $setup $early $earliest_allowed $hold $window_start $latest_allowed]
+    if {$setup < $late_tolerance} {
+        miss [format "FRL output register %s at %.1f ps at SS, setup margin %.1f ps to the %.1f ps edge, %.1f ps needed (functional output budget)" \
+            $pin $late $setup $latest_allowed $late_tolerance]
     }
     if {$early < $earliest_allowed} {
         miss [format "FRL output register %s at %.1f ps at FF, before %.1f ps (test-mode output hold)" $pin $early $earliest_allowed]
@@ -176,4 +203,4 @@ if {$misses} {
     puts "check_clock_tree: $misses misses"
     exit 1
 }
-puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain, FRL port registers within $max_from_mean ps of the link mean and the lane-lock registers inside their window"
+puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain, FRL port registers within $max_from_mean ps of the link mean and the lane-lock registers inside their window, $late_tolerance ps from its late edge"
