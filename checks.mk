@@ -52,7 +52,7 @@ ci: bench_check ci_flow reset_x early
 signoff: synth release10 mute gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
-	$(MAKE) -k check_floorplan_final check_layout check_views scan_shift reset_x || status=1; \
+	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x || status=1; \
 	exit $$status
 
 # pictures of the routed layout for the README and the records: the
