@@ -14,7 +14,14 @@ if {[info exists ::env(NETLIST_DIR)]} {
     set netlist_dir $::env(NETLIST_DIR)
 }
 
-write_verilog -remove_cells [list $tap_master] $netlist_dir/$design_top.v
+# taps and fillers have no logic
+set removed_masters [list $tap_master]
+foreach vt $design_vts {
+    foreach master $fill_masters {
+        lappend removed_masters ${master}_ASAP7_75t_$vt
+    }
+}
+write_verilog -remove_cells $removed_masters $netlist_dir/$design_top.v
 
 # The scan outputs are test ports that the RTL ties low, so a copy without
 # them is the one that is compared with the RTL.
@@ -23,4 +30,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog -remove_cells [list $tap_master] $netlist_dir/${design_top}_functional.v
+write_verilog -remove_cells $removed_masters $netlist_dir/${design_top}_functional.v
