@@ -100,6 +100,23 @@ def scrambler_keys():
     return lines
 
 
+def muted_video():
+    generator = Lcg(23)
+    pixels = [generator.byte() | (generator.byte() << 8) | (generator.byte() << 16) for _ in range(28)]
+    pixels += [0x000000, 0xFFFFFF, 0x000000, 0xFFFFFF]
+    lines = []
+    streams = []
+    for muted in (False, True):
+        states = [tmds.scrambler_seed(channel) for channel in range(3)]
+        streams.append(tmds.active_video(pixels, states, [0, 0, 0], True, muted))
+    for pixel, plain, black in zip(pixels, streams[0], streams[1]):
+        row = pixel
+        for codes in (plain, black):
+            row = (row << 30) | (codes[2] << 20) | (codes[1] << 10) | codes[0]
+        lines.append(row)
+    return lines
+
+
 def uncorrectable_triples():
     lines = []
     for first in range(rs.CODE_LENGTH - 2):
@@ -128,6 +145,7 @@ def main(folder):
     write(folder, "bch.hex", bch_vectors(), 18)
     write(folder, "island.hex", island_vector(), 16)
     write(folder, "tmds_keys.hex", scrambler_keys(), 2)
+    write(folder, "tmds_mute.hex", muted_video(), 21)
     write(folder, "rs_uncorrectable.hex", uncorrectable_triples(), 6)
     write(folder, "steering.hex", steering_sequence(), 10)
 

@@ -119,6 +119,24 @@ def test_tmds(generator):
     check(tmds.TERC4[8] == tmds.VIDEO_GUARD[0], "video guard band is not TERC4 code 8")
 
 
+def test_mute(generator):
+    for scramble in (False, True):
+        pixels = [generator.getrandbits(24) for _ in range(64)]
+        seeds = [generator.getrandbits(16) | 1 for _ in range(3)]
+        after = []
+        for muted in (False, True):
+            states = list(seeds)
+            disparities = [0, 0, 0]
+            characters = tmds.active_video(pixels, states, disparities, scramble, muted)
+            after.append(states)
+            shown = tmds.shown_pixels(characters, list(seeds), scramble)
+            check(shown == ([0] * 64 if muted else pixels), "muted line does not show black")
+            for channel in range(3):
+                balance = sum(2 * tmds.ones(codes[channel], 10) - 10 for codes in characters)
+                check(balance == disparities[channel], "muted line disparity does not track its balance")
+        check(after[0] == after[1], "mute moves the scrambler")
+
+
 def test_bch(generator):
     divisor = 0b111000001
     for bits in (24, 56):
@@ -151,6 +169,7 @@ def main():
     test_blocks(generator)
     test_super_block(generator)
     test_tmds(generator)
+    test_mute(generator)
     test_bch(generator)
     test_steering()
     for message in failures:

@@ -144,3 +144,41 @@ def channel_keys(channel, count):
         key, state = scrambler_key(state)
         keys.append(key)
     return keys
+
+
+def active_video(pixels, states, disparities, scramble, muted=False):
+    """Characters of one line's active video, one (ch0, ch1, ch2) per pixel.
+
+    pixels holds 24-bit values, blue in bits 7:0. states and disparities hold
+    the three channels' scrambler states and running disparities and are
+    updated. A muted line sends every pixel as the black pixel of an
+    underrun, which is scrambled and encoded like any other.
+    """
+    characters = []
+    for pixel in pixels:
+        value = 0 if muted else pixel
+        codes = []
+        for channel in range(3):
+            key, states[channel] = scrambler_key(states[channel])
+            data = (value >> (8 * channel)) & 0xFF
+            if scramble:
+                data ^= key
+            code, disparities[channel] = encode_video(data, disparities[channel])
+            codes.append(code)
+        characters.append(tuple(codes))
+    return characters
+
+
+def shown_pixels(characters, states, scramble):
+    """Pixels that a sink recovers from active video characters."""
+    pixels = []
+    for codes in characters:
+        value = 0
+        for channel in range(3):
+            key, states[channel] = scrambler_key(states[channel])
+            data = decode_video(codes[channel])
+            if scramble:
+                data ^= key
+            value |= data << (8 * channel)
+        pixels.append(value)
+    return pixels
