@@ -95,7 +95,7 @@
       "+test=steering",
       "+test=pacing",
       "+test=pointer +period_ns=1.002",
-      "+test=registers"
+      "+test=mute"
     ]
   },
   "spec": "doc/spec.rst",
