@@ -96,3 +96,23 @@ MARGINS_NAME ?= $(MARGINS_RUN)
 margins:
 	python3 scripts/worst_endpoints.py $(MARGINS_RUN) --name "$(MARGINS_NAME)" > build/margins.txt
 	mv build/margins.txt runs/margins.txt
+
+# the mute run on two faulty copies of the RTL, where it must fail: mute taken in mid line, and
+# STATUS bit 9 from the delivered mute_en
+MUTE_FAULT_DIR = build/mute_fault
+MUTE_FAULTS = mute_midline mute_status
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: mute_fault
+
+mute_fault:
+	for fault in $(MUTE_FAULTS); do \
+		rm -rf $(MUTE_FAULT_DIR)/$$fault; mkdir -p $(MUTE_FAULT_DIR)/$$fault; \
+		cp -r rtl $(MUTE_FAULT_DIR)/$$fault/rtl; \
+		patch -s -p1 -d $(MUTE_FAULT_DIR)/$$fault/rtl < tests/mutants/$$fault.patch || exit 1; \
+		printf '%s\n' $(addprefix $(MUTE_FAULT_DIR)/$$fault/,$(RTL_FILES) $(MACRO_MODELS)) $(CELL_MODEL_FILES) $(BENCH_FILES) \
+			> $(MUTE_FAULT_DIR)/$$fault/files.f; \
+		$(call sim_four_state,weywot_ftc_tb,$(MUTE_FAULT_DIR)/$$fault/files.f,--timescale 1ns/1ps +test=mute,$(MUTE_FAULT_DIR)/$$fault/run.log); \
+		grep -q '^BENCH FAIL mute' $(MUTE_FAULT_DIR)/$$fault/run.log || { echo "$$fault: the mute run did not fail"; exit 1; }; \
+		echo "$$fault: $$(grep -m 1 '^BENCH FAIL at' $(MUTE_FAULT_DIR)/$$fault/run.log)"; \
+	done
