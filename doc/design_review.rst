@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R11 come from the first review of the plan, rows S1 to
-S5 from a second reading of the plan and the requirements, and rows D1 and
-up from the design work itself.
+S5 from a second reading of the plan and the requirements, rows D1 and
+up from the design work itself, and rows E1 to E5 from a reading of the
+release 1.1 change (video mute by a functional ECO) against the built
+block.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,61 @@ up from the design work itself.
        failed it (LATE_ISLAND rose by 9, expected 10). With the fix it
        passes at every period from 0.990 to 1.010 ns in steps of 2 ps.
      - bench run ``test=pointer`` (``+period_ns=1.002``)
+   * - E1
+     - high
+     - Blanking through a source change fails: when the FRL stream stops or
+       returns at another phase, the next pixel 0 finds no matching line
+       record and the generator returns to Wait, so the sink sees the raster
+       stop and jump, muted or not.
+     - The purpose is blanking while the stream keeps arriving. The
+       specification states that mute does not hold the raster, and that
+       record loss, peer reset and configuration loss return to Wait as
+       without mute. A free-running raster is not part of release 1.1.
+     - bench run ``test=mute``, third part: a mismatched line record, a
+       link reset and a pix reset while muted, each followed by one restart
+       whose first line is muted, then mute cleared and the next lines exact
+   * - E2
+     - medium
+     - The start database is filled, so new cells find no free site, and
+       removing the fillers wholesale would fail the frozen placement
+       comparison.
+     - Fillers are taken out only around each new cell (4 um and two rows
+       each way) and the gaps are filled again after routing. The frozen
+       comparison's reason names the removed fillers.
+     - sign-off frozen check (placement) on the ECO layout
+   * - E3
+     - medium
+     - The black select changes all 48 symbol data registers, whose fan-in
+       cone (pixel multiplexer, read-address decode) holds hundreds of
+       shared cells, which with release 1.0's cells locked could only be
+       duplicated. Names of a fresh synthesis also collide with release
+       1.0's.
+     - The patch is the smallest cut: the six new flip-flops with copies of
+       their templates' next-state gates, one AND gate on the existing
+       black-pair select, and two gates for each read data bit. Every new
+       instance and net is named ``eco_mute_*``, and the sign-off's
+       equivalence check proves the whole patched netlist against the
+       resynthesized one.
+     - sign-off equivalence on the patched netlist; cells_added in the ECO
+       record
+   * - E4
+     - medium
+     - Six new flip-flops patched in as plain flip-flops break the test
+       rule, and the floorplan check counted only scan cells, so it would
+       pass. An unscanned mute register would gate all 48 symbol captures
+       in capture mode.
+     - Each new flip-flop is a scan flip-flop inserted into the chain of its
+       own domain just ahead of its template, with the neighbour's scan-in
+       net in the patch. The floorplan check now fails on any register
+       outside the chains that is not an excluded kind.
+     - ``make scan_shift`` on the ECO netlist (16 chains), ``make
+       scan_table``, ``make check_floorplan_final`` and
+       ``make check_floorplan_fault``
+   * - E5
+     - medium
+     - A new status bit at the low end of the pix snapshot moves every index
+       of the crossing registers, so 214 registers keep their names but
+       change function, and the patch rewires the whole pix-to-cfg crossing.
+     - The new bits go at the top: configuration bit 142, pix snapshot bit
+       107.
+     - cells_removed and nets_rerouted of the ECO record
