@@ -1,4 +1,4 @@
-# writes the pictures that make layout_picture reduces into runs/ (layout, layout_routed, layout_link_clk)
+# writes the pictures that make layout_picture reduces into runs/ (layout, layout_routed, layout_link_clk, layout_mute)
 source [file join [file dirname [info script]] load.tcl]
 read_libraries
 read_def $::env(PICTURE_DEF)
@@ -134,3 +134,31 @@ lappend legend [add_label -position {0 -17} -anchor "bottom left" -color yellow 
 lappend legend [add_label -position [list $die_width -17] -anchor "bottom right" -color red -size 11 "last buffers and clock gates"]
 gui::set_display_controls "Layers/*" color "#303030"
 save_image -area $area -width $picture_width $picture_dir/layout_link_clk.png
+
+# the release 1.1 patch: its cells and the nets that were routed again
+gui::clear_highlights -1
+foreach name $legend {
+    gui::delete_label $name
+}
+set patch_cells 0
+foreach inst [$block getInsts] {
+    if {[string match eco_mute_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 4
+        incr patch_cells
+    }
+}
+if {!$patch_cells} {
+    error "no patch cells in the layout"
+}
+set patch_nets 0
+foreach net [$block getNets] {
+    if {[string match eco_mute_* [$net getName]]} {
+        gui::highlight_net [$net getName] 1
+        incr patch_nets
+    }
+}
+puts "picture: $patch_cells patch cells and $patch_nets patch nets"
+set legend {}
+lappend legend [add_label -position {0 -17} -anchor "bottom left" -color red -size 11 "mute patch cells"]
+lappend legend [add_label -position {50 -17} -anchor "bottom left" -color yellow -size 11 "patch nets"]
+save_image -area $area -width $picture_width $picture_dir/layout_mute.png
