@@ -17,7 +17,8 @@ proc miss {text} {
     incr misses
 }
 
-# Hold repair names its cells holdN. Delay cells count wherever they stand.
+# Hold repair names its cells holdN, with the prefix eco_mute_ in the release
+# 1.1 patch. Delay cells count wherever they stand.
 set block [ord::get_db_block]
 set cell_area 0.0
 set hold_area 0.0
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     set cell_area [expr {$cell_area + $area}]
     set name [$master getName]
-    if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^(HB|DLY)} $name]} {
+    if {[regexp {^(eco_mute_)?hold[0-9]+$} [$inst getName]] || [regexp {^(HB|DLY)} $name]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_cells
     }
