@@ -454,7 +454,7 @@ while {[gets $chain_list line] >= 0} {
     dict set domains [lindex $line 0] [lindex $line 1]
 }
 close $chain_list
-set report [open $results_dir/scan_chains.txt w]
+set report [open $results_dir/mute_scan_chains.txt w]
 puts $report [format "%-6s %-7s %6s  %s" chain domain flops last]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

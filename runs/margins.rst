@@ -1,10 +1,13 @@
 Timing margins of the signed-off layout
 =======================================
 
-The layout of the latest whole sign-off (record Sign-off from a clean
-checkout, fifth run, a fresh clone of f9b1914, the rebuild after the
-late-island fix) meets setup and hold in every mode and corner, but with
-little to spare in a few places. ``make margins`` runs
+The layout of the latest whole sign-off (the release 1.1 ECO layout, whole
+sign-off with ``--record``; release 1.0's layout with the video mute patch,
+record Video mute ECO on release 1.0) meets setup and hold in every mode
+and corner, but with little to spare in a few places. Apart from the
+endpoints of the section Release 1.1 against release 1.0 below, every
+slack of ``runs/margins.txt`` is that of release 1.0's layout (record
+Sign-off from a clean checkout, fifth run, a fresh clone of f9b1914). ``make margins`` runs
 ``scripts/worst_endpoints.py`` on the sign-off's timing folders and writes
 ``runs/margins.txt``: the ten worst setup and hold endpoints of func, shift
 and capture at SS and FF, and the five worst paths from input ports and to
@@ -234,3 +237,47 @@ it was. A report line replaced by other text, a removed ``hold.rpt`` and a
 report whose link_clk paths were renamed to pix_clk were refused as well.
 On the release run's folder, read while ``report.json`` was not yet
 written, it stopped with ``report.json: missing``.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+The worst endpoints of the ECO layout (``make margins`` on the whole
+sign-off with ``--record``) were compared entry by entry with those of
+release 1.0's release run. Every listed endpoint of func mode, and every
+hold endpoint, keeps its slack within 2 ps. The endpoints that moved by
+more than 2 ps are all setup endpoints of shift and capture at SS, timed
+from pix_rst_n under the 2.5 ns input delay of the 10 ns scan_clk period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - release 1.0
+     - release 1.1
+   * - u_timing.word[1][43] D
+     - +5,907.0 ps
+     - +5,901.7 ps
+   * - u_timing.word[1][58] D
+     - +5,907.6 ps
+     - +5,902.3 ps
+   * - u_lbuf.rd_ptr[9] D
+     - +5,911.4 ps
+     - +5,907.4 ps
+   * - u_timing.phantom[1] D
+     - +5,919.3 ps
+     - +5,914.0 ps
+   * - u_lbuf.rd_ptr[10] D
+     - +5,921.4 ps
+     - +5,917.3 ps
+   * - u_timing.word[1][27], [40], [48], [56] and [59] D
+     - +5,927.0 to +5,930.7 ps
+     - +5,921.7 to +5,925.4 ps
+
+Each of these paths runs through net4076, the timing generator's inverted
+line-copy load (a rebuffer of the term that loads scramble_on, island_on
+and the other line copies at pixel 0 or in Wait). The copy of scramble_on's
+next-state logic for the line's mute register is one more load on that
+net, which was routed again with the patch, so the paths through it are 4.0
+to 5.3 ps later. The same paths in func mode have the pix_clk period and do
+not appear among the listed endpoints. No other listed endpoint moved by
+more than 2 ps.
