@@ -273,11 +273,12 @@ from pix_rst_n under the 2.5 ns input delay of the 10 ns scan_clk period:
      - +5,927.0 to +5,930.7 ps
      - +5,921.7 to +5,925.4 ps
 
-Each of these paths runs through net4076, the timing generator's inverted
-line-copy load (a rebuffer of the term that loads scramble_on, island_on
-and the other line copies at pixel 0 or in Wait). The copy of scramble_on's
-next-state logic for the line's mute register is one more load on that
-net, which was routed again with the patch, so the paths through it are 4.0
-to 5.3 ps later. The same paths in func mode have the pix_clk period and do
+Each of these paths runs through net4076, a rebuffered control net of the
+timing generator that enters the next-state logic of scramble_on, the word
+queue and the line-buffer read pointer (found by tracing the fan-in of the
+listed endpoints in release 1.0's netlist for the nets that the ECO routed
+again). The copy of scramble_on's next-state logic for the line's mute
+register is one more load on that net, which was routed again with the
+patch, so the paths through it are 4.0 to 5.3 ps later. The same paths in func mode have the pix_clk period and do
 not appear among the listed endpoints. No other listed endpoint moved by
 more than 2 ps.
