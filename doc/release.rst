@@ -1,13 +1,69 @@
-Weywot-FTC release 1.0
-======================
+Weywot-FTC releases
+===================
 
-Release 1.0 hands over ``weywot_ftc``, the FRL-to-TMDS rate converter of the
+Weywot-FTC hands over ``weywot_ftc``, the FRL-to-TMDS rate converter of the
 HDMI 2.1 splitter, as one flat routed block in ASAP7 with nine register-file
 macros. It takes four 12 Gbps FRL lanes on a 1.0 GHz link clock and sends
 4K60 8-bit video as three TMDS lanes on the pixel clock of an external PLL.
 Ports, registers and the rules for the top are given in the interface
 specification (Weywot-FTC interface), whose section Integration is written
 for the chip team.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 891cbdc. It adds the video mute to release 1.0.
+CONTROL bit 4 (mute_en) blanks the active video of every line that starts
+while it is set, on all three channels, while the raster, syncs, preambles,
+guard bands, islands and scrambling go on as unmuted, and STATUS bit 9
+(muted) shows the state that the raster applies (specification, Timing
+generator). No port changed. The change was made as a functional ECO on
+the routed database of release 1.0 (record Video mute ECO on release 1.0).
+
+``make signoff`` rebuilds release 1.0 from its commit (``make release10``,
+which fails unless the final DEF matches the released one byte for byte),
+resynthesizes the RTL of release 1.1 as the equivalence check's reference,
+patches the routed database (``make mute``) and signs the result off. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+891cbdc, ended in ``SIGNOFF PASS`` with 29 checks passed under the
+release bars, the record within 2% in all 16 figures, and every own check passed (exit status
+0, 86 minutes; record Sign-off from a clean checkout, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - value
+   * - cells added
+     - 27: six scan flip-flops, 14 copies of their templates' next-state
+       gates, one AND2 on the black-pair select, two gates for each of read
+       data bits 4 and 9, one hold and one slew buffer
+   * - cells removed, resized, moved
+     - none (1,418 fillers taken out around the patch, 1,278 laid again)
+   * - nets rerouted
+     - 88: 27 new, 40 of release 1.0 whose pins changed, and 21
+       neighbours whose wires the router moved
+   * - kept by the frozen comparison
+     - ports, pins, pin order, outline, placement and clock tree, with the
+       six new flip-flops listed as new tree sinks
+   * - LEF view
+     - pins equal to release 1.0's (290 pins, 351 port shapes)
+   * - equivalence
+     - the patched netlist proved against the resynthesized RTL
+
+Every target of release 1.0 still holds on the ECO layout, with the
+figures of the README's table. The worst setup and hold slacks are those of
+release 1.0, and the only listed endpoints that moved by more than 2 ps
+are test-mode setup paths with about 5.9 ns to spare (record Timing margins
+of the signed-off layout, Release 1.1 against release 1.0).
+
+Release 1.0 stays buildable from its commit. In a clean checkout of
+e814921, ``make signoff`` rebuilds and signs off release 1.0 as its release
+run did. In a checkout of release 1.1, ``make release10`` rebuilds release
+1.0's layout and views in ``build/release10`` from that commit's own files.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit e814921. Its release run, ``make signoff
 SIGNOFF_FLAGS=--release`` on the build of a clean checkout, ended in
@@ -43,9 +99,9 @@ gives how each is made and what it leaves out.
 Rebuilding the views
 --------------------
 
-From a clean checkout, ``make signoff`` synthesizes the RTL, runs every
-layout stage to the merged GDS, writes the views, runs the whole sign-off
-and then the own checks, among them ``make check_views``. In a build folder
+From a clean checkout, ``make signoff`` rebuilds release 1.0, synthesizes
+the RTL, runs the ECO and the GDS merge, writes the views, runs the whole
+sign-off and then the own checks, among them ``make check_views``. In a build folder
 that already holds the routed database, ``make views`` writes the views
 alone and ``make check_views`` reads every view but the GDS back and
 compares it with the final DEF. Stages follow the content of their sources,
@@ -103,6 +159,12 @@ notes of its ``report.json``.
    * - LIG.SDT.S.8
      - 7
 
+The release run of release 1.1 (clean checkout of 891cbdc) ran the deck on
+66 of the 330 windows again and found 53,392 markers in the same 16 rules,
+with no marker in a judged rule. Its counts by rule are those above but for
+LIG.S.4-5 (5,986, one more) and V5.M6.AUX.2 (5,761, one fewer), and a few
+of its markers lie at other places than in release 1.0's run.
+
 The five via-array rules (AUX.2) hold 39,776 of the markers, the M1, LIG,
 GATE, V0 and V1 rules 12,385 and the M4 and M5 spacing rules 1,231.
 
@@ -148,8 +210,8 @@ Known limits
    * - thin timing margins
      - setup +5.9 ps at frl_lane_lock[0] and +14.7 ps after
        frl_rx_data[27] (func, SS), hold +5.9 ps on scan paths of the block
-       buffer (FF), test-mode hold +27.1 ps at frl_lane_lock[3] and
-       +12.1 ps after scan_in[9] (FF)
+       buffer (FF), test-mode hold +26.5 ps at frl_lane_lock[3] and
+       +12.6 ps after scan_in[9] (FF), in release 1.1
      - Timing margins of the signed-off layout
    * - typical-only register-file view
      - timing through the register files, and the power and static drop
@@ -169,6 +231,24 @@ Known limits
        16 rules that stock blocks break too are not judged; no run has
        covered every window
      - DRC (above)
+   * - neighbour nets rerouted by the ECO
+     - the router moved wires of 21 nets whose pins did not change, one of
+       them a cfg_clk trunk net; every slack of release 1.0's worst
+       endpoints held
+     - Video mute ECO on release 1.0
+   * - lane-0 output stage
+     - not resized in the ECO; about 7 ps of setup left unused at
+       frl_lane_lock[0]
+     - Timing margins of the signed-off layout
+   * - mute bench gaps
+     - a lost reset of the mute copy is caught by no run; a muted late
+       line's UNDERRUN is checked against SKIPPED only; a missing line
+       record while muted is not run apart from a mismatched one
+     - Tests, Mute run
+   * - equivalence of the ECO netlist
+     - proved by the sign-off alone; the project's own equivalence run had
+       no answer after 36 minutes
+     - Video mute ECO on release 1.0
    * - view check margin
      - the timing views are compared with the block without driving cells,
        as they were written; with a driver on both, one AXI input differed

@@ -164,6 +164,15 @@ sign-off ran, without taps.
      - 0
      - 13,477
      - Rebuild after the late-island fix, Sign-off from a clean checkout
+   * - video mute ECO on release 1.0's routed database (release 1.1)
+     - GDS
+     - 5.9
+     - 0
+     - 5.9
+     - -
+     - 36 after the first pass, 0 at the end
+     - 13,481
+     - Video mute ECO on release 1.0
 
 Function runs of the sign-off command, on the RTL:
 
@@ -196,6 +205,10 @@ Function runs of the sign-off command, on the RTL:
    * - late-island fix, bench and gate-level simulation
      - 12 of 12 pass, pointer at 1.002 ns; gate-level 24 of 24
      - Rebuild after the late-island fix
+   * - video mute, bench run mute (registers carried into it)
+     - 12 of 12 pass; 29 of 30 caught, 20 of 20 in control; 99.2% of
+       lines, 98.2% of branches
+     - Tests, Mute run (tests/README.rst)
 
 Whole sign-off on the routed layout:
 
@@ -237,4 +250,12 @@ Whole sign-off on the routed layout:
        build
      - SIGNOFF PASS, 28 passed under the release bars, record 16 of 16;
        own checks pass; exit status 0 in 60 minutes
+     - Sign-off from a clean checkout
+   * - whole sign-off of the release 1.1 ECO layout, recorded
+     - SIGNOFF PASS, 29 passed; excepted endpoints 986 recorded
+     - Sign-off from a clean checkout
+   * - release run of release 1.1, ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout of 891cbdc
+     - SIGNOFF PASS, 29 passed under the release bars, record 16 of 16;
+       own checks pass; exit status 0 in 86 minutes
      - Sign-off from a clean checkout

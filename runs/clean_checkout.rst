@@ -181,3 +181,43 @@ mutants 29 of 30 (control 20 of 20), coverage 99.2% of lines and 98.2% of
 branches, 81.6 mW at the workload.
 
 Not run: CI (``.ci/run``) since 3adf686, and a build on another machine.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed database with the video mute ECO
+(record Video mute ECO on release 1.0). Two whole sign-offs ran on the ECO
+layout.
+
+The first, a whole sign-off with ``--record`` in the project's own build
+folder, ended in ``SIGNOFF PASS`` with 29 checks passed. It renewed
+``runs/signoff.csv``, because excepted_endpoints had risen from 982 to 986
+with the two new crossings (verdict lines in ``runs/signoff_full.txt``).
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of 891cbdc with an empty build folder and no lock folder beside it.
+It rebuilt release 1.0 from e814921, whose final DEF matched the released
+digest (the third rebuild to give it), synthesized the release 1.1 RTL, ran
+the ECO, the GDS merge and the views, the whole sign-off under the release
+bars and then the own checks. It took 85.6 minutes at eight threads and
+exited with status 0::
+
+    build/release10/build/flow/final.def: OK
+    PASS  frozen       7 of 7 items passed, 523 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    check_lef_pins: 290 pins and 351 port shapes equal in build/views/weywot_ftc.lef and build/release10/build/views/weywot_ftc.lef
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+
+The ECO's final DEF of this run is byte for byte that of the project's build
+(MD5 6952d6406db69758e5fc70af4b128443), and every recorded figure equals the
+record. Every other own check passed with the figures of the README's
+table; the verdict lines are in ``runs/signoff_release.txt``. ``make
+margins`` on this run gives the same endpoints and slacks as on the record
+run.
+
+CI (``.ci/run``) passed from a fresh clone of 7879892 with an empty
+``HOME`` in 30 minutes, while the record run took most of the machine.
+Commits after 7879892 change only the ECO stage, the own layout checks and
+the records, which CI does not run. Not run: a build on another machine.
