@@ -14,7 +14,8 @@ module line_buffer (
   output logic [10:0] rd_avail,
   output logic [63:0] rd_data,
   output logic        rd_data_valid,
-  output logic        pix_discard
+  output logic        pix_discard,
+  input  logic        scan_en
 );
 
   function automatic logic [10:0] gray_to_bin(input logic [10:0] gray);
@@ -121,7 +122,8 @@ module line_buffer (
     .rclk  (rd_clk),
     .re    (ram_re),
     .raddr (rd_ptr[9:3]),
-    .rdata (ram_rdata)
+    .rdata (ram_rdata),
+    .test_enable (scan_en)
   );
 
   // read side

@@ -10,7 +10,8 @@ module packet_queue (
   output logic        rd_valid,
   output logic [63:0] rd_data,
   input  logic        rd_pop,
-  output logic        pix_discard
+  output logic        pix_discard,
+  input  logic        scan_en
 );
 
   function automatic logic [6:0] gray_to_bin(input logic [6:0] gray);
@@ -116,7 +117,8 @@ module packet_queue (
     .rclk  (rd_clk),
     .re    (fetch),
     .raddr (fetch_ptr[5:0]),
-    .rdata (rd_data)
+    .rdata (rd_data),
+    .test_enable (scan_en)
   );
 
   // read side

@@ -308,7 +308,8 @@ module weywot_ftc #(
     .rd_avail      (lb_rd_avail),
     .rd_data       (lb_rd_data),
     .rd_data_valid (lb_rd_data_valid),
-    .pix_discard   (lb_pix_discard)
+    .pix_discard   (lb_pix_discard),
+    .scan_en       (scan_en)
   );
 
   packet_queue u_pq (
@@ -323,7 +324,8 @@ module weywot_ftc #(
     .rd_valid     (pq_rd_valid),
     .rd_data      (pq_rd_data),
     .rd_pop       (pq_rd_pop),
-    .pix_discard  (pq_pix_discard)
+    .pix_discard  (pq_pix_discard),
+    .scan_en      (scan_en)
   );
 
   // pix side

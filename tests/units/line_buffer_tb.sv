@@ -18,6 +18,7 @@ module line_buffer_tb;
   logic [63:0] rd_data;
   logic        rd_data_valid;
   logic        pix_discard;
+  logic        scan_en = 1'b0;
 
   line_buffer dut (.*);
 

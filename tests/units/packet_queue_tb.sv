@@ -14,6 +14,7 @@ module packet_queue_tb;
   logic [63:0] rd_data;
   logic        rd_pop = 1'b0;
   logic        pix_discard;
+  logic        scan_en = 1'b0;
 
   packet_queue dut (.*);
 
