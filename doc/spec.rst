@@ -396,7 +396,8 @@ Wrappers stand for every kit cell or structure that the flow must recognize:
      - root of each functional tree
    * - clock_gate
      - clk, enable, test_enable, gated_clk
-     - one row of the block buffer, with scan_en as test enable
+     - one row of the block buffer or one register-file clock pin, with
+       scan_en as test enable
    * - sync_2ff #(WIDTH)
      - clk, rst_n, d, q
      - every synchronizer, two flip-flops a bit
@@ -411,11 +412,15 @@ Wrappers stand for every kit cell or structure that the flow must recognize:
      - clk, arst_n, word_in, load_in, word_out, load_out
      - the non-scan PLL output registers
    * - lb_ram
-     - wclk, we, waddr[6:0], wdata[63:0], rclk, re, raddr[6:0], rdata[63:0]
-     - fakeregfile_128x64, write mask tied high
+     - wclk, we, waddr[6:0], wdata[63:0], rclk, re, raddr[6:0], rdata[63:0],
+       test_enable
+     - fakeregfile_128x64 with a clock gate on each clock pin, write mask
+       tied high
    * - pq_ram
-     - wclk, we, waddr[5:0], wdata[63:0], rclk, re, raddr[5:0], rdata[63:0]
-     - fakeregfile_64x64, write mask tied high
+     - wclk, we, waddr[5:0], wdata[63:0], rclk, re, raddr[5:0], rdata[63:0],
+       test_enable
+     - fakeregfile_64x64 with a clock gate on each clock pin, write mask
+       tied high
 
 Both macros read synchronously. The address and read enable are taken at the
 rising edge of rclk, and rdata holds that word from 218 ps after the edge
@@ -664,11 +669,47 @@ registered output is multiplexed and registered once more.
    * - pix_discard
      - out
      - pix side: the link side is in reset, pointers held at zero
+   * - scan_en
+     - in
+     - test enable of the register-file clock gates
 
 The packet queue works the same way with 64 records in one
 fakeregfile_64x64, with 7-bit pointers, and offers the head record ahead of
 the pop on its pix side (rd_valid, rd_data[63:0], rd_pop), and the records in
 use to the link side (wr_used[6:0]).
+
+Register-file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each register file takes wclk and rclk through two clock_gate wrappers
+(u_wclk_gate and u_rclk_gate in lb_ram and pq_ram), eighteen gates in all.
+A gate is a latch-based ICGx1 and clocks one macro pin and nothing else. It
+passes the clock edge of a cycle in which its enable is high. The same
+enable still drives the macro's wen_in or ren_in pin, so that the macro
+does not depend on the gate for its function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - wclk gate enable
+     - rclk gate enable
+   * - line buffer
+     - ram_we, the one-hot write register next to the pins, one bit for
+       each macro
+     - ram_re, decoded from rd_req and the read pointer
+   * - packet queue
+     - ram_we, the queue's write register
+     - fetch
+
+The gates take scan_en as their test enable, as the block buffer's row
+gates do. In shift the macros are clocked on every scan_clk edge, and in
+capture they follow the functional enables. The macros are not scanned, and
+their contents after test are undefined.
+
+After reset every gate is closed. ram_we resets to zero, and ram_re and
+fetch are low while the read side is in reset or discarding, so a macro
+sees no clock edge until its first write or read.
 
 Timing generator
 ~~~~~~~~~~~~~~~~
@@ -892,8 +933,85 @@ needed, and none ends on a synchronizer's first stage. Chains are split by
 domain in proportion to its flip-flops. The RTL declares the scan ports with
 the outputs tied low. The flow swaps flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after global placement. Clock
-gates take scan_en as their test enable. Macros, the reset synchronizers and
-the PLL output registers are not scanned.
+gates, those of the register files included, take scan_en as their test
+enable. Macros, the reset synchronizers, the PLL output registers and the
+spare flip-flops are not scanned.
+
+Power
+-----
+
+The block must draw at most 60.0 mW (power_mw) at TT in the testbench run
+``test=workload``. That run carries 4K lines from four lanes at 12 Gbps with
+two symbol errors in every codeword, in a frame of six lines of which three
+are active, so it has about half the active video of 4K60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - raster
+     - active pixels a line
+     - active lines a frame
+     - active video
+   * - workload
+     - 3,840 of 4,400
+     - 3 of 6
+     - 43.6%
+   * - 4K60
+     - 3,840 of 4,400
+     - 2,160 of 2,250
+     - 83.8%
+
+Sign-off measures power at the workload only, and the table below gives it
+for one instance. A figure for 4K60 is an estimate scaled from that table.
+
+Release 1.1 drew 81.6 mW at the workload (release run of 891cbdc, record
+Sign-off from a clean checkout, section Release 1.1). Its register files
+took 59.6 mW of this. Their typical view prices the internal power of rclk
+and wclk at every clock edge, whatever the enables, and the clocks were not
+gated. Standard-cell leakage is about 0.1 mW, so Vt swaps and downsizing
+cannot reach the target. Release 2.0 gates the register-file clocks
+(section Register-file clocks), which is expected to bring the total to
+about 51 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (mW)
+     - release 2.0 (mW)
+   * - register files, 3 mW each by the specification
+     - 27.0
+     - 27.0
+   * - register files, typical view at the workload
+     - 32.6
+     - TBD-R20
+   * - registers
+     - 12.5
+     - TBD-R20
+   * - registers of the block buffer, rows gated, part of the above
+     - 7.4
+     - TBD-R20
+   * - clock tree
+     - 4.2
+     - TBD-R20
+   * - combinational logic
+     - 4.8
+     - TBD-R20
+   * - hold cells
+     - 0.5
+     - TBD-R20
+   * - standard-cell leakage, part of the groups above
+     - about 0.1
+     - TBD-R20
+   * - total (power_mw)
+     - 81.6
+     - TBD-R20
+
+The saving is counted as the register files' typical view prices a clock
+edge. A real register file that gates its own clock by its enables already
+avoids that power, and the gates would not save it again. The register-file
+figures are all estimates, because their only power view is the kit's
+typical one.
 
 Floorplan
 ---------
@@ -964,7 +1082,8 @@ Power grid
 The block is fed from the splitter's bumps: 16 um pads on a 50 um pitch for
 each rail, the VSS array 25 um from the VDD array. The static drop budget is
 3% of 0.7 V per rail at TT, with the register files at their typical view plus
-3 mW each, which makes them three quarters of the block's power.
+3 mW each. The grid was sized for release 1.1's power, with the
+register-file clocks ungated, which bounds that of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1004,9 +1123,18 @@ Clock trees
 
 Each functional tree starts at its clock multiplexer, placed beside its clock
 pin, and its nets route on M6 and M7, the signal layers of least resistance.
-The register files' clock pins hang on buffers of their own at the depth of
-the register leaves of their domain, and a tree net that feeds two or more
-of them is driven by the root buffer (BUFx24). The four registers that drive
+The tree stage hangs the register-file clock gates after the tree is built.
+Each gate's CLK pin hangs on the net one buffer level above the register
+leaf nearest to it, and a leaf-size clock buffer (clkbuf_macro_N, the leaf
+buffer's cell) beside the macro pin drives that pin alone from the gate's
+output. The macro pin then arrives at the depth of the register leaves of
+its domain. An ICGx1 cannot drive the 25 fF macro pin itself, because it
+takes about 110 ps into it at SS, with a slew beyond the 227 ps that the
+macro view allows. The stage stops if any of the 18 macro clock pins is not
+driven through its own gate, and its log lists the driver chain of each pin.
+A gate's clock pin is earlier than its macro pin by the gate and one buffer,
+and the write-side enables are timed at 1.0 GHz against it, so each gate is
+placed beside its enable register. The four registers that drive
 frl_lane_lock get a buffer of their own beside them at the depth of their
 leaf, because the FRL output budget leaves little clock latency, and sign-off
 allows every FRL port register at most 50 ps from the link tree's mean
@@ -1021,7 +1149,8 @@ without repeaters.
    * - tree
      - target at SS
    * - link_clk, pix_clk, cfg_clk
-     - insertion at most 350 ps, skew at most 80 ps, every corner
+     - insertion at most 350 ps, skew at most 80 ps, every corner, the
+       register-file clock pins included
    * - FRL input registers
      - within 50 ps of the link tree's mean arrival, at SS and FF
    * - lane-lock output registers
@@ -1111,3 +1240,69 @@ The 56 FRL port registers are judged on that midpoint, as sign-off's clock
 check judges them. They lie between 212.8 and 231.1 ps at SS, against a
 link mean of 236.8 ps, and between 150.2 and 161.5 ps at FF, against
 160.2 ps.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later change can be made in
+metal alone. There are 51 groups of 11 spare cells, 561 in all, about 1% of
+the block's 53,938 synthesized cells. The groups hold the same RVT cells,
+and each also holds a tie cell. NN in the names is the group number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+   * - spare_NN_nand2
+     - NAND2x1
+   * - spare_NN_nor2
+     - NOR2x1
+   * - spare_NN_and2
+     - AND2x2
+   * - spare_NN_or2
+     - OR2x2
+   * - spare_NN_inv1
+     - INVx1
+   * - spare_NN_inv2
+     - INVx2
+   * - spare_NN_buf2
+     - BUFx2
+   * - spare_NN_aoi22
+     - AOI22x1
+   * - spare_NN_oai22
+     - OAI22x1
+   * - spare_NN_mux2
+     - AO22x1
+   * - spare_NN_flop
+     - SDFHx1
+   * - spare_NN_tie
+     - TIELOx1
+
+The kit has no multiplexer cell. The AO22x1 serves as a 2:1 multiplexer,
+with one of the group's inverters giving the inverted select.
+
+42 groups stand on a 7 by 6 grid across the standard-cell area, and a grid
+point that falls over a register-file column moves to the nearest free rows.
+Nine more stand near the parser (u_parser), the timing generator (u_timing)
+and the AXI registers (u_regs), three near each. The groups are added after
+global placement and legalized with the other cells. ``make spare_table``
+writes the table of every spare cell with its name, cell and place.
+
+All inputs of a group are tied low through its tie cell, the flip-flop's
+clock included, because the flip-flop is on no tree. Outputs are left open.
+The spare cells are outside the scan chains and are marked dont_touch, so
+that repair leaves them alone. The floorplan and scan checks, the hold-cell
+share and the SLVT share count them apart, by name.
+
+A metal-only change leaves the base layers as they are and uses a spare
+cell as follows:
+
+1. Cut the tie connection of each pin that the change needs.
+2. Connect those pins to their new nets. A flip-flop's CLK goes to the
+   nearest leaf clock net of its domain, and its SE to scan_en if it is to
+   join a chain.
+3. Connect the cell's output to the new load.
+4. Reroute only the touched nets on the routed database.
+5. Insert the fillers again.
+6. Run sign-off again.
