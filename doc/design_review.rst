@@ -6,9 +6,11 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R11 come from the first review of the plan, rows S1 to
 S5 from a second reading of the plan and the requirements, rows D1 and
-up from the design work itself, and rows E1 to E5 from a reading of the
+up from the design work itself, rows E1 to E5 from a reading of the
 release 1.1 change (video mute by a functional ECO) against the built
-block.
+block, and rows G1 and G2 from a like reading of the release 2.0 change
+(register-file clock gating on a new layout) against the block and its
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,36 @@ block.
      - The new bits go at the top: configuration bit 142, pix snapshot bit
        107.
      - cells_removed and nets_rerouted of the ECO record
+   * - G1
+     - high
+     - The tree stage takes every macro wclk and rclk pin off its net before
+       the tree is built and hangs it on a copy of the nearest leaf buffer
+       afterwards. With the gates in the RTL that net is the gate's output,
+       so all 18 gates drive nothing, the macros are clocked on every edge
+       as in release 1.1, and the power stays near 81.6 mW. Equivalence
+       need not show it, because the enables still reach wen_in and ren_in.
+     - The tree stage hangs each gate on the tree and leaves the gate on
+       its macro pin, through a leaf-size buffer (specification, Clock
+       trees). It stops if any macro clock pin is not driven through its
+       own gate.
+     - the tree stage's listing of each macro pin's driver chain and its
+       stop; ``make check_clock_tree``, which checks each macro pin's chain;
+       sign-off's power_mw and macro_power_mw
+   * - G2
+     - high
+     - An ICGx1 that drives the 25 fF macro pin directly, where release 1.1
+       has a leaf-size buffer, takes about 110 ps at SS (75 at TT, 55 at
+       FF) with a slew of about 270 ps against the macro view's 227. Every
+       macro pin then arrives 70 to 90 ps late at SS, link and pix skew
+       exceed 80 ps, scan_clk insertion (341.7 ps at SS) exceeds 350, and
+       about 720 macro input pins need some 40 ps more hold delay at FF. An
+       earlier change at these feeds took the hold-cell share past 8%
+       (record Rebuild after the late-island fix, run b).
+     - Each gate hangs one buffer level above the registers' leaf, and a
+       leaf-size clock buffer beside the macro pin drives that pin alone
+       from the gate, so the pin stays at register depth
+       (specification, Clock trees).
+     - ``make check_clock_tree`` with the macro pins by name at SS, TT and
+       FF within insertion and skew, and scan_clk insertion at SS;
+       sign-off's electrical check at SS on the macro clock pins; the
+       hold-cell share in ``make check_hold``
