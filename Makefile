@@ -48,12 +48,12 @@ $(MACRO_LEF_DIR)/%.lef: $(call digest,flow/macro_lef.py)
 
 STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
 
-# Release 1.1 is release 1.0's routed database with a functional ECO. The
-# start is rebuilt from release 1.0's own commit, in a folder of its own, at
-# that release's pinned thread counts, and must give the released final DEF
-# byte for byte (its digest from two rebuilds of that commit). The variables
-# that this file exports are cleared for that build, whose own files set
-# them.
+# Release 2.0 keeps release 1.0's pins and outline, which release 1.1 kept
+# too, and is checked against release 1.0's final DEF and abstract. Release
+# 1.0 is rebuilt from its own commit, in a folder of its own, at that
+# release's pinned thread counts, and must give the released final DEF byte
+# for byte. The variables that this file exports are cleared for that build,
+# whose own files set them.
 RELEASE10_COMMIT = e814921a0493b00ef541f415d3c05a6bd7095f3f
 RELEASE10_DEF_MD5 = 4dd13c369015cf978eab24daf5252360
 RELEASE10_DIR = build/release10
@@ -64,11 +64,11 @@ RELEASE10_EXPORTS = FLOW_HOME DESIGN_TOP DESIGN_MACROS DESIGN_RTL SYNTH_SDC FLOW
 	MACRO_LEF_DIR SYNTH_THREADS SYNTH_EFFORT SYNTH_VTS EQUIV_THREADS EQUIV_WALL EQUIV_RESET_CYCLES FINAL_STAGE \
 	VIEWS_DIR VIEWS_WORK VIEW_THREADS
 
-FINAL_STAGE = 13_mute
+FINAL_STAGE = 12_finish
 export FINAL_STAGE
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: release10 mute final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -94,7 +94,7 @@ $(FLOW_DIR)/2_power.odb: $(call digest,flow/power.tcl) $(FLOW_DIR)/1_floorplan.o
 $(FLOW_DIR)/3_scan.odb: $(call digest,flow/scan_swap.tcl) $(FLOW_DIR)/2_power.odb $(FLOW_COMMON)
 $(FLOW_DIR)/4_place.odb: $(call digest,flow/place.tcl) $(FLOW_DIR)/3_scan.odb $(FLOW_COMMON)
 $(FLOW_DIR)/5_stitch.odb: $(call digest,flow/stitch.tcl) $(FLOW_DIR)/4_place.odb $(FLOW_COMMON)
-$(FLOW_DIR)/6_repair.odb: $(call digest,flow/repair.tcl) $(FLOW_DIR)/5_stitch.odb $(FLOW_COMMON)
+$(FLOW_DIR)/6_repair.odb: $(call digest,flow/repair.tcl flow/spares.tcl) $(FLOW_DIR)/5_stitch.odb $(FLOW_COMMON)
 
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))):
 	mkdir -p $(FLOW_DIR)
@@ -166,7 +166,7 @@ equiv_synth: $(FLOW_DIR)/synth/$(DESIGN_TOP)_functional.v
 	DESIGN_RTL="$(SNAPSHOT_RTL)" $(call equiv_run,$<,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equiv_synth)
 
 # the final layout's netlists, and its floorplan and scan rules checked
-# against release 1.0's floorplan
+# against its own floorplan
 FINAL_NETLIST_DIR = $(FLOW_DIR)/final
 
 $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_functional.v &: $(call digest,flow/write_netlist.tcl) $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_COMMON)
@@ -175,8 +175,8 @@ $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_function
 
 final_netlist: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v
 
-check_floorplan_final: $(RELEASE10_FLOW)/final.def $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
-	CHECK_STAGE=start CHECK_DEF=$(RELEASE10_FLOW)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
+check_floorplan_final: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
+	CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_placed.log; exit 1; }
@@ -232,20 +232,6 @@ $(RELEASE10_FLOW)/final.def: $(RELEASE10_DIR)/Makefile
 
 release10: $(RELEASE10_FLOW)/final.def
 
-# the start of the ECO, with its parasitics and scan chain list
-$(FLOW_DIR)/12_release10.odb: $(RELEASE10_FLOW)/final.def
-	mkdir -p $(FLOW_DIR)
-	cp $(RELEASE10_FLOW)/12_finish.spef $(FLOW_DIR)/12_release10.spef
-	cp $(RELEASE10_FLOW)/scan_chains.txt $(FLOW_DIR)/12_release10_scan_chains.txt
-	cp $(RELEASE10_FLOW)/12_finish.odb $@
-
-# release 1.1: the video mute patched into release 1.0's routed database
-$(FLOW_DIR)/13_mute.odb: $(call digest,flow/mute_eco.tcl flow/scenes.tcl) $(FLOW_DIR)/12_release10.odb $(FLOW_COMMON)
-	rm -f $(FLOW_DIR)/mute_paths.txt
-	$(call pnr_run,flow/mute_eco.tcl,$(basename $@).log)
-
-mute: $(FLOW_DIR)/13_mute.odb
-
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
 
@@ -293,7 +279,7 @@ check_vt: $(FLOW_DIR)/final.def scripts/vt_share.tcl
 		> $(FLOW_DIR)/check_vt.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_vt.log; exit 1; }
 	grep -h -E '^(SL |MISS|check_)' $(FLOW_DIR)/check_vt.log
 
-# the outline against the floorplan of release 1.0, the start of the ECO
+# the outline against the floorplan of release 1.0
 START_FLOW = $(RELEASE10_FLOW)
 
 check_outline: $(START_FLOW)/final.def $(FLOW_DIR)/final.def scripts/outline.tcl

@@ -19,7 +19,7 @@ reset_x: tests/reset_x/weywot_ftc_reset_x_tb.sv $(RTL_FILES)
 
 # scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
-SCAN_CHAINS ?= $(FLOW_DIR)/mute_scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_DIR ?= build/scan_shift
 
 scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cells.tcl
@@ -49,7 +49,7 @@ ci: bench_check ci_flow reset_x early
 # everything from a clean checkout to GDS, then the whole sign-off and the
 # own checks, each run to its end whatever the others gave; SIGNOFF_FLAGS=--release
 # applies the release bars to the whole run
-signoff: synth release10 mute gds views
+signoff: synth release10 gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x || status=1; \

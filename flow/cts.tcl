@@ -25,6 +25,11 @@ proc driver_of {net} {
     return NULL
 }
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set core [$block getCoreArea]
 set core_west [um [$core xMin]]
 set core_south [um [$core yMin]]
@@ -63,6 +68,42 @@ foreach {mux port} $clock_roots {
 # way along, so that scan_clk reaches the three multiplexers at one time.
 set port_buffer_inst [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
 set scan_net [[$port_buffer_inst findITerm Y] getNet]
+
+# Placement's repair can leave inverter pairs on a branch to a multiplexer.
+# They come out, so that the trunk below drives each multiplexer directly.
+set removed {}
+foreach {mux port} $clock_roots {
+    foreach input [[$block findInst $mux] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set net [$input getNet]
+        set chain {}
+        set inversions 0
+        while {$net ne $scan_net && [llength $chain] < 8} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match INV* $master]} {
+                incr inversions
+            } elseif {![string match BUF* $master]} {
+                break
+            }
+            lappend chain $inst
+            set net [[$inst findITerm A] getNet]
+        }
+        if {$net ne $scan_net || ![llength $chain] || $inversions % 2} continue
+        $input disconnect
+        $input connect $scan_net
+        lappend removed {*}$chain
+    }
+}
+foreach inst $removed {
+    set out [[$inst findITerm Y] getNet]
+    if {[llength [$out getITerms]] > 1} continue
+    puts "scan_clk branch: [$inst getName] ([[$inst getMaster] getName]) removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
 set repeaters {}
 while {1} {
     set scan_loads {}
@@ -158,19 +199,28 @@ global_connect
 detailed_placement
 set_dont_touch [get_cells scan_clk_buffer_*]
 
-# Macro clock pins are taken off before the tree and hung on its leaves
-# after. The builder would otherwise give them a tree of their own, clocked
-# well apart from the registers that write and read them.
-set macro_pins {}
+# Each register file's clock pins are driven by gates of their own. The
+# gates come off the tree before it is built and hang on it after, and each
+# gate keeps its macro pin. The builder would otherwise give the gates a tree
+# of their own, clocked well apart from the registers that write and read
+# the macros.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    regsub {\.u_macro$} [$inst getName] {} wrapper
     foreach {pin root} $macro_clock_pins {
         set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] eq "NULL"} continue
-        lappend macro_pins [list $iterm $root]
-        $iterm disconnect
+        set driver [driver_of [$iterm getNet]]
+        set gate_name $wrapper.u_${pin}_gate.u_icg
+        if {$driver eq "NULL" || [[$driver getInst] getName] ne $gate_name} {
+            error "[$inst getName]/$pin is not driven by its gate $gate_name"
+        }
+        set gate [$driver getInst]
+        lappend macro_gates [list $iterm $gate $root]
+        [$gate findITerm CLK] disconnect
     }
 }
+puts "macro clock gates taken off the tree: [llength $macro_gates]"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -212,38 +262,67 @@ foreach inst [$block getInsts] {
     dict lappend leaves $root [list $net [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]]
 }
 
-# Each macro pin gets a buffer of its own beside it, driven from the net
-# that feeds the nearest leaf, so that it sits at the depth of the registers
-# without loading their leaf.
+# Each gate hangs macro_gate_lift buffer levels above the leaf nearest to
+# it, and a buffer of the leaf's size beside the macro pin drives the pin
+# alone from the gate. An ICGx1 cannot drive the 25 fF pin at register depth
+# within the macro view's slew limit.
 set index 0
 set macro_feeds {}
-foreach entry $macro_pins {
-    lassign $entry iterm root
+foreach entry $macro_gates {
+    lassign $entry iterm gate root
     lassign [lmap value [$iterm getAvgXY] { um $value }] - pin_x pin_y
+    lassign [lmap value [centre_of $gate] { um $value }] gate_x gate_y
     set nearest ""
     foreach leaf [dict get $leaves $root] {
         lassign $leaf net x y
-        set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set length [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$nearest eq "" || $length < [lindex $nearest 1]} {
             set nearest [list $net $length]
         }
     }
     set leaf_buffer [[driver_of [lindex $nearest 0]] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
+    set source $leaf_buffer
+    for {set level 1} {$level < $macro_gate_lift} {incr level} {
+        set source [[driver_of [[$source findITerm A] getNet]] getInst]
+    }
+    set parent [[$source findITerm A] getNet]
+    [$gate findITerm CLK] connect $parent
+
+    set gated [[$gate findITerm GCLK] getNet]
     set buffer [add_buffer clkbuf_macro_$index [$leaf_buffer getMaster] [expr {$pin_x - 2.0}] $pin_y]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    $gated setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "macro %s/%s from %s, beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$parent getName] [$leaf_buffer getName]]
     dict incr macro_feeds [$parent getName]
     incr index
 }
 
+# every macro clock pin through its own gate, or the stage stops
+foreach entry $macro_gates {
+    lassign $entry iterm gate root
+    set macro [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    set buffer [[driver_of [$iterm getNet]] getInst]
+    set buffer_input [[$buffer findITerm A] getNet]
+    set gate_driver [driver_of $buffer_input]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $gate_driver eq "NULL" ||
+        [$gate_driver getInst] ne $gate || [llength [$buffer_input getITerms]] != 2 ||
+        [llength [[$iterm getNet] getITerms]] != 2} {
+        error "$macro/$pin is not driven through its own gate [$gate getName] alone"
+    }
+    set tree_net [[$gate findITerm CLK] getNet]
+    set tree_buffer [[driver_of $tree_net] getInst]
+    puts [format "macro %s/%s <- %s (%s) <- %s (%s) <- %s <- %s (%s)" $macro $pin \
+        [$buffer getName] [[$buffer getMaster] getName] [$gate getName] [[$gate getMaster] getName] \
+        [$tree_net getName] [$tree_buffer getName] [[$tree_buffer getMaster] getName]]
+}
+
 # The builder sized each tree buffer for its own loads. A net that now also
-# feeds two or more macro buffers takes the root buffer as its driver, or
+# feeds two or more macro clock gates takes the root buffer as its driver, or
 # its branch comes late: seven write clocks on one BUFx8 put the latest
 # link_clk registers, and scan_clk's insertion delay, 20 ps later.
 dict for {name count} $macro_feeds {
@@ -253,7 +332,7 @@ dict for {name count} $macro_feeds {
     set master [[$inst getMaster] getName]
     if {$master eq $clock_root_buffer} continue
     $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-    puts "macro feed $name: [$inst getName] from $master to $clock_root_buffer for $count macro buffers"
+    puts "macro feed $name: [$inst getName] from $master to $clock_root_buffer for $count macro clock gates"
 }
 global_connect
 
@@ -328,6 +407,13 @@ global_connect
 
 detailed_placement
 check_placement
+
+# spare flops held from optimization once the tree is built, which stops on them
+foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -7,11 +7,12 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # The FRL outputs leave about 305 ps at SS for clock latency, clock-to-output,
 # port buffer and wire, which only SLVT meets, so the lane lock registers and
 # every gate between them and the port take their SLVT twins. This comes after
 # the sizing steps, which choose by slack at ideal clocks and would undo it.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {![string match frl_lane_lock* [$bterm getName]]} continue
     set net [$bterm getNet]

@@ -124,15 +124,30 @@ set synchronizer_first_stage *sync_stage1*
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_SL
 
+# Spare cells for metal-only changes, about 1% of the 53,938 synthesized
+# cells: 51 groups of the mix below, 42 on a 7 by 6 grid over the core and
+# three more at each of the parser, the timing generator and the register
+# file. The kit has no multiplexer cell, so AO22x1 with the group's inverter
+# on its select serves as one. Each group's inputs are tied to its TIELOx1.
+set spare_pattern spare_*
+set spare_mix {nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 inv1 INVx1 inv2 INVx2
+    buf2 BUFx2 aoi22 AOI22x1 oai22 OAI22x1 mux2 AO22x1 flop SDFHx1}
+set spare_tie TIELOx1
+set spare_vt R
+set spare_grid {7 6}
+set spare_units {u_parser 3 u_timing 3 u_regs 3}
+set spare_unit_offset 8.0
+
 # clock tree
 #
 # Each tree starts at its clock multiplexer, which is moved beside its clock
-# pin. The register files' clock pins hang on the leaves of the register
-# tree of their domain.
+# pin. The register files' clock gates hang macro_gate_lift buffer levels
+# above the leaves of the register tree of their domain.
 set clock_roots {u_link_clk_mux.u_mux link_clk u_pix_clk_mux.u_mux pix_clk u_cfg_clk_mux.u_mux cfg_clk}
 set root_inset 1.5
 set clock_root_cell AO22x2_ASAP7_75t_SL
 set macro_clock_pins {wclk u_link_clk_mux.u_mux rclk u_pix_clk_mux.u_mux}
+set macro_gate_lift 1
 set scan_trunk_buffer BUFx12f_ASAP7_75t_SL
 set scan_port_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}

@@ -31,13 +31,13 @@ name = "fakeregfile_64x64"
 lef = "build/macros/fakeregfile_64x64.lef"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# Release 1.1 is a functional ECO on the routed database of release 1.0,
-# rebuilt from that release's commit (make release10).
+# Release 2.0 is a new layout that keeps release 1.0's ports, pins and
+# outline, which release 1.1 kept too; release 1.0 is rebuilt from its
+# commit (make release10).
 [frozen]
 start = "build/release10/build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_mute_control_4", "eco_mute_config_source_142", "eco_mute_config_target_142", "eco_mute_line", "eco_mute_snapshot_source_107", "eco_mute_snapshot_target_107"]
-reason = "the six flip-flops of the video mute are new sinks of their domains' trees, each on the nearest leaf buffer of its domain; fillers are taken out only where the patch and its hold cells go, and the gaps are filled again after routing"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the block drops into the splitter top where releases 1.0 and 1.1 stood, so its pins, their order and shapes and its outline stay as they were; placement and clock trees are new"
 
 # scan, added by the flow
 [[inserted]]
@@ -103,7 +103,7 @@ reason = "a domain's reset seen by its peers through two-flop synchronizers, whi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_xfer.src_hold", "u_link_snapshot_xfer.src_hold", "u_pix_snapshot_xfer.src_hold", "eco_mute_config_source_142", "eco_mute_snapshot_source_107"]
+from = ["u_config_xfer.src_hold", "u_link_snapshot_xfer.src_hold", "u_pix_snapshot_xfer.src_hold"]
 reason = "held source words of the handshakes, taken under the synchronized request"
 
 # The splitter feeds the block from its bumps: 16 um pads on a 50 um pitch
