@@ -61,7 +61,7 @@ PICTURE_DIR = build/picture
 PICTURE_WIDTH = 760
 PICTURE_COLOURS = 32
 PICTURE_TIMEOUT = 900
-PICTURES = layout layout_routed layout_link_clk layout_mute
+PICTURES = layout layout_routed layout_link_clk layout_spares
 
 layout_picture: $(FLOW_DIR)/final.def $(FLOW_COMMON) flow/layout_pictures.tcl
 	mkdir -p $(PICTURE_DIR)

@@ -63,9 +63,12 @@ foreach {mux port} $clock_roots {
 
 # scan clock trunk
 #
-# The trunk meets at the point whose Manhattan distances to the three roots
-# differ least, and each branch is driven from there by its own buffer half
-# way along, so that scan_clk reaches the three multiplexers at one time.
+# The trunk meets at the point that makes the longest way from the scan_clk
+# pin to a root shortest, with the three ways as equal as that allows, and
+# each branch is driven from there by its own buffer half way along. The
+# point whose branches alone were equal lay 93 um north of the pin and put
+# every sink 60 um of wire further away, and scan_clk's insertion delay
+# over 350 ps.
 set port_buffer_inst [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
 set scan_net [[$port_buffer_inst findITerm Y] getNet]
 
@@ -122,22 +125,26 @@ if {[llength $scan_loads] != [llength $clock_roots] / 2} {
 }
 
 set targets [lmap iterm $scan_loads { lmap value [$iterm getAvgXY] { um $value } }]
+set scan_pin [[$block findBTerm scan_clk] getBBox]
+set pin_x [expr {([um [$scan_pin xMin]] + [um [$scan_pin xMax]]) / 2}]
+set pin_y [expr {([um [$scan_pin yMin]] + [um [$scan_pin yMax]]) / 2}]
 set best ""
 for {set x $core_west} {$x <= $core_east} {set x [expr {$x + 1.0}]} {
     for {set y $core_south} {$y <= $core_north} {set y [expr {$y + 1.0}]} {
+        set stem [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         set lengths [lmap target $targets {
-            expr {abs($x - [lindex $target 1]) + abs($y - [lindex $target 2])}
+            expr {$stem + abs($x - [lindex $target 1]) + abs($y - [lindex $target 2])}
         }]
         set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-        set cost [list $spread [tcl::mathfunc::max {*}$lengths]]
+        set cost [list [tcl::mathfunc::max {*}$lengths] $spread]
         if {$best eq "" || [lindex $cost 0] < [lindex $best 0] - 1e-6 ||
             (abs([lindex $cost 0] - [lindex $best 0]) < 1e-6 && [lindex $cost 1] < [lindex $best 1])} {
             set best [concat $cost $x $y]
         }
     }
 }
-lassign $best spread reach centre_x centre_y
-puts [format "scan trunk centre at %.1f %.1f um, branches %.1f um, spread %.1f um" $centre_x $centre_y $reach $spread]
+lassign $best longest spread centre_x centre_y
+puts [format "scan trunk centre at %.1f %.1f um, longest way from the pin %.1f um, spread %.1f um" $centre_x $centre_y $longest $spread]
 
 set buffer_master [[ord::get_db] findMaster $scan_trunk_buffer]
 proc add_buffer {name master x y} {
@@ -179,7 +186,7 @@ foreach iterm $scan_loads target $targets {
     lassign $target - x y
     regexp {^u_([a-z]+)_clk_mux} [[$iterm getInst] getName] -> domain
     # half way along the L, first in x
-    set half [expr {$reach / 2}]
+    set half [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 2}]
     set along_x [expr {abs($x - $centre_x)}]
     if {$half <= $along_x} {
         set branch_x [expr {$centre_x + ($x > $centre_x ? $half : -$half)}]

@@ -1,4 +1,4 @@
-# writes the pictures that make layout_picture reduces into runs/ (layout, layout_routed, layout_link_clk, layout_mute)
+# writes the pictures that make layout_picture reduces into runs/ (layout, layout_routed, layout_link_clk, layout_spares)
 source [file join [file dirname [info script]] load.tcl]
 read_libraries
 read_def $::env(PICTURE_DEF)
@@ -135,30 +135,34 @@ lappend legend [add_label -position [list $die_width -17] -anchor "bottom right"
 gui::set_display_controls "Layers/*" color "#303030"
 save_image -area $area -width $picture_width $picture_dir/layout_link_clk.png
 
-# the release 1.1 patch: its cells and the nets that were routed again
+# spare cells, and the register-file clock gates with their macro pin buffers
 gui::clear_highlights -1
 foreach name $legend {
     gui::delete_label $name
 }
-set patch_cells 0
+set spare_cells 0
+set gate_cells 0
 foreach inst [$block getInsts] {
-    if {[string match eco_mute_* [$inst getName]]} {
-        gui::highlight_inst [$inst getName] 4
-        incr patch_cells
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+        gui::highlight_inst $name 4
+        incr spare_cells
+    } elseif {[regexp {\.u_[wr]clk_gate\.u_icg$} $name] || [string match clkbuf_macro_* $name]} {
+        gui::highlight_inst $name 2
+        incr gate_cells
     }
 }
-if {!$patch_cells} {
-    error "no patch cells in the layout"
+if {!$spare_cells || !$gate_cells} {
+    error "no spare cells or no register-file clock gates in the layout"
 }
-set patch_nets 0
-foreach net [$block getNets] {
-    if {[string match eco_mute_* [$net getName]]} {
-        gui::highlight_net [$net getName] 1
-        incr patch_nets
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        gui::highlight_inst [$inst getName] $macro_group
     }
 }
-puts "picture: $patch_cells patch cells and $patch_nets patch nets"
+puts "picture: $spare_cells spare cells, $gate_cells register-file clock gates and pin buffers"
 set legend {}
-lappend legend [add_label -position {0 -17} -anchor "bottom left" -color red -size 11 "mute patch cells"]
-lappend legend [add_label -position {50 -17} -anchor "bottom left" -color yellow -size 11 "patch nets"]
-save_image -area $area -width $picture_width $picture_dir/layout_mute.png
+lappend legend [add_label -position {0 -17} -anchor "bottom left" -color red -size 11 "spare cells"]
+lappend legend [add_label -position {45 -17} -anchor "bottom left" -color cyan -size 11 "register-file clock gates"]
+lappend legend [add_label -position [list $die_width -17] -anchor "bottom right" -color $macro_colour -size 11 "register files"]
+save_image -area $area -width $picture_width $picture_dir/layout_spares.png
