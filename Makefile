@@ -68,7 +68,7 @@ FINAL_STAGE = 13_mute
 export FINAL_STAGE
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: release10 mute final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 mute final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault check_floorplan_spare_fault picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -144,6 +144,21 @@ check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/f
 	grep -E '^(MISS|check_)' $(FLOORPLAN_FAULT_DIR)/check.log
 	test "$$(grep -c '^MISS' $(FLOORPLAN_FAULT_DIR)/check.log)" -eq 1
 	grep -q '^MISS .* (DFFHQNx[1-3]_ASAP7_75t_[A-Z]*) is not a scan flop and not excluded from scan$$' $(FLOORPLAN_FAULT_DIR)/check.log
+
+# the same check on a copy of the final DEF where one spare flop is clocked
+# by a functional clock net, off the chains and no longer a tied spare
+SPARE_FAULT_DIR = build/floorplan_spare_fault
+
+check_floorplan_spare_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/floorplan/spare_flop.tcl
+	mkdir -p $(SPARE_FAULT_DIR)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) FAULT_SOURCE=$(FLOW_DIR)/final.def FAULT_DEF=$(SPARE_FAULT_DIR)/fault.def \
+		$(OPENROAD) -exit tests/floorplan/spare_flop.tcl > $(SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -5 $(SPARE_FAULT_DIR)/fault.log; exit 1; }
+	grep '^moved' $(SPARE_FAULT_DIR)/fault.log
+	if CHECK_STAGE=placed CHECK_DEF=$(SPARE_FAULT_DIR)/fault.def $(CHECK_FLOORPLAN) > $(SPARE_FAULT_DIR)/check.log 2>&1; then \
+		echo "check_floorplan passed on the fault"; exit 1; fi
+	grep -E '^(MISS|check_)' $(SPARE_FAULT_DIR)/check.log
+	test "$$(grep -c '^MISS' $(SPARE_FAULT_DIR)/check.log)" -eq 1
+	grep -q "^MISS $$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(SPARE_FAULT_DIR)/fault.log) (SDFH[^)]*) is on no chain and not a tied spare: CLK on " $(SPARE_FAULT_DIR)/check.log
 
 # layout picture of the placed design
 picture: $(FLOW_DIR)/6_repair.odb flow/picture.tcl

@@ -218,15 +218,89 @@ foreach net [$block getNets] {
 }
 pass "routing layers $signal_layers"
 
+# spare cells
+#
+# A spare stays out of scan only while it is still tied: its group's tie
+# cell is there, every input is on a TIELO net and no output has a load. A
+# spare flop that a metal change has put to use fails this, and must then
+# be on a chain or excluded from scan by name like any other register.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc untied_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                return "[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            return "[[$iterm getMTerm] getName] open"
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            return "[[$iterm getMTerm] getName] on [$net getName]"
+        }
+    }
+    return ""
+}
+
+set spare_kinds {}
+set spare_groups {}
+set spare_ties {}
+set spares {}
+set spares_in_use 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_pattern $name]} continue
+    if {![regexp {_([0-9]+)_([a-z0-9]+)$} $name -> group kind]} {
+        miss "spare $name names no group and kind"
+        continue
+    }
+    dict incr spare_kinds $kind
+    dict set spare_groups $group 1
+    if {$kind eq "tie" && [string match TIELO* [[$inst getMaster] getName]]} {
+        dict set spare_ties $group 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_pattern $name] || ![regexp {_([0-9]+)_([a-z0-9]+)$} $name -> group kind]} continue
+    if {![dict exists $spare_ties $group]} {
+        set reason "group $group has no tie cell"
+    } elseif {$kind eq "tie"} {
+        set reason ""
+    } else {
+        set reason [untied_pin $inst]
+    }
+    if {$reason eq ""} {
+        dict set spares $name 1
+    } else {
+        set spare_reason($name) $reason
+        incr spares_in_use
+    }
+}
+set kinds [join [lmap {kind count} [lsort -stride 2 $spare_kinds] { string cat "$kind $count" }] ", "]
+pass "[dict size $spare_groups] spare groups, [dict size $spares] spare cells tied and $spares_in_use in use[expr {$kinds eq "" ? "" : ": $kinds"}]"
+
 # registers out of scan
 # Every standard cell with a CLK pin counts as a register but the clock
-# gates, which take scan_en on their own test enable.
+# gates, which take scan_en on their own test enable, and the tied spares.
 set plain_flops 0
 set unscanned 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[$master getType] eq "BLOCK" || [string match SDFH* $master_name] || [string match ICG* $master_name]} continue
+    if {[dict exists $spares [$inst getName]]} continue
     if {[$master findMTerm CLK] eq "NULL"} continue
     set name [$inst getName]
     set allowed 0
@@ -243,12 +317,6 @@ foreach inst [$block getInsts] {
 if {!$unscanned} { pass "$plain_flops registers out of scan, each excluded" }
 
 # scan chains: count, one domain each, every scan flop once, no synchronizer first stage at an end
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
 proc domain_of {inst} {
     global scan_domains domain_cache
     set net [[$inst findITerm CLK] getNet]
@@ -304,13 +372,12 @@ proc loads_of {found kind} {
 
 if {$stage eq "placed"} {
     set scan_flops 0
-    set domain_flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $spares [$inst getName]]} {
             incr scan_flops
-            dict incr domain_flops [domain_of $inst]
         }
     }
+    set chained {}
     set on_chains 0
     set domain_chains {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -324,6 +391,7 @@ if {$stage eq "placed"} {
             if {$domain ni $domains} { lappend domains $domain }
             incr length
             set last [$inst getName]
+            dict set chained $last 1
             set found [scan_loads [[$inst findITerm QN] getNet]]
         }
         if {[loads_of $found ports] ne [list "scan_out\[$chain\]"] || [llength [loads_of $found flops]]} {
@@ -335,8 +403,20 @@ if {$stage eq "placed"} {
         incr on_chains $length
         puts "     chain $chain: $length flops, [join $domains ,]"
     }
-    if {$on_chains != $scan_flops} {
-        miss "$on_chains flops on chains, $scan_flops scan flops"
+
+    # every scan flop but the tied spares on a chain, by name
+    set domain_flops {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master_name [[$inst getMaster] getName]
+        if {![string match SDFH* $master_name] || [dict exists $spares $name]} continue
+        if {[dict exists $chained $name]} {
+            dict incr domain_flops [domain_of $inst]
+        } elseif {[info exists spare_reason($name)]} {
+            miss "$name ($master_name) is on no chain and not a tied spare: $spare_reason($name)"
+        } else {
+            miss "$name ($master_name) is on no chain and not a spare"
+        }
     }
     dict for {domain flops} $domain_flops {
         set chains [expr {[dict exists $domain_chains $domain] ? [dict get $domain_chains $domain] : 0}]
