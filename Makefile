@@ -294,7 +294,7 @@ CHECK_STAGE = $(FINAL_STAGE)
 # $(1): script, $(2): log
 define check_run
 $(call pnr_run,$(1),$(2))
-grep -h -E '^(MISS|check_|FRL port|FRL output)' $(2)
+grep -h -E '^(MISS|check_|FRL port|FRL output|macro |hold cells|spare )' $(2)
 endef
 
 check_clock_tree: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/clock_tree.tcl
@@ -306,7 +306,7 @@ check_hold: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/hold_report.tcl
 check_vt: $(FLOW_DIR)/final.def scripts/vt_share.tcl
 	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -exit scripts/vt_share.tcl \
 		> $(FLOW_DIR)/check_vt.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_vt.log; exit 1; }
-	grep -h -E '^(SL |MISS|check_)' $(FLOW_DIR)/check_vt.log
+	grep -h -E '^(SL |spare |MISS|check_)' $(FLOW_DIR)/check_vt.log
 
 # the outline against the floorplan of release 1.0, the start of the ECO
 START_FLOW = $(RELEASE10_FLOW)

@@ -18,24 +18,38 @@ proc miss {text} {
 }
 
 # Hold repair names its cells holdN, with the prefix eco_mute_ in the release
-# 1.1 patch. Delay cells count wherever they stand.
+# 1.1 patch. Delay cells count wherever they stand. Spare cells go by their
+# name alone and are never hold cells, though their buffers and inverters
+# could pass for them.
 set block [ord::get_db_block]
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
+set spare_area 0.0
+set spare_cells 0
+set spare_ties 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock]} continue
+    if {[$master getType] ne "CORE"} {
+        if {[string match $spare_pattern [$inst getName]]} { incr spare_ties }
+        continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     set cell_area [expr {$cell_area + $area}]
     set name [$master getName]
-    if {[regexp {^(eco_mute_)?hold[0-9]+$} [$inst getName]] || [regexp {^(HB|DLY)} $name]} {
+    if {[string match $spare_pattern [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    } elseif {[regexp {^(eco_mute_)?hold[0-9]+$} [$inst getName]] || [regexp {^(HB|DLY)} $name]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_cells
     }
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "hold cells %d, %.1f um2 of %.1f um2 standard-cell area: %.2f%%" $hold_cells $hold_area $cell_area $share]
+puts [format "spare cells %d, %.1f um2 (%.2f%%), none a hold cell, and their %d tie cells outside the area" \
+    $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}] $spare_ties]
 if {$share >= $max_hold_share} {
     miss [format "hold buffers and delay cells take %.2f%% of standard-cell area, not under %.0f%%" $share $max_hold_share]
 }
