@@ -50,11 +50,42 @@ proc early_arrival {pin scene clock} {
     lindex [arrivals $pin $scene $clock] 0
 }
 
+# Register-file clock pins count as sinks of the clock their gate hangs on
+# in functional mode (macro_clock_pins names the tree's root), and of
+# scan_clk in shift. The timer takes rclk as a register clock pin but not
+# wclk, so both are added here and taken out of the registers.
+set macro_pin_count 18
+set macro_pins {}
+foreach macro $macro_masters {
+    foreach cell [get_cells -filter "ref_name == $macro" *] {
+        foreach {pin_name root} $macro_clock_pins {
+            set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+            lappend macro_pins [list $pin [dict get $clock_roots $root]]
+        }
+    }
+}
+if {[llength $macro_pins] != $macro_pin_count} {
+    miss "[llength $macro_pins] register-file clock pins, $macro_pin_count expected"
+}
+set macro_latency {}
+
 puts [format "%-9s %-6s %6s %8s %8s %8s  %s" clock corner sinks first_ps last_ps skew_ps "last sink"]
 foreach {name mode} $domains {
     set_mode $mode
     set clock [get_clocks $name]
-    set sinks [all_registers -clock $name -edge_triggered -clock_pins]
+    set macro_sinks {}
+    foreach entry $macro_pins {
+        lassign $entry pin clock_name
+        if {$name eq "scan_clk" || $clock_name eq $name} {
+            lappend macro_sinks $pin
+        }
+    }
+    set sinks {}
+    foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+        if {$pin ni $macro_sinks} {
+            lappend sinks $pin
+        }
+    }
     if {![llength $sinks]} {
         miss "$name has no registers"
         continue
@@ -64,11 +95,19 @@ foreach {name mode} $domains {
         set first ""
         set last ""
         set count 0
-        foreach pin $sinks {
+        foreach pin [concat $sinks $macro_sinks] {
             set time [latency $pin $scene $clock]
-            if {$time eq ""} continue
+            set is_macro [expr {$pin in $macro_sinks}]
+            if {$time eq ""} {
+                if {$is_macro} {
+                    miss "no $name arrival at [get_full_name $pin] at $corner"
+                }
+                continue
+            }
             incr count
-            if {$name eq "link_clk"} {
+            if {$is_macro} {
+                dict set macro_latency [get_full_name $pin] $mode $corner $time
+            } elseif {$name eq "link_clk"} {
                 dict set link_latency $corner [get_full_name $pin] $time
             }
             if {$first eq "" || $time < [lindex $first 0]} { set first [list $time [get_full_name $pin]] }
@@ -93,6 +132,136 @@ foreach {name mode} $domains {
 }
 
 set_mode func
+
+# The timer applies a library's default_max_transition to output pins only,
+# so the limit at the register files' clock pins is read from the Liberty
+# file that the scenes load.
+proc liberty_max_transition {file pin} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+        return ""
+    }
+    set scale [dict get {ps 1.0 ns 1000.0} $unit]
+    set limit ""
+    regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> limit
+    if {[regexp -indices [string cat {pin\s*\(\s*} $pin {\s*\)\s*\{}] $text start]} {
+        set body [string range $text [lindex $start 1] end]
+        regexp {^(.*?)\n\s*(pin|bus)\s*\(} $body -> body
+        regexp {\smax_transition\s*:\s*([0-9.eE+-]+)} $body -> limit
+    }
+    if {$limit eq ""} {
+        return ""
+    }
+    expr {$limit * $scale}
+}
+
+# greatest rising or falling slew at a pin over some scenes
+proc max_slew {pin scenes} {
+    with_output_to_variable text [list report_slews -scenes $scenes -digits 3 $pin]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        return ""
+    }
+    expr {max($rise, $fall)}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc loads_of {net} {
+    expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+# register-file clock pins: arrival by corner, slew at SS and the driver
+# chain, which must be one clock buffer, the pin's own gate and a tree net
+puts [format "macro %-30s %-8s %7s %7s %7s  %-8s %7s %7s %7s  %7s %8s" "clock pin" clock SS_ps TT_ps FF_ps test SS_ps TT_ps FF_ps slew_ps limit_ps]
+set slow_scenes [lmap mode $flow_modes { string cat $mode _ss }]
+foreach entry $macro_pins {
+    lassign $entry pin clock_name
+    set name [get_full_name $pin]
+    set macro [get_property [get_cells -of_objects $pin] ref_name]
+    set pin_name [get_property $pin lib_pin_name]
+    set limit [liberty_max_transition $platform_dir/lib/NLDM/$macro.lib $pin_name]
+    set slew [max_slew $pin $slow_scenes]
+
+    set times {}
+    foreach mode {func shift} {
+        foreach corner $corners {
+            if {[dict exists $macro_latency $name $mode $corner]} {
+                lappend times [format %7.1f [dict get $macro_latency $name $mode $corner]]
+            } else {
+                lappend times [format %7s -]
+            }
+        }
+    }
+    puts [format "macro %-30s %-8s %s  %-8s %s  %7s %8s" $name $clock_name [join [lrange $times 0 2]] scan_clk [join [lrange $times 3 5]] \
+        [expr {$slew eq "" ? "-" : [format %.1f $slew]}] [expr {$limit eq "" ? "-" : [format %.1f $limit]}]]
+    if {$limit eq ""} {
+        miss "no max_transition for $macro/$pin_name in $macro.lib"
+    } elseif {$slew eq ""} {
+        miss "no slew at $name at SS"
+    } elseif {$slew > $limit} {
+        miss [format "%s slew %.1f ps at SS, over the %.1f ps of the macro view" $name $slew $limit]
+    }
+}
+
+# the driver chain of a register-file clock pin, or the first link that breaks it
+proc gate_chain {iterm gate_name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [driver_of $net] eq "NULL"} {
+        return [list "" "no driver"]
+    }
+    set buffer [[driver_of $net] getInst]
+    set chain "[plain [$buffer getName]] ([[$buffer getMaster] getName])"
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        return [list "" "driven by $chain, not by a clock buffer"]
+    }
+    if {[loads_of $net] != 1} {
+        return [list "" "on [plain [$net getName]] from $chain with [loads_of $net] loads"]
+    }
+    set gated [[$buffer findITerm A] getNet]
+    if {$gated eq "NULL" || [driver_of $gated] eq "NULL"} {
+        return [list "" "$chain has no driver"]
+    }
+    set gate [[driver_of $gated] getInst]
+    set gate_master [[$gate getMaster] getName]
+    if {[$gate getName] ne $gate_name || ![string match ICG* $gate_master]} {
+        return [list "" "$chain is driven by [plain [$gate getName]] ($gate_master)"]
+    }
+    append chain " <- [plain $gate_name] ($gate_master)"
+    if {[loads_of $gated] != 1} {
+        return [list "" "[plain $gate_name] drives [loads_of $gated] pins"]
+    }
+    set tree [[$gate findITerm CLK] getNet]
+    if {$tree eq "NULL" || [driver_of $tree] eq "NULL"} {
+        return [list "" "[plain $gate_name] has no clock"]
+    }
+    set source [[driver_of $tree] getInst]
+    list "$chain <- [plain [$tree getName]] <- [plain [$source getName]] ([[$source getMaster] getName])" ""
+}
+
+foreach entry $macro_pins {
+    set pin [lindex $entry 0]
+    set name [get_full_name $pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set pin_name [get_property $pin lib_pin_name]
+    set gate_name [regsub {\.u_macro$} [$inst getName] {}].u_${pin_name}_gate.u_icg
+    lassign [gate_chain [$inst findITerm $pin_name] $gate_name] chain fault
+    if {$fault ne ""} {
+        miss "$name is not driven through its own gate [plain $gate_name]: $fault"
+    } else {
+        puts "macro $name <- $chain"
+    }
+}
 
 # FRL port registers: the first registers behind the FRL inputs, and the
 # lane-lock registers that drive the FRL outputs
@@ -203,4 +372,4 @@ if {$misses} {
     puts "check_clock_tree: $misses misses"
     exit 1
 }
-puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain, FRL port registers within $max_from_mean ps of the link mean and the lane-lock registers inside their window, $late_tolerance ps from its late edge"
+puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain with the $macro_pin_count register-file clock pins, each driven through its own gate and within the macro view's slew at SS, FRL port registers within $max_from_mean ps of the link mean and the lane-lock registers inside their window, $late_tolerance ps from its late edge"
