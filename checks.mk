@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault margins
+.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault check_clock_gate_fault margins
 
 # no control output unknown after reset, from X
 RESET_X_DIR = build/reset_x
@@ -88,6 +88,31 @@ check_clock_tree_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl te
 		echo "check_clock_tree passed on the fault"; exit 1; fi
 	grep -E '^(MISS|check_)' $(CLOCK_FAULT_DIR)/check.log
 	grep -q '^MISS FRL output register .* (functional output budget)$$' $(CLOCK_FAULT_DIR)/check.log
+
+# the clock tree check on a copy where one register-file clock pin hangs on a
+# leaf of the tree instead of its gate's buffer. Against the same check on the
+# layout itself, the copy must add exactly the one MISS of that pin's gate.
+# Figures are left out of the comparison, because the two rerouted nets move
+# other arrivals by a few tenths of a picosecond.
+CLOCK_GATE_FAULT_DIR = build/clock_gate_fault
+CLOCK_GATE_FAULT_PIN = u_pq.u_ram.u_macro/wclk
+CLOCK_GATE_FAULT_GATE = u_pq.u_ram.u_wclk_gate.u_icg
+
+check_clock_gate_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl tests/clock_tree/ungated_pin.tcl
+	mkdir -p $(CLOCK_GATE_FAULT_DIR)
+	FAULT_SOURCE=$(FLOW_DIR) FAULT_PIN=$(CLOCK_GATE_FAULT_PIN) FLOW_RESULTS=$(CLOCK_GATE_FAULT_DIR) \
+		$(PNR) $(PNR_FLAGS) tests/clock_tree/ungated_pin.tcl > $(CLOCK_GATE_FAULT_DIR)/fault.log 2>&1 \
+		|| { tail -5 $(CLOCK_GATE_FAULT_DIR)/fault.log; exit 1; }
+	grep "^moved" $(CLOCK_GATE_FAULT_DIR)/fault.log
+	CHECK_STAGE=$(FINAL_STAGE) $(PNR) $(PNR_FLAGS) scripts/clock_tree.tcl > $(CLOCK_GATE_FAULT_DIR)/layout.log 2>&1; \
+		grep -q '^check_clock_tree: ' $(CLOCK_GATE_FAULT_DIR)/layout.log || { tail -5 $(CLOCK_GATE_FAULT_DIR)/layout.log; exit 1; }
+	if CHECK_STAGE=fault FLOW_RESULTS=$(CLOCK_GATE_FAULT_DIR) $(PNR) $(PNR_FLAGS) scripts/clock_tree.tcl > $(CLOCK_GATE_FAULT_DIR)/check.log 2>&1; then \
+		echo "check_clock_tree passed on the fault"; exit 1; fi
+	grep -E '^(MISS|check_)' $(CLOCK_GATE_FAULT_DIR)/check.log
+	diff <(grep '^MISS' $(CLOCK_GATE_FAULT_DIR)/layout.log | sed -E 's/[0-9]+\.[0-9]+/#/g') \
+		<(grep '^MISS' $(CLOCK_GATE_FAULT_DIR)/check.log | sed -E 's/[0-9]+\.[0-9]+/#/g') | grep '^[<>]' > $(CLOCK_GATE_FAULT_DIR)/added.txt || true
+	test "$$(wc -l < $(CLOCK_GATE_FAULT_DIR)/added.txt)" -eq 1
+	grep -q '^> MISS $(CLOCK_GATE_FAULT_PIN) is not driven through its own gate $(CLOCK_GATE_FAULT_GATE): on ' $(CLOCK_GATE_FAULT_DIR)/added.txt
 
 # worst endpoints of the whole sign-off, kept in runs/
 MARGINS_RUN ?= build/signoff_full
