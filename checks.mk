@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault check_clock_gate_fault margins
+.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault check_clock_gate_fault spare_table margins
 
 # no control output unknown after reset, from X
 RESET_X_DIR = build/reset_x
@@ -113,6 +113,15 @@ check_clock_gate_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl te
 		<(grep '^MISS' $(CLOCK_GATE_FAULT_DIR)/check.log | sed -E 's/[0-9]+\.[0-9]+/#/g') | grep '^[<>]' > $(CLOCK_GATE_FAULT_DIR)/added.txt || true
 	test "$$(wc -l < $(CLOCK_GATE_FAULT_DIR)/added.txt)" -eq 1
 	grep -q '^> MISS $(CLOCK_GATE_FAULT_PIN) is not driven through its own gate $(CLOCK_GATE_FAULT_GATE): on ' $(CLOCK_GATE_FAULT_DIR)/added.txt
+
+# the spare cells of the final layout by name, cell and place
+spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl
+	mkdir -p build
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def SPARE_TABLE=build/spare_cells.rst \
+		SPARE_DEF_MD5=$$(md5sum < $(FLOW_DIR)/final.def | cut -c1-32) $(OPENROAD) -exit scripts/spare_table.tcl \
+		> build/spare_table.log 2>&1 || { grep '^spare_table:' build/spare_table.log || tail -5 build/spare_table.log; exit 1; }
+	mv build/spare_cells.rst doc/spare_cells.rst
+	grep '^spare_table:' build/spare_table.log
 
 # worst endpoints of the whole sign-off, kept in runs/
 MARGINS_RUN ?= build/signoff_full
