@@ -68,7 +68,7 @@ FINAL_STAGE = 13_mute
 export FINAL_STAGE
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: release10 mute final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault check_floorplan_spare_fault picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 mute final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -148,6 +148,8 @@ check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/f
 # the same check on a copy of the final DEF where one spare flop is clocked
 # by a functional clock net, off the chains and no longer a tied spare
 SPARE_FAULT_DIR = build/floorplan_spare_fault
+
+.PHONY: check_floorplan_spare_fault
 
 check_floorplan_spare_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/floorplan/spare_flop.tcl
 	mkdir -p $(SPARE_FAULT_DIR)
