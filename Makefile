@@ -145,6 +145,23 @@ check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/f
 	test "$$(grep -c '^MISS' $(FLOORPLAN_FAULT_DIR)/check.log)" -eq 1
 	grep -q '^MISS .* (DFFHQNx[1-3]_ASAP7_75t_[A-Z]*) is not a scan flop and not excluded from scan$$' $(FLOORPLAN_FAULT_DIR)/check.log
 
+# the same check on a copy of the final DEF where one spare flop is clocked
+# by a functional clock net, off the chains and no longer a tied spare
+SPARE_FAULT_DIR = build/floorplan_spare_fault
+
+.PHONY: check_floorplan_spare_fault
+
+check_floorplan_spare_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/floorplan/spare_flop.tcl
+	mkdir -p $(SPARE_FAULT_DIR)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) FAULT_SOURCE=$(FLOW_DIR)/final.def FAULT_DEF=$(SPARE_FAULT_DIR)/fault.def \
+		$(OPENROAD) -exit tests/floorplan/spare_flop.tcl > $(SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -5 $(SPARE_FAULT_DIR)/fault.log; exit 1; }
+	grep '^moved' $(SPARE_FAULT_DIR)/fault.log
+	if CHECK_STAGE=placed CHECK_DEF=$(SPARE_FAULT_DIR)/fault.def $(CHECK_FLOORPLAN) > $(SPARE_FAULT_DIR)/check.log 2>&1; then \
+		echo "check_floorplan passed on the fault"; exit 1; fi
+	grep -E '^(MISS|check_)' $(SPARE_FAULT_DIR)/check.log
+	test "$$(grep -c '^MISS' $(SPARE_FAULT_DIR)/check.log)" -eq 1
+	grep -q "^MISS $$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(SPARE_FAULT_DIR)/fault.log) (SDFH[^)]*) is on no chain and not a tied spare: CLK on " $(SPARE_FAULT_DIR)/check.log
+
 # layout picture of the placed design
 picture: $(FLOW_DIR)/6_repair.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_repair.def PICTURE_FILE=$(FLOW_DIR)/placed.png \
@@ -265,7 +282,7 @@ CHECK_STAGE = $(FINAL_STAGE)
 # $(1): script, $(2): log
 define check_run
 $(call pnr_run,$(1),$(2))
-grep -h -E '^(MISS|check_|FRL port|FRL output)' $(2)
+grep -h -E '^(MISS|check_|FRL port|FRL output|macro |hold cells|spare )' $(2)
 endef
 
 check_clock_tree: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/clock_tree.tcl
@@ -277,7 +294,7 @@ check_hold: $(FLOW_DIR)/$(CHECK_STAGE).odb scripts/hold_report.tcl
 check_vt: $(FLOW_DIR)/final.def scripts/vt_share.tcl
 	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -exit scripts/vt_share.tcl \
 		> $(FLOW_DIR)/check_vt.log 2>&1 || { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_vt.log; exit 1; }
-	grep -h -E '^(SL |MISS|check_)' $(FLOW_DIR)/check_vt.log
+	grep -h -E '^(SL |spare |MISS|check_)' $(FLOW_DIR)/check_vt.log
 
 # the outline against the floorplan of release 1.0
 START_FLOW = $(RELEASE10_FLOW)
