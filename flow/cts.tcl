@@ -270,9 +270,9 @@ foreach inst [$block getInsts] {
 }
 
 # Each gate hangs macro_gate_lift buffer levels above the leaf nearest to
-# it, and a buffer of the leaf's size beside the macro pin drives the pin
-# alone from the gate. An ICGx1 cannot drive the 25 fF pin at register depth
-# within the macro view's slew limit.
+# it, and a clock buffer beside the macro pin drives the pin alone from the
+# gate. A gate cannot drive the 25 fF pin at register depth within the macro
+# view's slew limit.
 set index 0
 set macro_feeds {}
 foreach entry $macro_gates {
@@ -295,8 +295,9 @@ foreach entry $macro_gates {
     set parent [[$source findITerm A] getNet]
     [$gate findITerm CLK] connect $parent
 
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
     set gated [[$gate findITerm GCLK] getNet]
-    set buffer [add_buffer clkbuf_macro_$index [$leaf_buffer getMaster] [expr {$pin_x - 2.0}] $pin_y]
+    set buffer [add_buffer clkbuf_macro_$index [[ord::get_db] findMaster $macro_pin_buffer] [expr {$pin_x - 2.0}] $pin_y]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
     $gated setSigType CLOCK

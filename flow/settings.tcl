@@ -142,12 +142,18 @@ set spare_unit_offset 8.0
 #
 # Each tree starts at its clock multiplexer, which is moved beside its clock
 # pin. The register files' clock gates hang macro_gate_lift buffer levels
-# above the leaves of the register tree of their domain.
+# above the leaves of the register tree of their domain. With the ICGx1 of
+# the RTL and a BUFx4, the link tree's leaf size, beside the pin, the wclk
+# pins came 10 to 19 ps after the latest register at SS, and scan_clk's
+# insertion to them was 359 ps. An ICGx2 and a BUFx12f, the pix tree's leaf
+# size, take about 20 ps off.
 set clock_roots {u_link_clk_mux.u_mux link_clk u_pix_clk_mux.u_mux pix_clk u_cfg_clk_mux.u_mux cfg_clk}
 set root_inset 1.5
 set clock_root_cell AO22x2_ASAP7_75t_SL
 set macro_clock_pins {wclk u_link_clk_mux.u_mux rclk u_pix_clk_mux.u_mux}
 set macro_gate_lift 1
+set macro_gate_cell ICGx2_ASAP7_75t_SL
+set macro_pin_buffer BUFx12f_ASAP7_75t_SL
 set scan_trunk_buffer BUFx12f_ASAP7_75t_SL
 set scan_port_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
