@@ -31,7 +31,7 @@ $(VIEWS_WORK)/model_func.sdc: $(VIEW_BASE)_func.sdc | $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 # one session a corner
-$(VIEW_BASE)_%.lib: $(call digest,flow/timing_model.tcl flow/scenes.tcl) $(FLOW_DIR)/$(FINAL_STAGE).odb $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc $(FLOW_COMMON)
+$(VIEW_BASE)_%.lib: $(call digest,flow/timing_model.tcl flow/scenes.tcl tools/view_timing.tcl) $(FLOW_DIR)/$(FINAL_STAGE).odb $(VIEW_BASE).spef $(VIEWS_WORK)/model_func.sdc $(FLOW_COMMON)
 	VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model_func.sdc $(call pnr_run,flow/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log)
 
 # read-backs of the views in the open timer, one session a mode and a corner

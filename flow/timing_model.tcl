@@ -10,5 +10,7 @@ read_corner_libraries [list [string toupper $corner]]
 read_db $results_dir/$::env(FINAL_STAGE).odb
 read_sdc $::env(VIEW_SDC)
 read_spef $views_dir/$design_top.spef
+source tools/view_timing.tcl
+time_inputs_one_by_one
 
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views_dir/${design_top}_$corner.lib
