@@ -91,9 +91,11 @@ check_clock_tree_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl te
 
 # the clock tree check on a copy where one register-file clock pin hangs on a
 # leaf of the tree instead of its gate's buffer. Against the same check on the
-# layout itself, the copy must add exactly the one MISS of that pin's gate.
+# layout itself, the copy must add the MISS of that pin's gate.
 # Figures are left out of the comparison, because the two rerouted nets move
-# other arrivals by a few tenths of a picosecond.
+# other arrivals by a few tenths of a picosecond. The leaf buffer that then
+# drives the macro pin may also push scan_clk's insertion or a skew over its
+# bar, which the fault may add beside the gate's miss.
 CLOCK_GATE_FAULT_DIR = build/clock_gate_fault
 CLOCK_GATE_FAULT_PIN = u_pq.u_ram.u_macro/wclk
 CLOCK_GATE_FAULT_GATE = u_pq.u_ram.u_wclk_gate.u_icg
@@ -111,8 +113,9 @@ check_clock_gate_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl te
 	grep -E '^(MISS|check_)' $(CLOCK_GATE_FAULT_DIR)/check.log
 	diff <(grep '^MISS' $(CLOCK_GATE_FAULT_DIR)/layout.log | sed -E 's/[0-9]+\.[0-9]+/#/g') \
 		<(grep '^MISS' $(CLOCK_GATE_FAULT_DIR)/check.log | sed -E 's/[0-9]+\.[0-9]+/#/g') | grep '^[<>]' > $(CLOCK_GATE_FAULT_DIR)/added.txt || true
-	test "$$(wc -l < $(CLOCK_GATE_FAULT_DIR)/added.txt)" -eq 1
+	cat $(CLOCK_GATE_FAULT_DIR)/added.txt
 	grep -q '^> MISS $(CLOCK_GATE_FAULT_PIN) is not driven through its own gate $(CLOCK_GATE_FAULT_GATE): on ' $(CLOCK_GATE_FAULT_DIR)/added.txt
+	! grep -v -E '^> MISS ($(CLOCK_GATE_FAULT_PIN) is not driven through its own gate|scan_clk insertion delay|[a-z]+_clk skew)' $(CLOCK_GATE_FAULT_DIR)/added.txt
 
 # the spare cells of the final layout by name, cell and place
 spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl
