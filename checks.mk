@@ -116,3 +116,19 @@ mute_fault:
 		grep -q '^BENCH FAIL mute' $(MUTE_FAULT_DIR)/$$fault/run.log || { echo "$$fault: the mute run did not fail"; exit 1; }; \
 		echo "$$fault: $$(grep -m 1 '^BENCH FAIL at' $(MUTE_FAULT_DIR)/$$fault/run.log)"; \
 	done
+
+# power by group of release 1.1 and release 2.0, and release 2.0 scaled to the
+# 4K60 raster. POWER_R11 and POWER_R20 are sign-off folders that hold
+# report.json, power/instances.tsv and power/clocks.log
+POWER_R11 ?=
+POWER_R20 ?=
+POWER_R11_NAME ?= $(POWER_R11)
+POWER_R20_NAME ?= $(POWER_R20)
+
+.PHONY: power_table
+
+power_table: scripts/power_table.py
+	@test -n "$(POWER_R11)" -a -n "$(POWER_R20)" || { echo "power_table: give POWER_R11=folder and POWER_R20=folder"; exit 1; }
+	mkdir -p build
+	python3 scripts/power_table.py $(POWER_R11) $(POWER_R20) --names "$(POWER_R11_NAME)" "$(POWER_R20_NAME)" > build/power_table.rst
+	mv build/power_table.rst runs/power_table.rst
