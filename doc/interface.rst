@@ -662,12 +662,13 @@ block's origin:
      - 6.32, 56.32, 106.32
      - 15
 
-With this feed the static drop at TT is 1.26% on VDD and 1.35% on VSS,
-within the 3% of 0.7 V that the specification gives each rail (release run,
-Sign-off from a clean checkout, fifth run). The
-figure takes each register file at the power of its typical view plus 3 mW
-(``macro_mw`` in ``signoff/weywot_ftc.limits.toml``), 6.6 mW each and
-59.6 mW of the block's 81.6 mW at the workload. A top whose bump array
+With this feed the static drop at TT is 0.94% on each rail in release 2.0,
+within the 3% of 0.7 V that the specification gives each rail (whole
+sign-off with ``--record`` on the release 2.0 layout; release 1.1, whose
+register-file clocks were not gated, read 1.26% on VDD and 1.35% on VSS).
+The figure takes each register file at the power of its typical view plus
+3 mW (``macro_mw`` in ``signoff/weywot_ftc.limits.toml``), 28.7 mW of the
+block's 50.8 mW at the workload. A top whose bump array
 lands elsewhere on the block must run the drop again with its own pad
 positions (``bump_vdd`` and ``bump_vss`` in ``flow/settings.tcl``, then
 ``make drop``). The 3% belongs to the block alone, and the top's own drop

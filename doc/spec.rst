@@ -961,17 +961,16 @@ are active, so it has about half the active video of 4K60.
      - 2,160 of 2,250
      - 83.8%
 
-Sign-off measures power at the workload only, and the table below gives it
-for one instance. A figure for 4K60 is an estimate scaled from that table.
+Sign-off measures power at the workload only, for one instance. A figure for
+4K60 is an estimate scaled from its instance table (about 51.4 mW for release
+2.0, record Power by group, release 1.1 and release 2.0).
 
-Release 1.1 drew 81.6 mW at the workload (release run of 891cbdc, record
-Sign-off from a clean checkout, section Release 1.1). Its register files
-took 59.6 mW of this. Their typical view prices the internal power of rclk
-and wclk at every clock edge, whatever the enables, and the clocks were not
-gated. Standard-cell leakage is about 0.1 mW, so Vt swaps and downsizing
-cannot reach the target. Release 2.0 gates the register-file clocks
-(section Register-file clocks), which is expected to bring the total to
-about 51 mW.
+Release 1.1 drew 81.6 mW at the workload, and its register files took 59.6
+mW of it. Their typical view prices the internal power of rclk and wclk at
+every clock edge, whatever the enables, and the clocks were not gated.
+Standard-cell leakage is about 0.1 mW, so Vt swaps and downsizing cannot
+reach the target. Release 2.0 gates the register-file clocks (section
+Register-file clocks) and draws 50.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -980,32 +979,34 @@ about 51 mW.
      - release 1.1 (mW)
      - release 2.0 (mW)
    * - register files, 3 mW each by the specification
-     - 27.0
-     - 27.0
+     - 27.00
+     - 27.00
    * - register files, typical view at the workload
-     - 32.6
-     - TBD-R20
+     - 32.57
+     - 1.71
    * - registers
-     - 12.5
-     - TBD-R20
-   * - registers of the block buffer, rows gated, part of the above
-     - 7.4
-     - TBD-R20
+     - 12.54
+     - 12.55
    * - clock tree
-     - 4.2
-     - TBD-R20
-   * - combinational logic
-     - 4.8
-     - TBD-R20
-   * - hold cells
-     - 0.5
-     - TBD-R20
-   * - standard-cell leakage, part of the groups above
-     - about 0.1
-     - TBD-R20
+     - 4.16
+     - 4.30
+   * - combinational logic, hold cells included
+     - 5.33
+     - 5.23
+   * - hold cells, part of the line above
+     - 0.54
+     - 0.45
+   * - leakage, part of the groups above (register files 1.16 mW)
+     - 1.27
+     - 1.27
    * - total (power_mw)
-     - 81.6
-     - TBD-R20
+     - 81.60
+     - 50.79
+
+Release 1.1's figures come from sign-off's power check on release 1.1 rebuilt
+from its commit, whose final DEF equals the released one, and release 2.0's
+from the whole sign-off with ``--record`` on its layout. The hold-cell and
+leakage lines are sums over the power check's instance table.
 
 The saving is counted as the register files' typical view prices a clock
 edge. A real register file that gates its own clock by its enables already
@@ -1125,21 +1126,27 @@ Each functional tree starts at its clock multiplexer, placed beside its clock
 pin, and its nets route on M6 and M7, the signal layers of least resistance.
 The tree stage hangs the register-file clock gates after the tree is built.
 Each gate's CLK pin hangs on the net one buffer level above the register
-leaf nearest to it, and a leaf-size clock buffer (clkbuf_macro_N, the leaf
-buffer's cell) beside the macro pin drives that pin alone from the gate's
-output. The macro pin then arrives at the depth of the register leaves of
-its domain. An ICGx1 cannot drive the 25 fF macro pin itself, because it
-takes about 110 ps into it at SS, with a slew beyond the 227 ps that the
-macro view allows. The stage stops if any of the 18 macro clock pins is not
-driven through its own gate, and its log lists the driver chain of each pin.
-A gate's clock pin is earlier than its macro pin by the gate and one buffer,
-and the write-side enables are timed at 1.0 GHz against it, so each gate is
-placed beside its enable register. The four registers that drive
+leaf nearest to it, and a clock buffer (clkbuf_macro_N) beside the macro pin
+drives that pin alone from the gate's output. The stage sizes the gate to an
+ICGx2 and the pin buffer to a BUFx12f, the pix tree's leaf size, both SLVT.
+With the RTL's ICGx1 and the link tree's BUFx4 leaf, the wclk pins arrived
+10 to 19 ps after the latest register at SS and took scan_clk's insertion to
+359 ps, and the larger cells take about 20 ps off. A tree net that feeds two
+or more gates is driven by the root buffer (BUFx24). A gate cannot drive the
+25 fF macro pin itself at register depth: an ICGx1 takes about 110 ps into
+it at SS, with a slew beyond the 227 ps that the macro view allows. The
+stage stops if any of the 18 macro clock pins is not driven through its own
+gate, and its log lists the driver chain of each pin. A gate's clock pin is
+earlier than its macro pin by the gate and one buffer, and the write-side
+enables are timed at 1.0 GHz against it. Placement puts each gate within
+6 um of its macro pin, beside the write registers in the macro's channel.
+The four registers that drive
 frl_lane_lock get a buffer of their own beside them at the depth of their
 leaf, because the FRL output budget leaves little clock latency, and sign-off
 allows every FRL port register at most 50 ps from the link tree's mean
 arrival. scan_clk reaches the three multiplexers through one trunk, whose
-branches meet where their lengths differ least. The scan_clk port buffer is
+branches meet where the longest way from the scan_clk pin to a multiplexer
+is shortest, with the branches as equal as that allows. The scan_clk port buffer is
 a BUFx12f in SLVT that drives the wire to the trunk's meeting point alone,
 without repeaters.
 
