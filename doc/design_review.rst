@@ -269,12 +269,14 @@ flow.
        as in release 1.1, and the power stays near 81.6 mW. Equivalence
        need not show it, because the enables still reach wen_in and ren_in.
      - The tree stage hangs each gate on the tree and leaves the gate on
-       its macro pin, through a leaf-size buffer (specification, Clock
-       trees). It stops if any macro clock pin is not driven through its
-       own gate.
+       its macro pin, through a clock buffer of its own (specification,
+       Clock trees). It stops if any macro clock pin is not driven through
+       its own gate.
      - the tree stage's listing of each macro pin's driver chain and its
-       stop; ``make check_clock_tree``, which checks each macro pin's chain;
-       sign-off's power_mw and macro_power_mw
+       stop; ``make check_clock_tree``, which checks each macro pin's chain,
+       and ``make check_clock_gate_fault``, where a pin moved to a leaf
+       fails it; sign-off's power_mw (50.79 mW) and macro_power_mw (28.71
+       mW, of which 27 are the fixed allowance), record Release 2.0 layout
    * - G2
      - high
      - An ICGx1 that drives the 25 fF macro pin directly, where release 1.1
@@ -286,10 +288,14 @@ flow.
        earlier change at these feeds took the hold-cell share past 8%
        (record Rebuild after the late-island fix, run b).
      - Each gate hangs one buffer level above the registers' leaf, and a
-       leaf-size clock buffer beside the macro pin drives that pin alone
-       from the gate, so the pin stays at register depth
-       (specification, Clock trees).
+       clock buffer beside the macro pin drives that pin alone from the
+       gate, so the pin stays at register depth (specification, Clock
+       trees). With the link leaf's BUFx4 and the RTL's ICGx1 the wclk pins
+       still came 10 to 19 ps after the latest register, so the stage sizes
+       the gate to an ICGx2 and the buffer to a BUFx12f.
      - ``make check_clock_tree`` with the macro pins by name at SS, TT and
-       FF within insertion and skew, and scan_clk insertion at SS;
-       sign-off's electrical check at SS on the macro clock pins; the
-       hold-cell share in ``make check_hold``
+       FF within insertion and skew (link 208.0 to 251.2 ps, pix 145.2 to
+       176.6 ps at SS), macro pin slew at SS (at most 22.5 ps against 227)
+       and scan_clk insertion at SS (342.0 ps); sign-off's electrical
+       check; the hold-cell share in ``make check_hold`` (4.88%), record
+       Release 2.0 layout
