@@ -22,6 +22,14 @@ TSV_KINDS = {
 ASYNC_ROLES = {"recovery", "removal"}
 REPORT_SLACK_STEP = 0.00006
 
+# register files and their clock gates
+REGISTER_FILES = ["u_lbuf.u_ram[%d]" % index for index in range(8)] + ["u_pq.u_ram"]
+GATES = {"%s.u_%s_gate.u_icg" % (ram, clock): side
+         for ram in REGISTER_FILES for clock, side in (("wclk", "write"), ("rclk", "read"))}
+MACRO_PINS = {"write": ("wclk", "wen_in", "waddr_in", "wdata_in", "wmask_in"),
+              "read": ("rclk", "ren_in", "raddr_in")}
+SIDE_CLOCKS = {"write": "link_clk", "read": "pix_clk"}
+
 
 class Unreadable(Exception):
     pass
@@ -98,10 +106,38 @@ def read_tsv(path):
             "exceptions": exceptions, "records": records}
 
 
+def register_file_side(point):
+    if "/" not in point:
+        return None
+    cell, pin = point.rsplit("/", 1)
+    if cell in GATES:
+        return GATES[cell] if pin == "ENA" else None
+    if not cell.endswith(".u_macro") or cell[:-len(".u_macro")] not in REGISTER_FILES:
+        return None
+    for side, names in MACRO_PINS.items():
+        if pin.split("[")[0] in names:
+            return side
+    return None
+
+
+# Macros and gates have no sink record, so their side's clock is taken from the
+# design: wclk runs on link_clk and rclk on pix_clk, or scan_clk in test modes.
+def side_clock(side, timing):
+    if len(timing["clocks"]) == 1:
+        return timing["clocks"][0]
+    if SIDE_CLOCKS[side] not in timing["clocks"]:
+        raise Unreadable("%s side clock %s is not a clock of the run" % (side, SIDE_CLOCKS[side]))
+    return SIDE_CLOCKS[side]
+
+
 def clock_of(point, timing):
     if "/" not in point:
         return timing["port_clocks"].get(point)
-    return timing["sinks"].get(point.rsplit("/", 1)[0] + "/CLK")
+    clock = timing["sinks"].get(point.rsplit("/", 1)[0] + "/CLK")
+    side = register_file_side(point)
+    if clock is None and side is not None:
+        clock = side_clock(side, timing)
+    return clock
 
 
 def matches(names, point, clock):
@@ -195,7 +231,8 @@ def worst_endpoints(timing, reports, side, count, chosen=lambda record: True):
         if kept is None or record["slack"] < kept["slack"]:
             best[record["end"]] = record
     ranked = sorted(best.values(), key=lambda record: (record["slack"], record["end"]))[:count]
-    # A register-file pin has no sink record, so its group comes from the report or not at all.
+    # The block buffer's row gates have no sink record either, so their group comes from the
+    # report or not at all.
     reported = {(instance(found["end"]), found["start"]): found["group"] for found in reports[side]}
     for record in ranked:
         record["group"] = path_group(record, timing) or reported.get((instance(record["end"]), instance(record["start"])))
@@ -204,12 +241,49 @@ def worst_endpoints(timing, reports, side, count, chosen=lambda record: True):
     return ranked
 
 
+def register_file_classes(timing, side, corner, folder):
+    word = dict(SIDES)[side]
+    timed = {}
+    for record in timing["records"]:
+        ram_side = register_file_side(record["end"])
+        if record["side"] != side or ram_side is None:
+            continue
+        kind = "gate" if instance(record["end"]) in GATES else ram_side
+        timed.setdefault(kind, set()).add(instance(record["end"]))
+
+        # Hold between clocks is false, so a hold path launched by another clock means
+        # that the side's clock is wrong.
+        start_clock = clock_of(record["start"], timing)
+        end_clock = clock_of(record["end"], timing)
+        if side == "min" and start_clock not in (None, end_clock) and path_group(record, timing) == end_clock:
+            raise Unreadable("%s: hold path to %s launched by %s, its side is clocked by %s" %
+                             (folder, record["end"], start_clock, end_clock))
+
+    missing = sorted(set(GATES) - timed.get("gate", set()))
+    if missing:
+        raise Unreadable("%s: no %s check at ENA of %s" % (folder, word, ", ".join(missing)))
+    classes = [(", register-file clock gates", lambda record: instance(record["end"]) in GATES)]
+
+    # pin hold at FF only
+    if side == "min" and corner == "FF":
+        for pins in ("write", "read"):
+            missing = sorted(set(REGISTER_FILES) - {macro[:-len(".u_macro")] for macro in timed.get(pins, ())})
+            if missing:
+                raise Unreadable("%s: no hold check at the %s pins of %s" % (folder, pins, ", ".join(missing)))
+            classes.append((", register-file %s pins" % pins,
+                            lambda record, pins=pins: instance(record["end"]) not in GATES
+                            and register_file_side(record["end"]) == pins))
+    return classes
+
+
 def main():
     parser = argparse.ArgumentParser(description="worst setup and hold endpoints of a whole sign-off run")
     parser.add_argument("run", help="the sign-off's output folder (build/signoff_full)")
     parser.add_argument("--name", help="name of the run for the first line")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--ports", type=int, default=5, help="paths listed from input ports and to output ports")
+    parser.add_argument("--register-files", type=int, default=5,
+                        help="endpoints listed at the register files' clock gates and pins")
     options = parser.parse_args()
 
     lines = []
@@ -235,8 +309,14 @@ def main():
                                                   lambda record: "/" not in record["start"])
                     to_outputs = worst_endpoints(timing, reports, side, options.ports,
                                                  lambda record: "/" not in record["end"])
-                    for title, listed in (("", ranked), (", from input ports", from_inputs),
-                                          (", to output ports", to_outputs)):
+                    listings = [("", ranked), (", from input ports", from_inputs), (", to output ports", to_outputs)]
+                    for title, chosen in register_file_classes(timing, side, corner, folder):
+                        listed = worst_endpoints(timing, reports, side, options.register_files, chosen)
+                        if not listed:
+                            raise Unreadable("%s: no endpoint for %s%s" % (folder, word, title))
+                        listings.append((title, listed))
+
+                    for title, listed in listings:
                         lines.append("")
                         lines.append("%s %s %s%s" % (mode, corner, word, title))
                         lines.append("%10s  %-12s  %-56s  %s" % ("slack (ps)", "path group", "endpoint", "startpoint"))
