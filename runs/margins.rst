@@ -1,19 +1,20 @@
 Timing margins of the signed-off layout
 =======================================
 
-The layout of the latest whole sign-off (the release 1.1 ECO layout, whole
-sign-off with ``--record``; release 1.0's layout with the video mute patch,
-record Video mute ECO on release 1.0) meets setup and hold in every mode
-and corner, but with little to spare in a few places. Apart from the
-endpoints of the section Release 1.1 against release 1.0 below, every
-slack of ``runs/margins.txt`` is that of release 1.0's layout (record
-Sign-off from a clean checkout, fifth run, a fresh clone of f9b1914). ``make margins`` runs
-``scripts/worst_endpoints.py`` on the sign-off's timing folders and writes
-``runs/margins.txt``: the ten worst setup and hold endpoints of func, shift
-and capture at SS and FF, and the five worst paths from input ports and to
-output ports, each with its slack, start point and path group. The slacks
-are the sign-off's own (extracted wires, 5% OCV). The classes below cover
-every thin endpoint of that file.
+Release 2.0 is a new layout of the block, run again from the floorplan, with
+the clocks of the nine register files gated. Its whole sign-off with
+``--record`` (SIGNOFF PASS, 29 checks, called the record run below) meets
+setup and hold in every mode and corner, with setup +6.6 ps and hold +6.6 ps
+at worst. Every slack in this record is from that run unless another run is
+named. ``make margins`` runs ``scripts/worst_endpoints.py`` on the sign-off's
+timing folders and writes ``runs/margins.txt``: the ten worst setup and hold
+endpoints of func, shift and capture at SS and FF, the five worst paths from
+input ports and to output ports, and four classes of the register files. These
+are the five worst clock-gating setup and hold checks at the ENA pins of the
+18 register-file gates at SS and FF, and the five worst hold checks at the
+macros' write pins and read pins at FF. Each line gives the slack, start point
+and path group. The slacks are the sign-off's own (extracted wires, 5% OCV).
+The classes below cover every thin endpoint of that file.
 
 .. list-table::
    :header-rows: 1
@@ -26,48 +27,71 @@ every thin endpoint of that file.
      - margin from
    * - lane-lock outputs
      - func, SS, setup
-     - frl_lane_lock[0]
-     - +5.9
-     - clock latency of the register under the 650 ps output budget
-     - a shorter clock path to the four lane-lock registers
-   * - FRL input registers
-     - func, SS, setup
-     - u_lane2.bits[3] from frl_rx_data[27]
-     - +14.7
-     - hold cells for the 40 ps minimum input delay
-     - fewer hold cells
+     - frl_lane_lock[1]
+     - +6.6
+     - clock latency of the register (239.4 ps) under the 650 ps output budget
+     - an earlier clock for lanes 1 to 3
    * - scan paths in the block buffer
      - every mode, FF, hold
-     - u_rs.u_cbuf.g_bank[6].g_row[5].data[1] (SI)
-     - +5.9
-     - skew between two gated branches, no cell on the path
+     - u_rs.u_cbuf.g_bank[14].g_row[4].data[10] (SI)
+     - +6.6
+     - skew between two row gates' branches, no cell on the path
      - a larger hold margin on the routed wires
-   * - test-mode outputs
-     - shift and capture, FF, hold
-     - frl_lane_lock[3]
-     - +27.1
-     - lane-lock register against the register at the mean scan_clk
-       arrival (path not read)
-     - a later lane-lock clock at FF
+   * - register-file write pins
+     - every mode, FF, hold
+     - u_lbuf.u_ram[3].u_macro/waddr_in[1]
+     - +6.9
+     - the macro view's 50 ps hold time, with wclk 38.5 ps after the write
+       register's clock (estimate, typical-only macro view)
+     - hold delay on the write nets
    * - test-mode scan inputs
      - shift and capture, FF, hold
-     - u_rs.u_cbuf.g_bank[14].g_row[8].data[46] from scan_in[9]
-     - +12.1
+     - u_rs.u_cbuf.g_bank[7].g_row[6].data[35] from scan_in[10]
+     - +13.9
      - path not read
      - more hold cells on the scan inputs
+   * - register-file read pins
+     - every mode, FF, hold
+     - u_pq.u_ram.u_macro/raddr_in[2]
+     - +19.0
+     - path not read (estimate, typical-only macro view)
+     - hold delay on the read nets
+   * - test-mode outputs
+     - shift and capture, FF, hold
+     - frl_lane_lock[0]
+     - +24.2
+     - lane-lock register against the register at the mean scan_clk arrival
+       (path not read)
+     - a later lane 0 clock at FF
+   * - link status counters
+     - func, SS, setup
+     - u_link_status.count[6][15] from u_lane1.hdr_error
+     - +28.1
+     - 885.5 ps of RVT logic on the counter's carry chain
+     - faster cells on that chain
+   * - register-file clock gates, hold
+     - every mode, FF
+     - u_lbuf.u_ram[4].u_rclk_gate.u_icg/ENA from u_lbuf.rd_ptr[0]
+     - +87.5
+     - path not read
+     - none needed
+   * - register-file clock gates, setup
+     - func, SS
+     - u_lbuf.u_ram[5].u_wclk_gate.u_icg/ENA from u_lbuf.ram_we[5]
+     - +563.3
+     - the write enable register to its gate in one link cycle (path not read)
+     - none needed
 
-Everything else has room. Func setup at FF is at least +105.3 ps (the same
-lane-lock outputs) and hold at SS at least +20.3 ps (a block buffer scan path
-into u_rs.u_cbuf.g_bank[4].g_row[1].data[63]). In func mode scan_in[15]
-keeps +27.3 ps of hold at FF into u_timing.word[1][23] under its 0 ps
-minimum delay, with one BUFx2 hold cell after the input buffer. Setup in
-shift and capture is at least +5,907.0 ps (pix_rst_n to u_timing.word[1][43]
-under the 2.5 ns input delay of the 10 ns scan_clk period).
-
-Compared with the fourth run, the layout before the fix, the thinnest setup
-rose from +2.1 to +5.9 ps and the thinnest hold from +4.0 to +5.9 ps. The FRL
-inputs lost 18.2 ps of setup (+32.9 before), test-mode output hold gained
-2.8 ps and the scan inputs lost 2.5 ps.
+Everything else has room. Func setup at FF is at least +109.6 ps (the same
+lane-lock outputs), and the other func setup endpoints at SS are at least
++38.0 ps (u_parser.reserved[5] from u_parser.d_gen_island[0]). The FRL inputs
+keep +40.6 ps of setup at SS (frl_rx_data[3] into u_lane0.bits[3]) and
++31.9 ps of hold at FF (frl_rx_data[14] into u_lane1.bits[2]). Hold at SS is
+at least +23.8 ps, a scan path from u_rs.group_data[62] into the SI pin of
+u_deskew.grp_data[57] on one leaf buffer. In func mode scan_in[15] keeps
++25.9 ps of hold at FF into u_timing.word[0][52] under its 0 ps minimum
+delay. Setup in shift and capture is at least +5,805.6 ps (pix_rst_n to
+u_timing.line[3] under the 2.5 ns input delay of the 10 ns scan_clk period).
 
 Lane-lock outputs
 -----------------
@@ -75,40 +99,69 @@ Lane-lock outputs
 The FRL output budget counts from the clock at the pin, so the whole latency
 of the lane-lock register adds to the data path. At SS the data must leave by
 320 ps (the 1,000 ps period less 30 ps of uncertainty and the 650 ps output
-delay)::
+delay). The thinnest lane is now lane 1::
 
-    u_lane0.locked/CLK              235.2 ps
-    clock to QN (SDFHx4, SLVT)       46.7
-    inverter (INVx6)                  8.6
-    port buffer (BUFx12f)            21.5
-    port wire                         2.1
-    arrival 314.1, required 320.0, slack +5.9
+    u_lane1.locked/CLK              239.4 ps
+    clock to QN (SDFHx4, SLVT)       44.6
+    inverter (INVx4)                  7.7
+    port buffer (BUFx12f)            17.9
+    port wire                         3.7
+    arrival 313.4, required 320.0, slack +6.6
 
-Each lane-lock register now has its own BUFx8 clock buffer (clkbuf_port_0 to
-clkbuf_port_3) below clkbuf_4_1__f (lanes 0 and 1) or clkbuf_4_2__f (lanes 2
-and 3), and the four are clocked within 1.3 ps of each other (233.9 to 235.2
-ps at SS). These are late arrivals of the launching clock, as the setup path
-reports give them: OpenROAD's timer with the SS libraries alone, sign-off's
-own extraction, propagated clocks without source latency and the
-constraints' 5% late derate on cells and nets. Lane 0 is the worst because
-of its output stage. Its QN drives 3.5 fF against 2.4 fF for the other
-lanes, and its inverter drives two loads (5.7 fF), so it takes 78.9 ps from
-clock to pin where lane 3 takes 71.9 ps. An output stage like lane 3's would
-give lane 0 about 7 ps (estimate from these delays, not run). More than that
-needs an earlier clock for all four registers, which costs test-mode output
-hold at FF (below).
+Each lane-lock register has its own BUFx8 clock buffer (clkbuf_port_0 to
+clkbuf_port_3). All four hang below clkbuf_leaf_2__2070_, but on two branches.
+clkbuf_port_0 is fed from clkbuf_5_3__f__2070_, and clkbuf_port_1 to
+clkbuf_port_3 share clkbuf_6_6__f__2070_ one level further down. The setup
+reports give the late arrivals and data paths at SS, and ``runs/margins.txt``
+the test-mode hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - clock at the register (ps)
+     - clock to pin (ps)
+     - setup at SS (ps)
+     - test-mode hold at FF (ps)
+   * - frl_lane_lock[0]
+     - 228.2
+     - 78.6
+     - +13.2
+     - +24.2
+   * - frl_lane_lock[1]
+     - 239.4
+     - 74.0
+     - +6.6
+     - +31.9
+   * - frl_lane_lock[2]
+     - 238.9
+     - 74.1
+     - +7.0
+     - +30.6
+   * - frl_lane_lock[3]
+     - 239.6
+     - 70.5
+     - +9.9
+     - +29.3
+
+No sizing was applied to lane 0's output stage in release 2.0. Its QN still
+drives two loads (4.1 fF), and the stage takes 78.6 ps from clock to pin
+against 70.5 to 74.1 ps for the other lanes. Lane 0 is no longer the limit,
+because its register is clocked 10.7 to 11.4 ps earlier than the other three.
+In sign-off lane 0's setup (+13.2 ps) is still below its test-mode hold at FF
+(+24.2 ps), which is now the worst of the four. Lanes 1 to 3 can gain setup
+from an earlier clock on their branch, as long as their test-mode hold at
+FF, 29.3 to 31.9 ps, covers it (estimate from these slacks, not run).
 
 Lane-lock clock in the clock tree check
 ---------------------------------------
 
-The specification's window table, from ``make check_clock_tree``, gave these
-registers 212.8 to 214.0 ps at SS in release 1.0. That figure was the
-midpoint of the early and late arrival in the router's timer, with the SS,
-TT and FF libraries in one session and the router's own extraction, in which
-the 5% derates about cancel. The check now takes the late arrival at SS, as
-the setup check launches from it, and the early arrival of scan_clk at FF,
-as test-mode hold does. It was run on a copy of release 1.0's routed
-database and compared with the release run's timing folders:
+``make check_clock_tree`` on the final layout places each lane-lock register
+in a window at SS from its late link_clk arrival and its early scan_clk
+arrival at FF, and requires 2 ps of setup margin at the late edge. It uses
+the router's timer with the SS, TT and FF libraries in one session and the
+router's own extraction, so its figures are not sign-off's. Its "FRL output"
+lines against the record run:
 
 .. list-table::
    :header-rows: 1
@@ -117,168 +170,236 @@ database and compared with the release run's timing folders:
      - late arrival at SS, check / sign-off (ps)
      - setup, check / sign-off (ps)
      - test-mode hold at FF, check / sign-off (ps)
+     - window at SS, check (ps)
    * - frl_lane_lock[0]
-     - 233.4 / 235.2
-     - +7.7 / +5.9
-     - +19.0 / +32.3
+     - 224.9 / 228.2
+     - +16.3 / +13.2
+     - +5.4 / +24.2
+     - 216.9 to 241.2
    * - frl_lane_lock[1]
-     - 232.4 / 234.2
-     - +13.8 / +11.9
-     - +15.4 / +28.8
+     - 236.1 / 239.4
+     - +10.2 / +6.6
+     - +12.8 / +31.9
+     - 217.5 to 246.3
    * - frl_lane_lock[2]
-     - 232.1 / 234.0
-     - +14.5 / +12.7
-     - +14.7 / +28.0
+     - 235.7 / 238.9
+     - +10.3 / +7.0
+     - +11.6 / +30.6
+     - 218.8 to 246.0
    * - frl_lane_lock[3]
-     - 232.1 / 233.9
-     - +16.0 / +14.2
-     - +13.8 / +27.1
+     - 236.4 / 239.6
+     - +13.1 / +9.9
+     - +10.4 / +29.3
+     - 221.3 to 249.5
 
-The data path from the register to the pin takes 78.9 ps in both timers, so
-the 1.7 to 1.9 ps of setup lie in the clock path. Sessions were set up by
-hand to split it, on the same database and constraints. Two sessions of the
-router's timer with sign-off's SS parasitics, one with the three corners
-and one with SS alone, still put the registers at 232.2 to 233.5 ps. A
-session of OpenROAD with SS alone and func mode, on the release DEF and the
-same parasitics, gave 235.2 ps and +5.9 ps for lane 0, as sign-off does.
-The timers differ at the link clock multiplexer, whose output slew is
-20.0 ps in the router's timer and 26.9 ps in OpenROAD's (router / OpenROAD,
-in ps)::
-
-    u_link_clk_mux.u_mux/Y (AO22x2)   slew 20.0 / 26.9   at 28.6 / 28.6
-    clkbuf_0__2070_/Y (BUFx24)        slew 16.2 / 16.8   at 54.1 / 55.7
-
-The check therefore requires 2 ps of setup margin at the late edge. The
-test-mode hold margins of the check are 13.3 ps smaller than sign-off's.
-Its session picks u_rs.u_cbuf.g_bank[10].g_row[13].data[35] as the register
-nearest the mean scan_clk arrival over the three corners, where sign-off at
-FF alone picks u_rs.u_cbuf.g_bank[14].g_row[3].data[28]. How much of the
-13.3 ps that choice accounts for was not split out. The check errs on the
-safe side there. The midpoint figure remains the one that sign-off's clock
-check lists for the registers (213.7 to 214.9 ps at SS in the release run),
-and the check still judges the 56 FRL port registers against the link mean
-on it.
-
-FRL input registers
--------------------
-
-frl_rx_data[27] arrives at 650 ps and passes eight BUFx4 hold cells, the
-input buffer (BUFx2) and four more hold cells (two BUFx4, two BUFx2), 498.2 ps
-at SS, to reach u_lane2.bits[3] at 1,148.2 ps. The register is clocked at
-207.9 ps on the early capture edge (clkbuf_leaf_14, a BUFx8 with 51 loads),
-so with 30 ps of uncertainty and 15 ps of setup time the data is required by
-1,162.9 ps. The hold cells serve FF, where the minimum input delay is 40 ps.
-Every FRL input keeps at least +40.9 ps of hold at FF (frl_rx_data[2] into
-u_lane0.bits[2]). A BUFx4 hold cell takes 41 ps at SS, so one fewer on each
-input would give about 41 ps of setup (estimate, not run). What it would
-take from hold at FF was not read from this run.
+The data paths agree within 0.3 ps, so the difference lies in the clock path.
+The check puts the registers 3.2 to 3.3 ps earlier than sign-off does, where
+release 1.0's layout showed 1.8 ps. That is more than the 2 ps that the check
+keeps at the late edge, so a register that passes the check by that margin
+alone can miss sign-off by about 1.3 ps. On this layout every lane keeps at
+least +6.6 ps in sign-off. Where along the clock path the 3.3 ps arise was not read. The check's
+test-mode hold margins are 18.8 to 19.1 ps below sign-off's (13.3 ps on
+release 1.0), and in the check lane 0's hold (+5.4 ps) is its thinner side.
 
 Scan paths in the block buffer
 ------------------------------
 
-The worst hold of the block, +5.9 ps at FF, lies on scan paths of the block
+The worst hold of the block, +6.6 ps at FF, lies on a scan path of the block
 buffer, QN of one row's register straight into SI of the next stage. The SI
 check of a scan flip-flop stays timed in func mode with scan_en low, so func,
 shift and capture share these figures. The two rows hang on their own clock
-gates below clkbuf_leaf_6__2070_::
+gates below clkbuf_leaf_0__2070_::
 
-    launch  u_rs.u_cbuf.g_bank[6].g_row[4].data[1]/CLK     144.6 ps
-    clock to QN, wire to SI                                 42.0     arrival 186.6
-    capture u_rs.u_cbuf.g_bank[6].g_row[5].data[1]/CLK     180.9
-    uncertainty +8.0, CRPR -15.1, hold time +6.8                     required 180.7
+    launch  u_rs.u_cbuf.g_bank[14].g_row[2].data[10]/CLK    149.8 ps
+    clock to QN, wire to SI                                  39.2     arrival 189.0
+    capture u_rs.u_cbuf.g_bank[14].g_row[4].data[10]/CLK    183.5
+    uncertainty +8.0, CRPR -15.9, hold time +6.8                      required 182.4
 
-Below the common buffer the capture branch takes 86.7 ps and the launch
-branch 65.4 ps, and the 21.3 ps of skew is the limit. The routed repair works
-to a 3 ps hold margin, and the ten worst of these paths stop between 5.9 and
-6.6 ps. A larger routed margin would lift them. Their setup was not read.
-The router's hold cells take 6.22% of the standard-cell area against 8%
-allowed (record Rebuild after the late-island fix).
+The capture row's gate takes 39.0 ps from clkbuf_leaf_0__2070_ against
+22.9 ps for the launch row's, and the two branches below that buffer differ
+by 17.9 ps. The ten worst hold endpoints of func at FF lie between 6.6 and
+7.4 ps, all link_clk scan paths but one write pin. The other groups' worst
+holds at FF in the hold report are also scan paths without a cell: +7.5 ps in
+pix_clk (u_lbuf.rd_data[42] into u_timing.word[2][42]) and +15.1 ps in
+cfg_clk (u_config_xfer.src_hold[82] into u_regs.v_back_q[3]). The routed
+repair works to a 3 ps hold margin (eco_hold_margin in the flow settings), and
+a larger one would lift them. Their setup was not read.
+
+Register-file clock gates and pins
+----------------------------------
+
+Each of the 18 gates is an ICGx2 whose clock pin hangs one level above its
+registers' leaf, and a BUFx12f beside the macro drives the macro's clock pin
+alone from the gate (clkbuf_macro_0 to clkbuf_macro_17). The enables are
+timed at the gates' ENA pins in every mode. The write side runs on link_clk
+and the read side on pix_clk, both on scan_clk in test modes, and shift and
+capture give the same hold slacks as func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst endpoint
+     - start point
+     - slack (ps)
+   * - clock-gating setup, func, SS
+     - u_lbuf.u_ram[5].u_wclk_gate.u_icg/ENA
+     - u_lbuf.ram_we[5]
+     - +563.3
+   * - clock-gating setup, shift and capture, SS
+     - u_pq.u_ram.u_rclk_gate.u_icg/ENA
+     - pix_rst_n
+     - +5,966.1
+   * - clock-gating hold, every mode, FF
+     - u_lbuf.u_ram[4].u_rclk_gate.u_icg/ENA
+     - u_lbuf.rd_ptr[0]
+     - +87.5
+   * - clock-gating hold, every mode, SS
+     - u_lbuf.u_ram[4].u_rclk_gate.u_icg/ENA
+     - u_lbuf.rd_ptr[0]
+     - +186.5
+   * - write pins, hold, every mode, FF
+     - u_lbuf.u_ram[3].u_macro/waddr_in[1]
+     - u_lbuf.ram_waddr[1]
+     - +6.9
+   * - read pins, hold, every mode, FF
+     - u_pq.u_ram.u_macro/raddr_in[2]
+     - u_pq.pop_ptr[1]
+     - +19.0
+
+The worst write gate at FF holds +102.8 ps (u_lbuf.u_ram[4] from
+u_lbuf.ram_we[4]). The gate paths are not among the reports' paths. The
+write pin path is::
+
+    u_lbuf.ram_waddr[1]/CLK                              142.0 ps
+    clock to QN (SDFHx1), INVx5 with six loads, wire      89.9     arrival 231.9
+    u_lbuf.u_ram[3].u_macro/wclk                         180.5
+      (ICGx2 at 163.2 ps, then clkbuf_macro_6)
+    uncertainty +8.0, CRPR -13.4, macro hold time +50.0             required 225.0
+
+The gated wclk comes 38.5 ps after the register that launches the address,
+and the macro view asks 50 ps of hold. The next write pins are u_lbuf.u_ram[4].u_macro/wen_in (+8.8 ps, from
+u_lbuf.ram_we[4]) and wdata_in[21] of u_lbuf.u_ram[3] (+10.8 ps). On the
+read side ren_in of u_lbuf.u_ram[6] follows at +19.5 ps, and these paths were
+not read. The macros' timing views are typical only, so every slack at a
+macro pin is an estimate, as the sign-off notes.
+
+The first release 2.0 layout, which differs in the tree stage only, had ICGx1
+gates and BUFx4 buffers at the wclk pins (BUFx12f at rclk, as now). ``scripts/worst_endpoints.py``
+on that layout's whole sign-off gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first layout (ps)
+     - final layout (ps)
+   * - clock-gating setup, func, SS
+     - +565.4
+     - +563.3
+   * - clock-gating hold, FF
+     - +89.0
+     - +87.5
+   * - write pins, hold, FF
+     - +5.0 (u_lbuf.u_ram[4] waddr_in[4])
+     - +6.9
+   * - read pins, hold, FF
+     - +17.2 (u_lbuf.u_ram[5] raddr_in[1])
+     - +19.0
 
 Test-mode outputs and scan inputs
 ---------------------------------
 
 In shift and capture every port budget counts from the register nearest the
-mean scan_clk arrival. frl_lane_lock[3] has +27.1 ps of hold at FF (lanes 2,
-1 and 0 +28.0, +28.8 and +32.3 ps), and +41.9 ps at SS. A lane-lock register
-clocked earlier at FF loses the same time here, so the two lane-lock classes
-pull against each other. scan_in[9] reaches the first stage of its chain,
-u_rs.u_cbuf.g_bank[14].g_row[8].data[46], with +12.1 ps of hold at FF, and
-scan_in[11], [7], [1] and [13] follow within 1.1 ps. Neither path is among
-the reports' paths, so their clock arrivals and cells were not read.
+mean scan_clk arrival, at FF u_rs.u_cbuf.g_bank[15].g_row[7].data[51].
+frl_lane_lock[0] has +24.2 ps of hold at FF (lanes 3, 2 and 1 +29.3, +30.6
+and +31.9 ps), and +46.2 ps at SS. A lane-lock register clocked earlier at FF
+loses the same time here, so the two lane-lock classes pull against each
+other. scan_in[10] reaches the first stage of its chain,
+u_rs.u_cbuf.g_bank[7].g_row[6].data[35], with +13.9 ps of hold at FF, and
+scan_in[1], [8] and [3] follow within 0.8 ps. Neither path is among the
+reports' paths, so their clock arrivals and cells were not read.
 
-How the figures were read
--------------------------
+Link status counters
+--------------------
 
-The sign-off keeps five path reports for each path group. They hold the four
-lane-lock outputs and the FRL input setup path at SS, the block buffer's scan
-path and scan_in[15] at FF. The test-mode paths and the FRL input hold were
-not among them. No timing session was run for this record, TT was not
-listed, and the estimates above were not tried in a layout.
+u_link_status.count[6][15] is the top bit of one of the link status
+counters. Its
+path from u_lane1.hdr_error runs through three full adders and a chain of
+OR, NOR, NAND and AND gates, all RVT, 885.5 ps from clock to D. The launching register sits on
+a BUFx4 leaf with 26 loads at 260.7 ps, and the capturing one at 207.3 ps on
+the early edge, so the path leaves +28.1 ps at SS. The next endpoint,
+count[6][14], has +35.6 ps.
 
-The record run's slacks in ``runs/margins.txt`` were taken from its own
-folders. A release sign-off (``signoff run --release``) of the same clone and
-the same routed database then wrote over those folders before the path
-reports had been read in full, so the path lines above are from the release
-run's reports. ``scripts/worst_endpoints.py`` gives the same file on both
-runs but for the first line, so the two agree on every listed endpoint.
-
-The script reads every record of ``sta.tsv`` and every line of
-``setup.rpt`` and ``hold.rpt``. It stops on a missing file, an unknown
-record or line, a file without its last record or slack line, a report
-path that ``sta.tsv`` lacks or puts in another path group, and a worst
-slack that differs from ``report.json``. It was run on copies of the fourth
-run's folders with one file cut short, and stopped::
-
-    worst_endpoints: build/margins/bad_report/timing/func/FF/hold.rpt: last path has no slack line, the file is cut short
-    worst_endpoints: build/margins/bad_tsv/timing/shift/SS/sta.tsv: no end record, the file is cut short
-
-``make margins`` then ended with an error and left ``runs/margins.txt`` as
-it was. A report line replaced by other text, a removed ``hold.rpt`` and a
-report whose link_clk paths were renamed to pix_clk were refused as well.
-On the release run's folder, read while ``report.json`` was not yet
-written, it stopped with ``report.json: missing``.
-
-Release 1.1 against release 1.0
+Release 2.0 against release 1.1
 -------------------------------
 
-The worst endpoints of the ECO layout (``make margins`` on the whole
-sign-off with ``--record``) were compared entry by entry with those of
-release 1.0's release run. Every listed endpoint of func mode, and every
-hold endpoint, keeps its slack within 2 ps. The endpoints that moved by
-more than 2 ps are all setup endpoints of shift and capture at SS, timed
-from pix_rst_n under the 2.5 ns input delay of the 10 ns scan_clk period:
+Release 1.1's figures are those of its release run (``make signoff`` with
+``--release`` on a clean checkout of 891cbdc). The earlier record's table
+gave release 1.0's +27.1 ps for the test-mode outputs, and release 1.1's run
+listed +26.5 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - endpoint
-     - release 1.0
-     - release 1.1
-   * - u_timing.word[1][43] D
-     - +5,907.0 ps
-     - +5,901.7 ps
-   * - u_timing.word[1][58] D
-     - +5,907.6 ps
-     - +5,902.3 ps
-   * - u_lbuf.rd_ptr[9] D
-     - +5,911.4 ps
-     - +5,907.4 ps
-   * - u_timing.phantom[1] D
-     - +5,919.3 ps
-     - +5,914.0 ps
-   * - u_lbuf.rd_ptr[10] D
-     - +5,921.4 ps
-     - +5,917.3 ps
-   * - u_timing.word[1][27], [40], [48], [56] and [59] D
-     - +5,927.0 to +5,930.7 ps
-     - +5,921.7 to +5,925.4 ps
+   * - figure
+     - release 1.1 (ps)
+     - release 2.0 (ps)
+   * - worst setup (func, SS, lane-lock outputs)
+     - +5.9 (frl_lane_lock[0])
+     - +6.6 (frl_lane_lock[1])
+   * - worst hold (every mode, FF, block buffer scan paths)
+     - +5.9
+     - +6.6
+   * - test-mode outputs (shift and capture, FF, hold)
+     - +26.5 (frl_lane_lock[3])
+     - +24.2 (frl_lane_lock[0])
+   * - FRL input setup (func, SS)
+     - +14.7
+     - +40.6
+   * - FRL input hold (func, FF)
+     - +40.9
+     - +31.9
+   * - test-mode scan inputs (FF, hold)
+     - +12.6
+     - +13.9
 
-Each of these paths runs through net4076, a rebuffered control net of the
-timing generator that enters the next-state logic of scramble_on, the word
-queue and the line-buffer read pointer (found by tracing the fan-in of the
-listed endpoints in release 1.0's netlist for the nets that the ECO routed
-again). The copy of scramble_on's next-state logic for the line's mute
-register is one more load on that net, which was routed again with the
-patch, so the paths through it are 4.0 to 5.3 ps later. The same paths in func mode have the pix_clk period and do
-not appear among the listed endpoints. No other listed endpoint moved by
-more than 2 ps.
+The thinnest setup and hold each rose by 0.7 ps. Lane 0 has changed places
+on both sides. Its earlier clock gives it the most setup and the least
+test-mode hold of the four lanes, the reverse of release 1.1. The FRL inputs
+gained 25.9 ps of setup and lost 9.0 ps of hold. The register-file classes are new in release 2.0.
+
+How the figures were read
+-------------------------
+
+The sign-off keeps five path reports for each path group. From the record
+run's reports were read the lane-lock outputs and the link status path at SS,
+the SS hold scan path, and at FF the block buffer's scan path, the write pin
+path and the worst pix_clk and cfg_clk paths. The test-mode paths, the scan
+inputs, the clock gates, the read pins and the FRL inputs were not among
+them. No timing session was run for this record, TT was not listed, and the
+estimates above were not tried in a layout.
+
+The script reads every record of ``sta.tsv`` and every line of ``setup.rpt``
+and ``hold.rpt``. It stops on a missing file, an unknown record or line, a
+file without its last record or slack line, a report path that ``sta.tsv``
+lacks or puts in another path group, and a worst slack that differs from
+``report.json``. The macros and gates have no sink record in ``sta.tsv``, so
+their path group comes from their side's clock (wclk on link_clk, rclk on
+pix_clk, scan_clk in test modes). Report paths that end at them must agree,
+and so must the launching clock of every hold path into them, because hold
+between clocks is false. The script also stops when one of the 18 gates has
+no setup or hold check at ENA, or one of the nine macros has no hold check on
+its write or read side at FF. It was run on copies of the first release 2.0
+layout's sign-off folder with one fault each, and stopped::
+
+    worst_endpoints: build/margins/no_report/timing/capture/FF/hold.rpt: missing
+    worst_endpoints: build/margins/cut_report/timing/func/SS/setup.rpt: last path has no slack line, the file is cut short
+    worst_endpoints: build/margins/odd_line/timing/func/FF/hold.rpt:40: unparsed line 'garbage line'
+    worst_endpoints: build/margins/no_gate/timing/shift/SS: no setup check at ENA of u_pq.u_ram.u_rclk_gate.u_icg
+    worst_endpoints: build/margins/no_read_pins/timing/func/FF: no hold check at the read pins of u_lbuf.u_ram[3]
+
+With the two sides' clocks swapped in a copy of the script, it stopped on a
+hold path to u_lbuf.u_ram[7].u_macro/wdata_in[27] launched by link_clk.
+``make margins`` on the no_gate copy ended with an error and left
+``runs/margins.txt`` as it was.
