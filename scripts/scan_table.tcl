@@ -25,12 +25,17 @@ foreach clock [all_clocks] {
 
 # scan flops, and the buffers and inverters that pass the scan data on
 set scan_flops {}
+set spare_flops 0
 set passing {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[$master findMTerm SI] ne "NULL"} {
-        dict set scan_flops [$inst getName] 0
+        if {[string match $spare_pattern [$inst getName]]} {
+            incr spare_flops
+        } else {
+            dict set scan_flops [$inst getName] 0
+        }
     }
     if {![dict exists $passing $master_name]} {
         set cell [get_lib_cells -quiet $master_name]
@@ -186,7 +191,8 @@ puts $out ""
 puts $out "The routed ``weywot_ftc`` has $chain_count scan chains, which hold all of its $registers scan"
 puts $out "registers. The chains shift on scan_clk while scan_mode and scan_en are high. Each chain"
 puts $out "holds the registers of one clock domain, the clock that reaches them in functional mode,"
-puts $out "so no lockup latch is needed."
+puts $out "so no lockup latch is needed. The $spare_flops spare scan flip-flops (spare_NN_flop) are on no"
+puts $out "chain until a metal-only change uses them."
 puts $out ""
 puts $out ".. list-table::"
 puts $out "   :header-rows: 1"
@@ -232,4 +238,4 @@ foreach chain $chains {
 close $out
 
 set summary [join [dict values [dict map {clock entry} $per_clock { format "%d on %s" [lindex $entry 0] $clock }]] ", "]
-puts "scan_table: $chain_count chains, $registers registers ($summary)"
+puts "scan_table: $chain_count chains, $registers registers ($summary), $spare_flops spare flops on none"
