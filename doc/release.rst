@@ -9,6 +9,79 @@ Ports, registers and the rules for the top are given in the interface
 specification (Weywot-FTC interface), whose section Integration is written
 for the chip team.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 8e00ddc. It gates the clocks of the nine register
+files, each wclk and rclk through a clock gate of its own that the cycle's
+write or read enable opens, with scan_en as test enable (specification,
+Register-file clocks). Function, ports and registers are those of release
+1.1, and the locked testbench's twelve runs pass unchanged. Power at the
+workload falls from 81.60 to 50.79 mW, against the specification's 60.0 mW
+(record Power by group, release 1.1 and release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - release 1.1
+     - release 2.0
+   * - register files, 27.00 of it the fixed 3 mW each
+     - 59.57
+     - 28.71
+   * - clock tree
+     - 4.16
+     - 4.30
+   * - registers
+     - 12.54
+     - 12.55
+   * - combinational logic
+     - 5.33
+     - 5.23
+   * - total
+     - 81.60
+     - 50.79
+
+The saving is as the kit's typical register-file view prices a clock edge.
+A real register file that gates its own clock by its enables would save
+less, and every register-file figure is an estimate. The project's estimate
+for the 4K60 raster, scaled from the instance table, is 51.4 mW.
+
+The base layers are new: the flow ran again from the floorplan (record
+Release 2.0 layout). Outline, pins, pin order and shapes, macro places and
+power grid are those of releases 1.0 and 1.1, so the block drops into the
+splitter top where they stood. The sign-off keeps ports, pins, pin order
+and outline against release 1.0's final DEF, and the LEF view's pins equal
+release 1.0's. In the layout:
+
+* placement and clock trees are new; the tree stage hangs each register-file
+  gate one buffer level above its nearest register leaf, sizes it to an
+  ICGx2, and drives each macro clock pin alone from a BUFx12f beside it,
+  which brings the pins inside their domains' register spread;
+* the scan clock trunk meets where the longest way from the scan_clk pin is
+  shortest, which took scan_clk's insertion at SS from 359.3 to 342.0 ps;
+* 561 spare cells in 51 groups of NAND2, NOR2, AND2, OR2, two inverters,
+  BUFx2, AOI22, OAI22, AO22 (as multiplexer) and SDFHx1, each group tied
+  low by its own TIELOx1, lie on a 7 by 6 grid with three more groups at
+  each of the parser, the timing generator and the register file
+  (specification, Spare cells; ``doc/spare_cells.rst``);
+* the timing views are written with the inputs of a gate that carry one
+  signal timed one by one, as the sign-off timer does.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of 8e00ddc with the lock beside it, ended in ``SIGNOFF PASS`` with
+30 checks passed under the release bars, all 16 items of the record within
+their bars, and every own check passed (exit status 0, 41 minutes; record
+Sign-off from a clean checkout, Release 2.0). Its 30 checks include the lock
+comparison; release 1.1's release run had no lock beside it and counted 29.
+
+Release 1.1 and 1.0 stay buildable from their commits. In a clean checkout
+of c89e769, ``make signoff`` rebuilds release 1.0 from its commit, runs the
+video mute ECO and signs release 1.1 off; in a clean checkout of e814921 it
+rebuilds and signs off release 1.0. In a checkout of release 2.0, ``make
+release10`` rebuilds release 1.0's layout and views in ``build/release10``
+and checks its final DEF against the released digest.
+
 Release 1.1
 -----------
 
@@ -99,13 +172,14 @@ gives how each is made and what it leaves out.
 Rebuilding the views
 --------------------
 
-From a clean checkout, ``make signoff`` rebuilds release 1.0, synthesizes
-the RTL, runs the ECO and the GDS merge, writes the views, runs the whole
-sign-off and then the own checks, among them ``make check_views``. In a build folder
-that already holds the routed database, ``make views`` writes the views
-alone and ``make check_views`` reads every view but the GDS back and
-compares it with the final DEF. Stages follow the content of their sources,
-so only what changed is built again.
+From a clean checkout, ``make signoff`` synthesizes the RTL, rebuilds
+release 1.0 as the reference of the frozen pins and outline, runs the flow
+and the GDS merge, writes the views, runs the whole sign-off and then the own
+checks, among them ``make check_views``. In a build folder that already
+holds the routed database, ``make views`` writes the views alone and ``make
+check_views`` reads every view but the GDS back and compares it with the
+final DEF. Stages follow the content of their sources, so only what changed
+is built again.
 
 DRC
 ---
@@ -168,6 +242,13 @@ of its markers lie at other places than in release 1.0's run.
 The five via-array rules (AUX.2) hold 39,776 of the markers, the M1, LIG,
 GATE, V0 and V1 rules 12,385 and the M4 and M5 spacing rules 1,231.
 
+Release 2.0 is a new layout, and its whole sign-off with ``--record`` ran
+the deck on 66 of the 330 windows and found 51,400 markers in the same 16
+rules, with no marker in a judged rule: V7.M8.AUX.2 18,128, V4.M5.AUX.2
+8,603, M1.S.2 6,016, LIG.S.4-5 5,960, V5.M6.AUX.2 4,855, V2.M3.AUX.2 3,730,
+V6.M7.AUX.2 2,699, M4.S.5 830, LIG.LISD.S.7 244, M5.S.5 161, V0.S.1 101,
+V1.S.4 22, M4.S.3 22, GATE.S.1 11, LIG.SDT.S.8 10 and M4.S.4 8.
+
 Tools
 -----
 
@@ -208,11 +289,15 @@ Known limits
      - effect
      - recorded in
    * - thin timing margins
-     - setup +5.9 ps at frl_lane_lock[0] and +14.7 ps after
-       frl_rx_data[27] (func, SS), hold +5.9 ps on scan paths of the block
-       buffer (FF), test-mode hold +26.5 ps at frl_lane_lock[3] and
-       +12.6 ps after scan_in[9] (FF), in release 1.1
+     - setup +6.6 ps at frl_lane_lock[1] (func, SS), hold +6.6 ps on scan
+       paths of the block buffer and +6.9 ps at a register-file write pin
+       (FF), in release 2.0
      - Timing margins of the signed-off layout
+   * - power counted by the typical view
+     - the saving of the register-file gates is as the kit's typical view
+       prices a clock edge; a register file that gates its own clock would
+       save less
+     - Power by group, release 1.1 and release 2.0
    * - typical-only register-file view
      - timing through the register files, and the power and static drop
        that take their typical power, are estimates at every corner
@@ -221,38 +306,34 @@ Known limits
      - the pins and obstructions of the real macros must be checked against
        the project's copies of the kit's fake macros
      - Power grid and register-file abstracts
-   * - mutant 28
-     - counts as a survivor in the sign-off's score (29 of 30), because
-       the sign-off's own proof of it stays undecided; the project's proof
-       shows that it changes no output
-     - Survivors 9 and 28
+   * - mutants 21 and 28
+     - count as survivors in the sign-off's score (28 of 30); mutant 21
+       holds the pix clock multiplexer on the functional clock, which the
+       locked testbench, never in scan mode, cannot see; the sign-off's
+       proof of mutant 28 stays undecided
+     - Release 2.0 layout, Survivors 9 and 28
    * - DRC coverage
-     - the deck ran on 66 of the die's 330 windows, and 53,392 markers in
+     - the deck ran on 66 of the die's 330 windows, and 51,400 markers in
        16 rules that stock blocks break too are not judged; no run has
        covered every window
      - DRC (above)
-   * - neighbour nets rerouted by the ECO
-     - the router moved wires of 21 nets whose pins did not change, one of
-       them a cfg_clk trunk net; every slack of release 1.0's worst
-       endpoints held
-     - Video mute ECO on release 1.0
-   * - lane-0 output stage
-     - not resized in the ECO; about 7 ps of setup left unused at
-       frl_lane_lock[0]
+   * - lane-lock window check
+     - the clock tree check's timer clocks the lane-lock registers 3.2 to
+       3.3 ps earlier than sign-off, more than the 2 ps it keeps at the
+       late edge
      - Timing margins of the signed-off layout
-   * - mute bench gaps
-     - a lost reset of the mute copy is caught by no run; a muted late
-       line's UNDERRUN is checked against SKIPPED only; a missing line
-       record while muted is not run apart from a mismatched one
+   * - mute bench gap
+     - a lost reset of the timing generator's mute copy is caught by no
+       run, and the testbench is locked as it stood at release 1.1
      - Tests, Mute run
-   * - equivalence of the ECO netlist
-     - proved by the sign-off alone; the project's own equivalence run had
-       no answer after 36 minutes
-     - Video mute ECO on release 1.0
+   * - spare cells unused
+     - no metal-only change has used a spare cell yet, so the procedure of
+       the specification has not been run
+     - specification, Spare cells
    * - view check margin
      - the timing views are compared with the block without driving cells,
        as they were written; with a driver on both, one AXI input differed
-       by 20.4 ps at FF
+       by 20.4 ps at FF in release 1.0
      - interface specification, Hand-off views
 
 The test-mode hold of the lane-lock outputs depends on where the link

@@ -173,6 +173,34 @@ sign-off ran, without taps.
      - 36 after the first pass, 0 at the end
      - 13,481
      - Video mute ECO on release 1.0
+   * - release 2.0, run a: gated register files, gates one level above the
+       leaf, 561 spare cells
+     - GDS
+     - 9.0
+     - 0
+     - 5.0
+     - not kept
+     - 0
+     - 13,427
+     - Release 2.0 layout
+   * - release 2.0, run b: scan trunk from the pin
+     - GDS
+     - 10.9 (router)
+     - 0
+     - 5.7 (router)
+     - 9 edges over the adjusted capacity, within free tracks
+     - 0
+     - -
+     - Release 2.0 layout
+   * - release 2.0, run c: gates ICGx2, pin buffers BUFx12f (final)
+     - GDS
+     - 6.6
+     - 0
+     - 6.6
+     - 1 edge over the adjusted capacity, within free tracks
+     - 0
+     - 13,336
+     - Release 2.0 layout
 
 Function runs of the sign-off command, on the RTL:
 
@@ -209,6 +237,10 @@ Function runs of the sign-off command, on the RTL:
      - 12 of 12 pass; 29 of 30 caught, 20 of 20 in control; 99.2% of
        lines, 98.2% of branches
      - Tests, Mute run (tests/README.rst)
+   * - release 2.0 RTL (gated register files), locked testbench
+     - 12 of 12 pass; 28 of 30 caught (survivors 21 and 28), 20 of 20 in
+       control; 99.2% of lines, 98.2% of branches
+     - Release 2.0 layout
 
 Whole sign-off on the routed layout:
 
@@ -258,4 +290,16 @@ Whole sign-off on the routed layout:
        from a clean checkout of 891cbdc
      - SIGNOFF PASS, 29 passed under the release bars, record 16 of 16;
        own checks pass; exit status 0 in 86 minutes
+     - Sign-off from a clean checkout
+   * - whole sign-off of release 2.0's run a
+     - SIGNOFF FAIL, 28 passed; failed: goals (the power row was still
+       pending) and record (power 50.75 mW against 81.60, wire length 4% shorter)
+     - Release 2.0 layout
+   * - whole sign-off of release 2.0's run c, recorded
+     - SIGNOFF PASS, 29 passed; power 50.79 mW recorded
+     - Release 2.0 layout
+   * - release run of release 2.0, ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout of 8e00ddc beside the lock
+     - SIGNOFF PASS, 30 passed under the release bars (the lock among them),
+       record 16 of 16; own checks pass; exit status 0 in 41 minutes
      - Sign-off from a clean checkout

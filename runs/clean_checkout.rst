@@ -221,3 +221,38 @@ CI (``.ci/run``) passed from a fresh clone of 7879892 with an empty
 ``HOME`` in 30 minutes, while the record run took most of the machine.
 Commits after 7879892 change only the ECO stage, the own layout checks and
 the records, which CI does not run. Not run: a build on another machine.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout on the RTL with gated register-file clocks
+(record Release 2.0 layout). Two whole sign-offs ran on its final layout.
+
+The first, a whole sign-off with ``--record`` in the project's own build
+folder, ended in ``SIGNOFF PASS`` with 29 checks passed (the record not
+compared) and renewed ``runs/signoff.csv``: power 50.79 mW, setup and hold
++6.6 ps, wire length 487,066 um (verdict lines in ``runs/signoff_full.txt``).
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of 8e00ddc beside the lock folder, with an empty build folder and an
+empty ``HOME``. It synthesized the RTL, rebuilt release 1.0 from e814921,
+whose final DEF matched the released digest, ran the flow from the
+floorplan to GDS and the views, the whole sign-off under the release bars
+and then the own checks. It took 41 minutes at eight threads and exited with
+status 0::
+
+    build/release10/build/flow/final.def: OK
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 205 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    check_view_ports: passed
+    check_lef_pins: 290 pins and 351 port shapes equal in build/views/weywot_ftc.lef and build/release10/build/views/weywot_ftc.lef
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+
+The final DEF of this run is byte for byte that of the project's build (MD5
+012536d871fa6a111e5017aea5f08f5e), and every figure equals the record. The
+verdict lines of all checks are in ``runs/signoff_release.txt``. Not run: a
+build on another machine.
