@@ -74,10 +74,11 @@ set macro_x_phase 0.270
 
 # power
 #
-# Straps are given as width, spacing, pitch and offset in um. The register
-# files draw 6.6 mW each at the workload (their typical view and the 3 mW
-# of the specification), three quarters of the block's power, in three narrow
-# columns. Sign-off reads M5 to M9 at about 0.4 ohm a square, so 1.6 um
+# Straps are given as width, spacing, pitch and offset in um. The grid was
+# sized for release 1.1, whose ungated register files drew 6.6 mW each at
+# the workload (their typical view and the 3 mW of the specification),
+# three quarters of the block's power, in three narrow columns. Gated, they
+# draw 3.2 mW each, so these figures bound release 2.0's. Sign-off reads M5 to M9 at about 0.4 ohm a square, so 1.6 um
 # straps on a 50 um pitch under the bumps dropped 9 to 14%. M8 and M9 carry
 # a VDD and a VSS strap every 6.4 um, so that every bump has straps of its
 # rail under its 16 um pad and the M7 straps reach an M8 strap within a few
@@ -101,9 +102,9 @@ set m9_resistance 8.9e-3
 
 # The splitter's bumps: 16 um pads on a 50 um pitch for each rail, the VSS
 # array 25 um from the VDD array, given by the centre of the first pad. The
-# drop estimate takes the register files at 6.6 mW and 22 mW of logic (the
-# workload's figures in the whole sign-off), and the sheet and cut
-# resistance that sign-off reads.
+# drop estimate takes the register files at 6.6 mW and 22 mW of logic
+# (release 1.1's ungated figures in its whole sign-off, a bound for release
+# 2.0), and the sheet and cut resistance that sign-off reads.
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_vdd {33.48 31.32}

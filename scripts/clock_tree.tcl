@@ -329,12 +329,13 @@ foreach corner {SS FF} {
 # from it (late at SS for setup, early at FF for hold) moved by that check's
 # slack, so the margin to an edge is the slack itself.
 #
-# Sign-off's timer puts these registers' SS clock 1.7 to 1.9 ps later than
-# this one on release 1.0, from a slower output slew at the link clock
-# multiplexer, so the late edge must keep a setup margin of 2 ps. The hold
-# edge here is about 13 ps tighter than sign-off's. With three corners
-# loaded the constraints take another register as the mean scan_clk arrival.
-set late_tolerance 2.0
+# Sign-off's timer puts these registers' SS clock later than this one, 1.7
+# to 1.9 ps on release 1.0 (a slower output slew at the link clock
+# multiplexer) and 3.2 to 3.3 ps on release 2.0, so the late edge must keep
+# a setup margin of 4 ps. The hold edge here is 13 to 19 ps tighter than
+# sign-off's. With three corners loaded the constraints take another
+# register as the mean scan_clk arrival.
+set late_tolerance 4.0
 foreach entry $output_registers {
     lassign $entry pin port
     set late [late_arrival $pin func_ss [get_clocks link_clk]]
