@@ -1185,11 +1185,9 @@ constraints' derates of 5% early and late on cells and nets. Each edge is
 taken from the arrival that its check launches from, the late arrival at SS
 for the output budget and the early arrival at FF for test-mode hold, so
 the margin to an edge is the slack of that check. The late edge must keep
-2 ps of margin, because sign-off's timer clocks these registers 1.7 to
-1.9 ps later at SS in release 1.0. In release 2.0's layout the difference is
-3.2 to 3.3 ps, more than that margin, so the check alone could pass a
-register that misses by about 1.3 ps; sign-off's own output setup check
-judges the edge itself (record Timing margins of the signed-off layout). On
+4 ps of margin, because sign-off's timer clocks these registers later at
+SS: 1.7 to 1.9 ps in release 1.0 and 3.2 to 3.3 ps in release 2.0 (record
+Timing margins of the signed-off layout). Release 1.0 and 1.1 kept 2 ps. On
 a copy of release 1.0's routed database (e814921) it measured:
 
 .. list-table::

@@ -195,9 +195,10 @@ lines against the record run:
 The data paths agree within 0.3 ps, so the difference lies in the clock path.
 The check puts the registers 3.2 to 3.3 ps earlier than sign-off does, where
 release 1.0's layout showed 1.8 ps. That is more than the 2 ps that the check
-keeps at the late edge, so a register that passes the check by that margin
-alone can miss sign-off by about 1.3 ps. On this layout every lane keeps at
-least +6.6 ps in sign-off. Where along the clock path the 3.3 ps arise was not read. The check's
+kept at the late edge, so a register that passed the check by that margin
+alone could miss sign-off by about 1.3 ps. The check now keeps 4 ps there
+(``scripts/clock_tree.tcl``, after this record's run). On this layout every
+lane keeps at least +6.6 ps in sign-off. Where along the clock path the 3.3 ps arise was not read. The check's
 test-mode hold margins are 18.8 to 19.1 ps below sign-off's (13.3 ps on
 release 1.0), and in the check lane 0's hold (+5.4 ps) is its thinner side.
 
