@@ -12,7 +12,7 @@ for the chip team.
 Release 2.0
 -----------
 
-Release 2.0 is commit 8e00ddc. It gates the clocks of the nine register
+Release 2.0 is commit c576678. It gates the clocks of the nine register
 files, each wclk and rclk through a clock gate of its own that the cycle's
 write or read enable opens, with scan_en as test enable (specification,
 Register-file clocks). Function, ports and registers are those of release
@@ -69,9 +69,9 @@ release 1.0's. In the layout:
   signal timed one by one, as the sign-off timer does.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of 8e00ddc with the lock beside it, ended in ``SIGNOFF PASS`` with
+checkout of c576678 with the lock beside it, ended in ``SIGNOFF PASS`` with
 30 checks passed under the release bars, all 16 items of the record within
-their bars, and every own check passed (exit status 0, 41 minutes; record
+their bars, and every own check passed (exit status 0, 38 minutes; record
 Sign-off from a clean checkout, Release 2.0). Its 30 checks include the lock
 comparison; release 1.1's release run had no lock beside it and counted 29.
 
@@ -319,8 +319,8 @@ Known limits
      - DRC (above)
    * - lane-lock window check
      - the clock tree check's timer clocks the lane-lock registers 3.2 to
-       3.3 ps earlier than sign-off, more than the 2 ps it keeps at the
-       late edge
+       3.3 ps earlier than sign-off; the check keeps 4 ps at the late edge,
+       which a larger difference on another layout would exceed
      - Timing margins of the signed-off layout
    * - mute bench gap
      - a lost reset of the timing generator's mute copy is caught by no

@@ -303,3 +303,9 @@ Whole sign-off on the routed layout:
      - SIGNOFF PASS, 30 passed under the release bars (the lock among them),
        record 16 of 16; own checks pass; exit status 0 in 41 minutes
      - Sign-off from a clean checkout
+   * - second release run of release 2.0, on a clean checkout of c576678
+       beside the lock
+     - SIGNOFF PASS, 30 passed under the release bars, record 16 of 16;
+       own checks pass, the clock tree check with 4 ps at the late edge;
+       exit status 0 in 38 minutes
+     - Sign-off from a clean checkout
