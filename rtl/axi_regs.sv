@@ -62,6 +62,7 @@ module axi_regs (
   input  logic        muted,
   input  logic        raster_running,
   input  logic        pll_locked,
+  input  logic        pll_lock_now,
   input  logic        tmds_ready,
   input  logic [23:0] pll_word,
   input  logic [12:0] fill,
@@ -180,6 +181,17 @@ module axi_regs (
   logic        config_taken;
   logic        config_acked;
   logic [9:0]  status_word;
+
+  // PLL lock loss (STATUS bit 10, IRQ_STATUS and IRQ_ENABLE bit 11), added
+  // in release 2.1 in metal alone, so these registers stand apart from the
+  // eleven-bit interrupt registers above
+  logic        pll_lock_prev_q;
+  logic        lock_loss_status_q;
+  logic        lock_loss_enable_q;
+  logic        pll_lock_fall;
+  logic        lock_loss_clear;
+  logic        lock_loss_status_next;
+  logic        lock_loss_enable_next;
 
   // write channel
   assign aw_fire    = s_axi_awvalid & aw_ready_q;
@@ -340,9 +352,9 @@ module axi_regs (
     case (read_addr)
       ADDR_ID:            read_value = BLOCK_ID[23:0];
       ADDR_CONTROL:       read_value[4:0] = control_q;
-      ADDR_STATUS:        read_value[9:0] = status_word;
-      ADDR_IRQ_STATUS:    read_value[10:0] = irq_status_q;
-      ADDR_IRQ_ENABLE:    read_value[10:0] = irq_enable_q;
+      ADDR_STATUS:        read_value[10:0] = {pll_lock_now, status_word};
+      ADDR_IRQ_STATUS:    read_value[11:0] = {lock_loss_status_q, irq_status_q};
+      ADDR_IRQ_ENABLE:    read_value[11:0] = {lock_loss_enable_q, irq_enable_q};
       ADDR_H_ACTIVE:      read_value[12:1] = h_active_q;
       ADDR_H_FRONT:       read_value[11:1] = h_front_q;
       ADDR_H_SYNC:        read_value[11:1] = h_sync_q;
@@ -433,15 +445,35 @@ module axi_regs (
                          ? (irq_enable_q & keep_bits[10:0]) | write_bits[10:0]
                          : irq_enable_q;
 
+  // PLL lock loss: a fall of the cfg-side synchronized lock sets the bit; a
+  // rise, and the end of a reset (the synchronizer and the previous value
+  // both reset to 0), set nothing
+  assign pll_lock_fall = pll_lock_prev_q & ~pll_lock_now;
+
+  assign lock_loss_clear = write_go && write_addr == ADDR_IRQ_STATUS && write_bits[11];
+
+  assign lock_loss_status_next = (lock_loss_status_q & ~lock_loss_clear) | pll_lock_fall;
+
+  assign lock_loss_enable_next = (write_go && write_addr == ADDR_IRQ_ENABLE)
+                               ? (lock_loss_enable_q & keep_bits[11]) | write_bits[11]
+                               : lock_loss_enable_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_status_q <= '0;
-      irq_enable_q <= '0;
-      cfg_irq      <= 1'b0;
+      irq_status_q       <= '0;
+      irq_enable_q       <= '0;
+      pll_lock_prev_q    <= 1'b0;
+      lock_loss_status_q <= 1'b0;
+      lock_loss_enable_q <= 1'b0;
+      cfg_irq            <= 1'b0;
     end else begin
-      irq_status_q <= irq_status_next;
-      irq_enable_q <= irq_enable_next;
-      cfg_irq      <= |(irq_status_next & irq_enable_next);
+      irq_status_q       <= irq_status_next;
+      irq_enable_q       <= irq_enable_next;
+      pll_lock_prev_q    <= pll_lock_now;
+      lock_loss_status_q <= lock_loss_status_next;
+      lock_loss_enable_q <= lock_loss_enable_next;
+      cfg_irq            <= |(irq_status_next & irq_enable_next)
+                          | (lock_loss_status_next & lock_loss_enable_next);
     end
   end
 

@@ -599,6 +599,7 @@ module weywot_ftc #(
   logic                           cfg_pll_locked;
   logic                           cfg_raster_running;
   logic                           cfg_muted;
+  logic                           cfg_pll_lock_now;
 
   link_status u_link_status (
     .clk                 (link_clock),
@@ -800,6 +801,18 @@ module weywot_ftc #(
           cfg_pll_locked,
           cfg_raster_running} = pix_snapshot_cfg;
 
+  // pll_lock synchronized into the cfg domain as well (release 2.1), so that
+  // STATUS bit 10 and the lock-loss interrupt do not depend on pix_clk, which
+  // is the PLL's own output and can stop when the PLL loses lock
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_pll_lock_cfg_sync (
+    .clk   (cfg_clock),
+    .rst_n (cfg_reset_n),
+    .d     (pll_lock),
+    .q     (cfg_pll_lock_now)
+  );
+
   axi_regs u_regs (
     .clk                 (cfg_clock),
     .rst_n               (cfg_reset_n),
@@ -859,6 +872,7 @@ module weywot_ftc #(
     .muted               (cfg_muted),
     .raster_running      (cfg_raster_running),
     .pll_locked          (cfg_pll_locked),
+    .pll_lock_now        (cfg_pll_lock_now),
     .tmds_ready          (cfg_tmds_ready),
     .pll_word            (cfg_pll_word_sent ^ NOMINAL_WORD),
     .fill                (cfg_fill),
