@@ -64,11 +64,19 @@ RELEASE10_EXPORTS = FLOW_HOME DESIGN_TOP DESIGN_MACROS DESIGN_RTL SYNTH_SDC FLOW
 	MACRO_LEF_DIR SYNTH_THREADS SYNTH_EFFORT SYNTH_VTS EQUIV_THREADS EQUIV_WALL EQUIV_RESET_CYCLES FINAL_STAGE \
 	VIEWS_DIR VIEWS_WORK VIEW_THREADS
 
-FINAL_STAGE = 12_finish
+# Release 2.1 is release 2.0's routed and filled database with a metal-only
+# change on its spare cells. The start is rebuilt from release 2.0's own
+# commit in the same way, and must give its final DEF byte for byte.
+RELEASE20_COMMIT = c5766785fd1c3b8517f908a61d422646bfeca6d1
+RELEASE20_DEF_MD5 = 012536d871fa6a111e5017aea5f08f5e
+RELEASE20_DIR = build/release20
+RELEASE20_FLOW = $(RELEASE20_DIR)/build/flow
+
+FINAL_STAGE = 13_pll_eco
 export FINAL_STAGE
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: release10 final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 release20 pll_eco final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -192,8 +200,10 @@ $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_function
 
 final_netlist: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v
 
-check_floorplan_final: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
-	CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
+# The final layout is release 2.0's with a metal-only change, so its
+# floorplan is checked at release 2.0's scan stage.
+check_floorplan_final: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
+	CHECK_STAGE=start CHECK_DEF=$(RELEASE20_FLOW)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_placed.log; exit 1; }
@@ -244,10 +254,37 @@ $(RELEASE10_DIR)/Makefile:
 
 $(RELEASE10_FLOW)/final.def: $(RELEASE10_DIR)/Makefile
 	cd $(RELEASE10_DIR) && $(RELEASE10_ENV) $(MAKE) build/flow/final.def build/views/weywot_ftc.lef > release10.log 2>&1 \
-		|| { tail -20 $(RELEASE10_DIR)/release10.log; exit 1; }
+		|| { tail -20 release10.log; exit 1; }
 	echo "$(RELEASE10_DEF_MD5)  $@" | md5sum -c
 
 release10: $(RELEASE10_FLOW)/final.def
+
+# release 2.0 from its commit, the start of the metal-only change
+$(RELEASE20_DIR)/Makefile:
+	rm -rf $(RELEASE20_DIR)
+	mkdir -p $(RELEASE20_DIR)
+	git archive $(RELEASE20_COMMIT) | tar -x -C $(RELEASE20_DIR)
+
+$(RELEASE20_FLOW)/final.def: $(RELEASE20_DIR)/Makefile
+	cd $(RELEASE20_DIR) && $(RELEASE10_ENV) $(MAKE) build/flow/final.def build/flow/final.gds > release20.log 2>&1 \
+		|| { tail -20 release20.log; exit 1; }
+	echo "$(RELEASE20_DEF_MD5)  $@" | md5sum -c
+
+release20: $(RELEASE20_FLOW)/final.def
+
+# the start of release 2.1, with its parasitics and scan chain list
+$(FLOW_DIR)/12_release20.odb: $(RELEASE20_FLOW)/final.def
+	mkdir -p $(FLOW_DIR)
+	cp $(RELEASE20_FLOW)/12_finish.spef $(FLOW_DIR)/12_release20.spef
+	cp $(RELEASE20_FLOW)/scan_chains.txt $(FLOW_DIR)/12_release20_scan_chains.txt
+	cp $(RELEASE20_FLOW)/12_finish.odb $@
+
+# release 2.1: the PLL lock-loss interrupt in metal, on release 2.0's spare cells
+$(FLOW_DIR)/13_pll_eco.odb: $(call digest,flow/pll_eco.tcl flow/scenes.tcl) $(FLOW_DIR)/12_release20.odb $(FLOW_COMMON)
+	rm -f $(FLOW_DIR)/pll_eco_paths.txt
+	$(call pnr_run,flow/pll_eco.tcl,$(basename $@).log)
+
+pll_eco: $(FLOW_DIR)/13_pll_eco.odb
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@

@@ -19,7 +19,7 @@ reset_x: tests/reset_x/weywot_ftc_reset_x_tb.sv $(RTL_FILES)
 
 # scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_DIR)/pll_eco_scan_chains.txt
 SCAN_DIR ?= build/scan_shift
 
 scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cells.tcl

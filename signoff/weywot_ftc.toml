@@ -1,4 +1,4 @@
-include = "signoff/weywot_ftc.limits.toml"
+include = ["signoff/weywot_ftc.limits.toml", "signoff/pll_eco.toml"]
 design = "design.json"
 patience = 3
 
@@ -31,13 +31,18 @@ name = "fakeregfile_64x64"
 lef = "build/macros/fakeregfile_64x64.lef"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# Release 2.0 is a new layout that keeps release 1.0's ports, pins and
-# outline, which release 1.1 kept too; release 1.0 is rebuilt from its
-# commit (make release10).
+# Release 2.1 is release 2.0's routed layout with a metal-only change on its
+# spare cells; release 2.0 is rebuilt from its commit (make release20).
 [frozen]
-start = "build/release10/build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the block drops into the splitter top where releases 1.0 and 1.1 stood, so its pins, their order and shapes and its outline stay as they were; placement and clock trees are new"
+start = "build/release20/build/flow/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the lock-loss interrupt is made in metal alone, so every cell of release 2.0 keeps its place, fillers included, and the block keeps its pins, their order and shapes and its outline"
+
+# The crossing of pll_lock into the spare flip-flop that became the cfg-side
+# synchronizer's first stage is written by the metal-only change.
+[[rebuilt]]
+committed = "signoff/pll_eco.toml"
+built = "build/flow/pll_eco.toml"
 
 # scan, added by the flow
 [[inserted]]
