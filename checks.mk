@@ -126,6 +126,73 @@ spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl
 	mv build/spare_cells.rst doc/spare_cells.rst
 	grep '^spare_table:' build/spare_table.log
 
+# Release 2.1 is a metal-only change on release 2.0's layout, so the two GDS
+# files may differ only on V1 and the layers above it. Release 2.0's GDS is
+# the one of its own rebuild.
+RELEASE20_DIR ?= build/release20
+RELEASE20_FLOW ?= $(RELEASE20_DIR)/build/flow
+MASKS_REFERENCE ?= $(RELEASE20_FLOW)/final.gds
+MASKS_REVISED ?= $(FLOW_DIR)/final.gds
+MASKS_DIR ?= build/masks
+MASKS_TIMEOUT = 900
+
+# $(1): reference GDS, $(2): revised GDS, $(3): report
+mask_compare = timeout $(MASKS_TIMEOUT) $(KLAYOUT) -zz -r scripts/mask_compare.py -rd reference=$(1) -rd revised=$(2) -rd report=$(3)
+
+.PHONY: check_masks check_masks_fault check_masks_metal
+
+check_masks: $(MASKS_REFERENCE) $(MASKS_REVISED) scripts/mask_compare.py
+	mkdir -p $(MASKS_DIR)
+	$(call mask_compare,$(MASKS_REFERENCE),$(MASKS_REVISED),$(MASKS_DIR)/report.txt)
+
+# the comparison on a copy of the reference with one standard cell moved east
+# by a placement site, where it must fail on the front-end layers, and on a
+# missing and a cut-off input
+MASKS_FAULT_DIR = build/masks_fault
+MASKS_FAULT_STEP = $(shell sed -n 's/^set site_width //p' $(FLOW_SETTINGS))
+
+check_masks_fault: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/move_cell.py
+	rm -rf $(MASKS_FAULT_DIR)
+	mkdir -p $(MASKS_FAULT_DIR)
+	$(KLAYOUT) -zz -r tests/masks/move_cell.py -rd source=$(MASKS_REFERENCE) -rd out=$(MASKS_FAULT_DIR)/moved.gds -rd step=$(MASKS_FAULT_STEP) \
+		> $(MASKS_FAULT_DIR)/move.log 2>&1 || { tail -5 $(MASKS_FAULT_DIR)/move.log; exit 1; }
+	grep '^moved' $(MASKS_FAULT_DIR)/move.log
+	if $(call mask_compare,$(MASKS_REFERENCE),$(MASKS_FAULT_DIR)/moved.gds,$(MASKS_FAULT_DIR)/report.txt) > $(MASKS_FAULT_DIR)/check.log 2>&1; then \
+		echo "check_masks passed on the fault"; exit 1; fi
+	grep -E '^(instance|MISS|layer|check_masks)' $(MASKS_FAULT_DIR)/check.log
+	grep -qF "instance $$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(MASKS_FAULT_DIR)/move.log) (" $(MASKS_FAULT_DIR)/check.log
+	for layer in 'fin drawing 2/0' 'Gate drawing 7/0' 'Active drawing 11/0' 'BOUNDARY drawing 100/0'; do \
+		grep -q "^MISS layer $$layer: .* below V1$$" $(MASKS_FAULT_DIR)/check.log || { echo "$$layer not listed"; exit 1; }; \
+	done
+	grep -q '^check_masks: FAIL, ' $(MASKS_FAULT_DIR)/check.log
+	head -c 1000000 $(MASKS_REFERENCE) > $(MASKS_FAULT_DIR)/cut.gds
+	for input in $(MASKS_FAULT_DIR)/absent.gds $(MASKS_FAULT_DIR)/cut.gds; do \
+		if $(call mask_compare,$(MASKS_REFERENCE),$$input,$(MASKS_FAULT_DIR)/input.txt) > $(MASKS_FAULT_DIR)/input.log 2>&1; then \
+			echo "check_masks passed on $$input"; exit 1; fi; \
+		grep -E "^MISS revised $$input: (missing|unreadable)" $(MASKS_FAULT_DIR)/input.log || exit 1; \
+	done
+
+# the comparison of the reference with itself, which must list no layer, and
+# with a copy that holds one more M3 wire, which must list M3 alone and pass
+MASKS_METAL_DIR = build/masks_metal
+MASKS_METAL_BOX = 100,70,100.018,70.5
+
+check_masks_metal: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/add_shape.py
+	rm -rf $(MASKS_METAL_DIR)
+	mkdir -p $(MASKS_METAL_DIR)
+	$(call mask_compare,$(MASKS_REFERENCE),$(MASKS_REFERENCE),$(MASKS_METAL_DIR)/same.txt) > $(MASKS_METAL_DIR)/same.log 2>&1 \
+		|| { cat $(MASKS_METAL_DIR)/same.log; exit 1; }
+	grep '^check_masks' $(MASKS_METAL_DIR)/same.log
+	grep -q '^check_masks: PASS, 0 layers differing, ' $(MASKS_METAL_DIR)/same.log
+	$(KLAYOUT) -zz -r tests/masks/add_shape.py -rd source=$(MASKS_REFERENCE) -rd out=$(MASKS_METAL_DIR)/m3.gds -rd layer=30/0 -rd box=$(MASKS_METAL_BOX) \
+		> $(MASKS_METAL_DIR)/add.log 2>&1 || { tail -5 $(MASKS_METAL_DIR)/add.log; exit 1; }
+	grep '^added' $(MASKS_METAL_DIR)/add.log
+	$(call mask_compare,$(MASKS_REFERENCE),$(MASKS_METAL_DIR)/m3.gds,$(MASKS_METAL_DIR)/m3.txt) > $(MASKS_METAL_DIR)/m3.log 2>&1 \
+		|| { cat $(MASKS_METAL_DIR)/m3.log; exit 1; }
+	grep -E '^(layer|MISS|check_masks)' $(MASKS_METAL_DIR)/m3.log
+	grep -q '^layer M3 drawing 30/0: 1 polygon of .* um2 and 0 texts differ (V1 and above)$$' $(MASKS_METAL_DIR)/m3.log
+	grep -q '^check_masks: PASS, 1 layer differing, ' $(MASKS_METAL_DIR)/m3.log
+
 # worst endpoints of the whole sign-off, kept in runs/
 MARGINS_RUN ?= build/signoff_full
 MARGINS_NAME ?= $(MARGINS_RUN)
