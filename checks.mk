@@ -63,10 +63,11 @@ PICTURE_COLOURS = 32
 PICTURE_TIMEOUT = 900
 PICTURES = layout layout_routed layout_link_clk layout_spares
 
-layout_picture: $(FLOW_DIR)/final.def $(FLOW_COMMON) flow/layout_pictures.tcl
+layout_picture: $(FLOW_DIR)/final.def $(FLOW_DIR)/spares_used.tsv $(FLOW_COMMON) flow/layout_pictures.tcl
 	mkdir -p $(PICTURE_DIR)
 	rm -f $(PICTURE_DIR)/*.png
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_DIR=$(PICTURE_DIR) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		PICTURE_SPARES=$(FLOW_DIR)/spares_used.tsv \
 		timeout $(PICTURE_TIMEOUT) $(OPENROAD) -gui -threads 4 -exit flow/layout_pictures.tcl > $(PICTURE_DIR)/pictures.log 2>&1 < /dev/null \
 		|| { tail -5 $(PICTURE_DIR)/pictures.log; exit 1; }
 	for name in $(PICTURES); do \

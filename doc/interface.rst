@@ -227,18 +227,20 @@ Registers
      - 3:0 lane locked, 4 aligned, 5 raster running, 6 pll_lock, 7
        tmds_ready, 8 configuration delivered (no resend pending, handshake
        idle, pix side out of reset), 9 muted (mute state of the raster's
-       current line, in Wait the delivered mute_en)
+       current line, in Wait the delivered mute_en), 10 pll_lock
+       synchronized in the cfg domain
    * - 0x00C
      - IRQ_STATUS
      - W1C
      - 0
-     - one bit a counter, bit k for the counter at 0x080 + 4k; set when the
-       counter's snapshot changes
+     - 10:0 one bit a counter, bit k for the counter at 0x080 + 4k; set when
+       the counter's snapshot changes. 11 PLL lock lost, set when bit 10 of
+       STATUS falls
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - bit k enables IRQ_STATUS bit k onto cfg_irq
+     - 11:0, bit k enables IRQ_STATUS bit k onto cfg_irq
    * - 0x020
      - H_ACTIVE
      - RW
@@ -386,6 +388,23 @@ characters until the stream returns. STATUS bit 9 shows when the mute has
 taken effect. UNDERRUN, FILL and PLL_WORD read the same whether muted or
 not.
 
+PLL lock
+~~~~~~~~
+
+pll_lock is synchronized twice. The pix-side copy steers the PLL and reaches
+STATUS bit 6 through the pix snapshot, which stops with pix_clk. The cfg-side
+copy is read directly as STATUS bit 10, and its fall from 1 to 0 sets
+IRQ_STATUS bit 11, so firmware learns of a loss of lock even when the PLL's
+own clock has stopped. A rise sets nothing, and neither does a cfg reset or
+its end, because both synchronizer stages and the previous value reset to 0.
+Taking E1, E2 and E3 as the first three cfg_clk rising edges after pll_lock
+falls, STATUS bit 10 reads 0 from E2, and IRQ_STATUS bit 11 and cfg_irq
+(with IRQ_ENABLE bit 11 set) are 1 from E3. A fall sampled inside the first
+stage's setup window can take one edge more, so the bit and cfg_irq follow
+within four cfg_clk periods (8 ns) whether pix_clk runs, stops or runs fast.
+A low time of two cfg_clk periods (4 ns) or more is always recorded; a
+shorter one may fall between two edges and be missed.
+
 Counters are 16 bits, count up and wrap, and are cleared only by the reset of
 the domain that counts (link for 0x080 to 0x094 and 0x0A8, pix for 0x098 to
 0x0A4). STATUS, PLL_WORD, FILL and the counters read the latest snapshot from
@@ -406,6 +425,14 @@ Meeting requests
      - the read is performed first and returns the old value
    * - write to IRQ_STATUS while a counter snapshot changes
      - the set from the snapshot wins, and the bit reads 1 afterwards
+   * - write of 1 to IRQ_STATUS bit 11 in the cycle that a lock loss sets it
+     - the set wins, and the bit reads 1 afterwards
+   * - write to IRQ_STATUS or IRQ_ENABLE with s_axi_wstrb[1] low
+     - bits 8 to 11 keep their value
+   * - pll_lock low for less than 4 ns
+     - may be missed by STATUS bit 10 and IRQ_STATUS bit 11
+   * - STATUS read held by s_axi_rready low while pll_lock changes
+     - the response holds the value sampled when the read was taken
    * - counter read while it counts
      - returns the latest snapshot, which lies between the value at the
        request minus 40 cycles of its domain and the value at the response

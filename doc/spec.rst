@@ -878,6 +878,43 @@ changes. mute_en is the top bit of the configuration vector (bit 142) and
 the raster's mute state the top bit of the pix snapshot (bit 107), so that
 the bits below keep their places in the crossing registers.
 
+pll_lock also enters the cfg domain through a two-flop synchronizer of its
+own (u_pll_lock_cfg_sync), reset to 0 by the cfg reset. Its output is STATUS
+bit 10, read directly and not through the pix snapshot, because the snapshot
+is clocked by pix_clk, the PLL's own output, which can stop when the PLL
+loses lock. A previous-value register (pll_lock_prev_q, reset to 0) gives the
+fall, which sets IRQ_STATUS bit 11 (lock_loss_status_q). IRQ_ENABLE bit 11
+(lock_loss_enable_q) puts it onto cfg_irq. Both bits sit in write strobe lane
+1 and behave as bits 0 to 10: a write of 1 clears the status bit, a set wins
+over a clear in the same cycle, and a write without lane 1 leaves them alone.
+A rise sets nothing. During a cfg reset and at its end the synchronizer and
+the previous value are 0, so no event is recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, counted in cfg_clk rising edges after pll_lock falls
+     - edge
+   * - first stage low
+     - E1
+   * - STATUS bit 10 reads 0
+     - E2
+   * - IRQ_STATUS bit 11 and cfg_irq (enabled) are 1
+     - E3
+
+A fall inside the first stage's setup window can be sampled one edge late,
+so the bit and cfg_irq follow within four cfg_clk periods (8 ns), whether
+pix_clk runs, stops or runs fast. A rise reaches STATUS bit 10 at E2 in the
+same way. The synchronizer samples on edges 2.0 ns apart, so a low time of
+two periods (4 ns) or more is always recorded, and a shorter one may fall
+between two edges and be missed.
+
+The four new registers and their logic were added in release 2.1 as a
+metal-only change on the spare cells of release 2.0 (Spare cells). For that
+reason they stand apart from the eleven-bit interrupt registers, and the new
+read data enters on the read multiplexer's outputs, ahead of the read_go
+hold of r_data_q, so that a response held for s_axi_rready never changes.
+
 Crossings
 ---------
 
@@ -920,6 +957,10 @@ Crossings
      - pix
      - pll_lock
      - sync_2ff
+   * - port
+     - cfg
+     - pll_lock, for STATUS bit 10 and IRQ_STATUS bit 11
+     - sync_2ff
    * - link
      - pix
      - macro read data of the line buffer and packet queue
@@ -935,7 +976,8 @@ the outputs tied low. The flow swaps flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after global placement. Clock
 gates, those of the register files included, take scan_en as their test
 enable. Macros, the reset synchronizers, the PLL output registers and the
-spare flip-flops are not scanned.
+free spare flip-flops are not scanned. The spare flip-flops that release 2.1
+put to use are on the cfg chain (Spare cells).
 
 Power
 -----
@@ -1303,14 +1345,85 @@ The spare cells are outside the scan chains and are marked dont_touch, so
 that repair leaves them alone. The floorplan and scan checks, the hold-cell
 share and the SLVT share count them apart, by name.
 
-A metal-only change leaves the base layers as they are and uses a spare
-cell as follows:
+A metal-only change leaves the base layers as they are. It adds, removes,
+moves or resizes no cell, fillers included, changes no layer below V1 and
+adds no port, and it uses a spare cell as follows:
 
-1. Cut the tie connection of each pin that the change needs.
-2. Connect those pins to their new nets. A flip-flop's CLK goes to the
-   nearest leaf clock net of its domain, and its SE to scan_en if it is to
-   join a chain.
-3. Connect the cell's output to the new load.
-4. Reroute only the touched nets on the routed database.
-5. Insert the fillers again.
-6. Run sign-off again.
+1. Start from the released routed and filled database, rebuilt from its
+   commit and checked against its final DEF digest.
+2. Disconnect each input pin that the change needs from its group's tie net.
+   The tie keeps the pins that stay unused. Outputs are open and are simply
+   connected.
+3. Join the pins to their nets. Existing nets serve for strobes, decodes,
+   write data and resets wherever synthesis kept one, and spare gates build
+   the rest. The AO22 serves as a multiplexer, and with both inputs of a pair
+   on one net as an AND-OR.
+4. Give each flip-flop the cfg_clk leaf net of its scan neighbour, SE that
+   neighbour's scan_en net, and put it into the chain between two flip-flops
+   of the same leaf. A hop that already carries hold buffers is preferred.
+   The nearest free spare buffer, or an inverter pair of one group, is held
+   in reserve for each new hop.
+5. Remove the wires of every net whose pins changed, the tie nets included,
+   and route them again incrementally. The router may move neighbours while
+   it clears its own markers, so every net whose wires changed is listed
+   against the start.
+6. Fix a setup or hold miss only by routing or by a spare buffer or inverter
+   pair, never by a new cell.
+7. Run sign-off again, with the frozen table holding the base layers, pins,
+   pin order and outline against the start.
+
+The stage writes the list of spares used, with their function, the pins
+whose tie was cut and every net joined, and the reserve. The sign-off
+configuration's crossing entry for the new synchronizer, the scan chain table
+and shift, the clock tree check and the hold-cell share read it.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 builds the PLL lock-loss interrupt (Registers) on release 2.0's
+layout with five spare flip-flops and fourteen spare gates from the three
+groups beside the AXI registers (48, 49 and 50) and the two nearest grid
+groups of the cfg region (39 and 40). The two synchronizer stages sit in
+the adjacent groups 39 and 50, 2.3 um apart, and the first drives only the
+second. Every flip-flop holds the inverse of its register on QN where that
+saves a gate, as the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+   * - spare_39_nand2, spare_39_flop
+     - first synchronizer stage, D = NAND(pll_lock, reset), QN = stage 1
+   * - spare_50_nand2, spare_50_flop
+     - second synchronizer stage, QN = stage 2 (STATUS bit 10)
+   * - spare_40_and2, spare_40_flop
+     - previous value, QN = its inverse
+   * - spare_40_nor2
+     - fall of the synchronized value
+   * - spare_48_and2, spare_48_nor2, spare_48_mux2, spare_48_flop
+     - IRQ_STATUS bit 11: clear (IRQ_STATUS write decode with write data bit
+       11 of lane 1), kept value, next state with the set and the reset; QN
+       = its inverse
+   * - spare_49_aoi22, spare_49_and2, spare_49_flop
+     - IRQ_ENABLE bit 11: multiplexer under the lane 1 write of IRQ_ENABLE,
+       next state with the reset; QN = its inverse
+   * - spare_49_inv1, spare_49_mux2
+     - read data bit 10: the STATUS read decode, ORed with the multiplexer's
+       bit 10 ahead of the read_go hold
+   * - spare_48_oai22, spare_48_or2
+     - read data bit 11 of IRQ_STATUS and IRQ_ENABLE, ORed with the
+       multiplexer's bit 11 ahead of the read_go hold
+   * - spare_40_mux2
+     - cfg_irq next state, the old term ORed with the product of the two
+       next-state values, in front of the D pin of cfg_irq
+
+Synthesis kept every strobe, decode and reset that the change needs except
+the positive STATUS read decode, which spare_49_inv1 builds from the
+inverted one. The flip-flops hang on the cfg_clk leaves 8 (both synchronizer
+stages), 14, 12 and 7. Only two of the 667 hops of the cfg chain carry hold
+buffers, r_id_q into src_hold[133] on leaf 14 and r_decerr_q into
+h_active_q[5] on leaf 12, and the previous value and IRQ_STATUS bit 11 enter
+the chain there. The synchronizer stages and IRQ_ENABLE bit 11 enter hops
+without hold buffers beside their groups, on their own leaves. The cfg chain
+grows from 667 to 672 flip-flops.

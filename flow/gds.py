@@ -25,7 +25,8 @@ layout = pya.Layout()
 layout.read(layout_def, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit("top cell %s not in the DEF" % top_name)
+    print("top cell %s not in the DEF" % top_name)
+    sys.exit(1)
 
 # cell layouts
 for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
@@ -38,7 +39,8 @@ for index in top.called_cells():
     if cell.is_empty() and not allowed.fullmatch(cell.name):
         missing.append(cell.name)
 if missing:
-    sys.exit("no layout for %d cells, such as %s" % (len(missing), ", ".join(sorted(missing)[:5])))
+    print("no layout for %d cells, such as %s" % (len(missing), ", ".join(sorted(missing)[:5])))
+    sys.exit(1)
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():

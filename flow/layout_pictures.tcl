@@ -140,29 +140,51 @@ gui::clear_highlights -1
 foreach name $legend {
     gui::delete_label $name
 }
+set used_spares [dict create]
+set spare_list [open $::env(PICTURE_SPARES)]
+gets $spare_list
+while {[gets $spare_list line] >= 0} {
+    lassign [split $line \t] name cell role
+    if {$role ne "reserve"} {
+        dict set used_spares $name 1
+    }
+}
+close $spare_list
 set spare_cells 0
+set used_cells 0
 set gate_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match spare_* $name]} {
+    if {[dict exists $used_spares $name]} {
+        gui::highlight_inst $name 1
+        incr used_cells
+    } elseif {[string match spare_* $name]} {
         gui::highlight_inst $name 4
-        incr spare_cells
+        if {![string match *_tie $name]} {
+            incr spare_cells
+        }
     } elseif {[regexp {\.u_[wr]clk_gate\.u_icg$} $name] || [string match clkbuf_macro_* $name]} {
         gui::highlight_inst $name 2
         incr gate_cells
     }
 }
-if {!$spare_cells || !$gate_cells} {
-    error "no spare cells or no register-file clock gates in the layout"
+if {!$spare_cells || !$gate_cells || $used_cells != [dict size $used_spares]} {
+    error "no spare cells, no register-file clock gates, or used spares missing from the layout"
+}
+foreach net [$block getNets] {
+    if {[string match pll_eco_* [$net getName]]} {
+        gui::highlight_net [$net getName] 1
+    }
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         gui::highlight_inst [$inst getName] $macro_group
     }
 }
-puts "picture: $spare_cells spare cells, $gate_cells register-file clock gates and pin buffers"
+puts "picture: $spare_cells free spare cells, $used_cells used, $gate_cells register-file clock gates and pin buffers"
 set legend {}
-lappend legend [add_label -position {0 -17} -anchor "bottom left" -color red -size 11 "spare cells"]
-lappend legend [add_label -position {45 -17} -anchor "bottom left" -color cyan -size 11 "register-file clock gates"]
+lappend legend [add_label -position {0 -17} -anchor "bottom left" -color red -size 11 "free spare cells"]
+lappend legend [add_label -position {48 -17} -anchor "bottom left" -color yellow -size 11 "used in 2.1"]
+lappend legend [add_label -position {84 -17} -anchor "bottom left" -color cyan -size 11 "clock gates"]
 lappend legend [add_label -position [list $die_width -17] -anchor "bottom right" -color $macro_colour -size 11 "register files"]
 save_image -area $area -width $picture_width $picture_dir/layout_spares.png

@@ -276,6 +276,37 @@ def register_file_classes(timing, side, corner, folder):
     return classes
 
 
+def read_spares(path):
+    if not os.path.isfile(path):
+        raise Unreadable("%s: missing" % path)
+    flops = set()
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:3] != ["spare", "cell", "role"]:
+            raise Unreadable("%s: unexpected header %r" % (path, header))
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise Unreadable("%s: line %r has %d fields" % (path, line.strip(), len(fields)))
+            if fields[2] == "flop":
+                flops.add(fields[0])
+    if not flops:
+        raise Unreadable("%s: no flip-flop" % path)
+    return flops
+
+
+# the metal change's flip-flops: paths into them and out of them, the
+# synchronizer hop and the new scan hops among them
+def spare_flop_class(timing, side, flops, folder):
+    def chosen(record):
+        return instance(record["end"]) in flops or instance(record["start"]) in flops
+    ends = {instance(record["end"]) for record in timing["records"] if record["side"] == side}
+    missing = sorted(flops - ends)
+    if missing:
+        raise Unreadable("%s: no %s check ending at %s" % (folder, dict(SIDES)[side], ", ".join(missing)))
+    return [(", metal-change flip-flops and their hops", chosen)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="worst setup and hold endpoints of a whole sign-off run")
     parser.add_argument("run", help="the sign-off's output folder (build/signoff_full)")
@@ -284,6 +315,8 @@ def main():
     parser.add_argument("--ports", type=int, default=5, help="paths listed from input ports and to output ports")
     parser.add_argument("--register-files", type=int, default=5,
                         help="endpoints listed at the register files' clock gates and pins")
+    parser.add_argument("--spares", default="build/flow/spares_used.tsv",
+                        help="spares that the metal-only change uses")
     options = parser.parse_args()
 
     lines = []
@@ -292,6 +325,7 @@ def main():
         if not os.path.isfile(summary):
             raise Unreadable("%s: missing" % summary)
         figures = json.load(open(summary))["figures"]
+        spare_flops = read_spares(options.spares)
         for mode in MODES:
             for corner in CORNERS:
                 folder = os.path.join(options.run, "timing", mode, corner)
@@ -310,7 +344,9 @@ def main():
                     to_outputs = worst_endpoints(timing, reports, side, options.ports,
                                                  lambda record: "/" not in record["end"])
                     listings = [("", ranked), (", from input ports", from_inputs), (", to output ports", to_outputs)]
-                    for title, chosen in register_file_classes(timing, side, corner, folder):
+                    classes = register_file_classes(timing, side, corner, folder)
+                    classes += spare_flop_class(timing, side, spare_flops, folder)
+                    for title, chosen in classes:
                         listed = worst_endpoints(timing, reports, side, options.register_files, chosen)
                         if not listed:
                             raise Unreadable("%s: no endpoint for %s%s" % (folder, word, title))
