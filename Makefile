@@ -62,10 +62,15 @@ RELEASE10_VIEWS = $(RELEASE10_DIR)/build/views
 RELEASE10_ENV = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(addprefix -u ,$(RELEASE10_EXPORTS))
 RELEASE10_EXPORTS = FLOW_HOME DESIGN_TOP DESIGN_MACROS DESIGN_RTL SYNTH_SDC FLOW_SETTINGS FLOW_SDC FLOW_RESULTS FLOW_NETLIST \
 	MACRO_LEF_DIR SYNTH_THREADS SYNTH_EFFORT SYNTH_VTS EQUIV_THREADS EQUIV_WALL EQUIV_RESET_CYCLES FINAL_STAGE \
-	VIEWS_DIR VIEWS_WORK VIEW_THREADS
+	VIEWS_DIR VIEWS_WORK VIEW_THREADS SPARES_USED
 
 FINAL_STAGE = 12_finish
 export FINAL_STAGE
+
+# the spares that the metal-only change of the final stage uses, against
+# which the own checks and tables read the layout
+SPARES_USED ?= $(FLOW_DIR)/spares_used.tsv
+export SPARES_USED
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
 .PHONY: release10 final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
@@ -123,10 +128,10 @@ $(FLOW_DIR)/timing_%.txt: $(call digest,flow/report.tcl) $(FLOW_DIR)/6_repair.od
 OPENROAD = openroad
 CHECK_FLOORPLAN = FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) -exit scripts/check_floorplan.tcl
 
-check_floorplan: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/6_repair.odb scripts/check_floorplan.tcl
+check_floorplan: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/6_repair.odb scripts/check_floorplan.tcl scripts/spare_list.tcl
 	CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_start.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_start.log; exit 1; }
-	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/6_repair.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_placed.log 2>&1 \
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/6_repair.def SPARES_USED= $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_placed.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_placed.log; exit 1; }
 	grep -h -E '^(ok|MISS|check_)' $(FLOW_DIR)/check_start.log $(FLOW_DIR)/check_placed.log
 
@@ -134,7 +139,7 @@ check_floorplan: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/6_repair.odb scripts/check_f
 # again and left off its chain, where it must fail once
 FLOORPLAN_FAULT_DIR = build/floorplan_fault
 
-check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/floorplan/plain_flop.tcl
+check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts/spare_list.tcl tests/floorplan/plain_flop.tcl
 	mkdir -p $(FLOORPLAN_FAULT_DIR)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) FAULT_SOURCE=$(FLOW_DIR)/final.def FAULT_DEF=$(FLOORPLAN_FAULT_DIR)/fault.def \
 		$(OPENROAD) -exit tests/floorplan/plain_flop.tcl > $(FLOORPLAN_FAULT_DIR)/fault.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT_DIR)/fault.log; exit 1; }
@@ -145,13 +150,14 @@ check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/f
 	test "$$(grep -c '^MISS' $(FLOORPLAN_FAULT_DIR)/check.log)" -eq 1
 	grep -q '^MISS .* (DFFHQNx[1-3]_ASAP7_75t_[A-Z]*) is not a scan flop and not excluded from scan$$' $(FLOORPLAN_FAULT_DIR)/check.log
 
-# the same check on a copy of the final DEF where one spare flop is clocked
-# by a functional clock net, off the chains and no longer a tied spare
+# the same check on a copy of the final DEF where one free spare flop is
+# clocked by a functional clock net, off the chains, no longer a tied spare
+# and not in the spare list: both faults must show, and nothing else
 SPARE_FAULT_DIR = build/floorplan_spare_fault
 
 .PHONY: check_floorplan_spare_fault
 
-check_floorplan_spare_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl tests/floorplan/spare_flop.tcl
+check_floorplan_spare_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts/spare_list.tcl tests/floorplan/spare_flop.tcl
 	mkdir -p $(SPARE_FAULT_DIR)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) FAULT_SOURCE=$(FLOW_DIR)/final.def FAULT_DEF=$(SPARE_FAULT_DIR)/fault.def \
 		$(OPENROAD) -exit tests/floorplan/spare_flop.tcl > $(SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -5 $(SPARE_FAULT_DIR)/fault.log; exit 1; }
@@ -159,8 +165,10 @@ check_floorplan_spare_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl t
 	if CHECK_STAGE=placed CHECK_DEF=$(SPARE_FAULT_DIR)/fault.def $(CHECK_FLOORPLAN) > $(SPARE_FAULT_DIR)/check.log 2>&1; then \
 		echo "check_floorplan passed on the fault"; exit 1; fi
 	grep -E '^(MISS|check_)' $(SPARE_FAULT_DIR)/check.log
-	test "$$(grep -c '^MISS' $(SPARE_FAULT_DIR)/check.log)" -eq 1
-	grep -q "^MISS $$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(SPARE_FAULT_DIR)/fault.log) (SDFH[^)]*) is on no chain and not a tied spare: CLK on " $(SPARE_FAULT_DIR)/check.log
+	test "$$(grep -c '^MISS' $(SPARE_FAULT_DIR)/check.log)" -eq 2
+	spare=$$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(SPARE_FAULT_DIR)/fault.log); \
+		grep -q "^MISS $$spare (SDFH[^)]*) is on no chain and not a tied spare: CLK on " $(SPARE_FAULT_DIR)/check.log \
+		&& grep -q "^MISS $$spare has its tie cut (CLK on [^)]*) and is not in the spare list$$" $(SPARE_FAULT_DIR)/check.log
 
 # layout picture of the placed design
 picture: $(FLOW_DIR)/6_repair.odb flow/picture.tcl
@@ -192,7 +200,7 @@ $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_function
 
 final_netlist: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v
 
-check_floorplan_final: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/check_floorplan.tcl
+check_floorplan_final: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts/spare_list.tcl
 	CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \

@@ -1,5 +1,6 @@
-# FLOW_SETTINGS=... CHECK_DEF=... CHECK_STAGE=start|placed openroad -exit scripts/check_floorplan.tcl
+# FLOW_SETTINGS=... CHECK_DEF=... CHECK_STAGE=start|placed SPARES_USED=... openroad -exit scripts/check_floorplan.tcl
 source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] spare_list.tcl]
 set stage $::env(CHECK_STAGE)
 
 set lef_dir $platform_dir/lef
@@ -223,7 +224,8 @@ pass "routing layers $signal_layers"
 # A spare stays out of scan only while it is still tied: its group's tie
 # cell is there, every input is on a TIELO net and no output has a load. A
 # spare flop that a metal change has put to use fails this, and must then
-# be on a chain or excluded from scan by name like any other register.
+# be on a chain like any other scan register. The placed layout must agree
+# with the spare list.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -231,33 +233,9 @@ proc driver_of {net} {
     return NULL
 }
 
-proc untied_pin {inst} {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type in {POWER GROUND}} continue
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal]} {
-            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                return "[[$iterm getMTerm] getName] drives [$net getName]"
-            }
-            continue
-        }
-        if {$net eq "NULL"} {
-            return "[[$iterm getMTerm] getName] open"
-        }
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-            return "[[$iterm getMTerm] getName] on [$net getName]"
-        }
-    }
-    return ""
-}
-
 set spare_kinds {}
 set spare_groups {}
 set spare_ties {}
-set spares {}
-set spares_in_use 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match $spare_pattern $name]} continue
@@ -271,25 +249,42 @@ foreach inst [$block getInsts] {
         dict set spare_ties $group 1
     }
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match $spare_pattern $name] || ![regexp {_([0-9]+)_([a-z0-9]+)$} $name -> group kind]} continue
-    if {![dict exists $spare_ties $group]} {
-        set reason "group $group has no tie cell"
-    } elseif {$kind eq "tie"} {
-        set reason ""
-    } else {
-        set reason [untied_pin $inst]
+
+if {$stage eq "placed"} {
+    set use [spare_use $block]
+    foreach fault [dict get $use faults] {
+        miss $fault
     }
-    if {$reason eq ""} {
-        dict set spares $name 1
-    } else {
-        set spare_reason($name) $reason
+} else {
+    set use [dict create spares [layout_spares $block] entries {} faults {}]
+}
+set spares {}
+set spares_in_use 0
+dict for {name spare} [dict get $use spares] {
+    if {![dict exists $spare_ties [dict get $spare group]]} {
+        set spare_reason($name) "group [dict get $spare group] has no tie cell"
         incr spares_in_use
+    } elseif {[dict get $spare used]} {
+        set spare_reason($name) [dict get $spare reason]
+        incr spares_in_use
+    } else {
+        dict set spares $name 1
     }
 }
 set kinds [join [lmap {kind count} [lsort -stride 2 $spare_kinds] { string cat "$kind $count" }] ", "]
 pass "[dict size $spare_groups] spare groups, [dict size $spares] spare cells tied and $spares_in_use in use[expr {$kinds eq "" ? "" : ": $kinds"}]"
+if {$stage eq "placed" && [llength [dict get $use faults]] == 0} {
+    set roles {}
+    dict for {name entry} [dict get $use entries] {
+        dict incr roles [dict get $entry role]
+    }
+    set role_text [join [lmap {role count} [lsort -stride 2 $roles] { string cat "$role $count" }] ", "]
+    if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+        pass "spare list $::env(SPARES_USED): [dict size [dict get $use entries]] spares[expr {$role_text eq "" ? "" : " ($role_text)"}], as the layout has them"
+    } else {
+        pass "no spare list, and every spare tied"
+    }
+}
 
 # registers out of scan
 # Every standard cell with a CLK pin counts as a register but the clock
@@ -391,7 +386,7 @@ if {$stage eq "placed"} {
             if {$domain ni $domains} { lappend domains $domain }
             incr length
             set last [$inst getName]
-            dict set chained $last 1
+            dict set chained $last $chain
             set found [scan_loads [[$inst findITerm QN] getNet]]
         }
         if {[loads_of $found ports] ne [list "scan_out\[$chain\]"] || [llength [loads_of $found flops]]} {
@@ -412,10 +407,18 @@ if {$stage eq "placed"} {
         if {![string match SDFH* $master_name] || [dict exists $spares $name]} continue
         if {[dict exists $chained $name]} {
             dict incr domain_flops [domain_of $inst]
+            if {[info exists spare_reason($name)]} {
+                pass "spare $name on chain [dict get $chained $name] ([domain_of $inst])"
+            }
         } elseif {[info exists spare_reason($name)]} {
             miss "$name ($master_name) is on no chain and not a tied spare: $spare_reason($name)"
         } else {
             miss "$name ($master_name) is on no chain and not a spare"
+        }
+    }
+    foreach name [dict keys $spares] {
+        if {[dict exists $chained $name]} {
+            miss "$name is tied as a free spare but on chain [dict get $chained $name]"
         }
     }
     dict for {domain flops} $domain_flops {

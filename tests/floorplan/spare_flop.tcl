@@ -1,6 +1,7 @@
-# Deliberate fault for make check_floorplan_spare_fault: the first spare flop
-# takes its clock from the nearest scan flop's clock net, as a metal change
-# that uses it without stitching it would leave it. Its other pins stay tied.
+# Deliberate fault for make check_floorplan_spare_fault: the first free spare
+# flop takes its clock from the nearest scan flop's clock net, as a metal
+# change that uses it without stitching or listing it would leave it. Its
+# other pins stay tied.
 source $::env(FLOW_SETTINGS)
 
 set lef_dir $platform_dir/lef
@@ -15,18 +16,31 @@ read_def $::env(FAULT_SOURCE)
 
 set block [ord::get_db_block]
 
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set spare NULL
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[string match $spare_pattern [$inst getName]]} {
-        if {$spare eq "NULL" && [string match *_flop [$inst getName]]} { set spare $inst }
+        if {$spare eq "NULL" && [string match *_flop [$inst getName]] && [tied [$inst findITerm CLK]]} { set spare $inst }
     } else {
         lappend flops $inst
     }
 }
 if {$spare eq "NULL" || ![llength $flops]} {
-    puts "no spare flop or no scan flop in $::env(FAULT_SOURCE)"
+    puts "no free spare flop or no scan flop in $::env(FAULT_SOURCE)"
     exit 1
 }
 
