@@ -86,7 +86,7 @@ check_views_fault: $(VIEW_CHECKS)
 SCAN_DEF ?= $(FLOW_DIR)/final.def
 TABLE_THREADS = 4
 
-scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl
+scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl scripts/spare_list.tcl
 	mkdir -p build
 	SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=doc/scan_chains.rst $(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl \
 		> build/scan_table.log 2>&1 || { grep -E '^(MISS|scan_table:)' build/scan_table.log || tail -5 build/scan_table.log; exit 1; }
