@@ -117,12 +117,15 @@ check_clock_gate_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl te
 	grep -q '^> MISS $(CLOCK_GATE_FAULT_PIN) is not driven through its own gate $(CLOCK_GATE_FAULT_GATE): on ' $(CLOCK_GATE_FAULT_DIR)/added.txt
 	! grep -v -E '^> MISS ($(CLOCK_GATE_FAULT_PIN) is not driven through its own gate|scan_clk insertion delay|[a-z]+_clk skew)' $(CLOCK_GATE_FAULT_DIR)/added.txt
 
-# the spare cells of the final layout by name, cell and place
-spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl
+# the spare cells of the final layout by name, cell, place and use
+spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl scripts/spare_list.tcl
 	mkdir -p build
 	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def SPARE_TABLE=build/spare_cells.rst \
-		SPARE_DEF_MD5=$$(md5sum < $(FLOW_DIR)/final.def | cut -c1-32) $(OPENROAD) -exit scripts/spare_table.tcl \
-		> build/spare_table.log 2>&1 || { grep '^spare_table:' build/spare_table.log || tail -5 build/spare_table.log; exit 1; }
+		SPARE_DEF_MD5=$$(md5sum < $(FLOW_DIR)/final.def | cut -c1-32) SPARE_LIST_MD5=$$(md5sum 2>/dev/null < $(SPARES_USED) | cut -c1-32) \
+		$(OPENROAD) -exit scripts/spare_table.tcl \
+		> build/spare_table.log 2>&1 || { grep -E '^(MISS|spare_table:)' build/spare_table.log || tail -5 build/spare_table.log; exit 1; }
+	mv build/spare_cells.rst doc/spare_cells.rst
+	grep '^spare_table:' build/spare_table.log || tail -5 build/spare_table.log; exit 1; }
 	mv build/spare_cells.rst doc/spare_cells.rst
 	grep '^spare_table:' build/spare_table.log
 
