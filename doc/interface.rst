@@ -866,8 +866,11 @@ from the mean arrival of the extracted trees.
 
 The hold share counts every cell of the database whose master is a standard
 cell (taps, fillers and register files are not). A cell is a hold cell when
-the hold repair named it (``holdN``) or when its master is a delay cell
-(``HB*`` or ``DLY*``), wherever it stands. The check passes when the share
+the hold repair named it (``holdN``), when its master is a delay cell
+(``HB*`` or ``DLY*``), wherever it stands, or when it is a spare buffer that
+the spare list (Weywot-FTC specification, section Spare cells) gives the
+role hold. The other spare cells are counted apart, and the check fails
+when the list and the layout disagree. The check passes when the share
 is under 8% and the worst TT hold slack of every mode is not negative. On a
 miss it prints a ``MISS`` line for each target, the three worst hold
 endpoints of a failing mode and ``check_hold: N misses``, and make stops with
