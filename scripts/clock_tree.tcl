@@ -1,5 +1,6 @@
 # make check_clock_tree, with CHECK_STAGE naming the routed database
 source [file join [file dirname [info script]] .. flow scenes.tcl]
+source [file join [file dirname [info script]] spare_list.tcl]
 set stage $::env(CHECK_STAGE)
 set corners {SS TT FF}
 set max_insertion 350.0
@@ -132,6 +133,39 @@ foreach {name mode} $domains {
 }
 
 set_mode func
+
+# Spare flops that the spare list puts to use are sinks of the cfg_clk tree,
+# and so are in its figures above. Each must hang on one of its leaf nets.
+set spare_clock cfg_clk
+set block [ord::get_db_block]
+set use [spare_use $block]
+foreach fault [dict get $use faults] {
+    miss $fault
+}
+set spare_clock_sinks [lmap pin [all_registers -clock $spare_clock -edge_triggered -clock_pins] { get_full_name $pin }]
+set used_spare_flops 0
+dict for {name entry} [dict get $use entries] {
+    if {[dict get $entry role] ne "flop"} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    incr used_spare_flops
+    set net [[$inst findITerm CLK] getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [spare_plain [$net getName]]}]
+    set pin [get_pins $name/CLK]
+    set times {}
+    foreach corner $corners {
+        set time [latency $pin func_[string tolower $corner] [get_clocks $spare_clock]]
+        lappend times [expr {$time eq "" ? "-" : [format %.1f $time]}]
+    }
+    puts [format "spare %-14s CLK on %-22s %s %s ps at SS, TT and FF" $name $net_name $spare_clock [join $times " "]]
+    if {"$name/CLK" ni $spare_clock_sinks || "-" in $times} {
+        miss "$name/CLK on $net_name is not a $spare_clock sink"
+    }
+    set driver [expr {$net eq "NULL" ? "NULL" : [spare_driver $net]}]
+    if {![string match clknet_leaf_* $net_name] || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        miss "$name/CLK is on $net_name, not on a leaf net of the $spare_clock tree"
+    }
+}
 
 # The timer applies a library's default_max_transition to output pins only,
 # so the limit at the register files' clock pins is read from the Liberty
@@ -373,4 +407,4 @@ if {$misses} {
     puts "check_clock_tree: $misses misses"
     exit 1
 }
-puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain with the $macro_pin_count register-file clock pins, each driven through its own gate and within the macro view's slew at SS, FRL port registers within $max_from_mean ps of the link mean and the lane-lock registers inside their window, $late_tolerance ps from its late edge"
+puts "check_clock_tree: insertion within $max_insertion ps and skew within $max_skew ps in every domain with the $macro_pin_count register-file clock pins and $used_spare_flops spare flops on $spare_clock leaf nets, each driven through its own gate and within the macro view's slew at SS, FRL port registers within $max_from_mean ps of the link mean and the lane-lock registers inside their window, $late_tolerance ps from its late edge"
