@@ -125,8 +125,6 @@ spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl scripts/spare_list.tc
 		$(OPENROAD) -exit scripts/spare_table.tcl \
 		> build/spare_table.log 2>&1 || { grep -E '^(MISS|spare_table:)' build/spare_table.log || tail -5 build/spare_table.log; exit 1; }
 	mv build/spare_cells.rst doc/spare_cells.rst
-	grep '^spare_table:' build/spare_table.log || tail -5 build/spare_table.log; exit 1; }
-	mv build/spare_cells.rst doc/spare_cells.rst
 	grep '^spare_table:' build/spare_table.log
 
 # worst endpoints of the whole sign-off, kept in runs/
@@ -172,3 +170,77 @@ power_table: scripts/power_table.py
 	mkdir -p build
 	python3 scripts/power_table.py $(POWER_R11) $(POWER_R20) --names "$(POWER_R11_NAME)" "$(POWER_R20_NAME)" > build/power_table.rst
 	mv build/power_table.rst runs/power_table.rst
+
+# The readers of the spare list on a copy of the final layout where one
+# spare flop joins a cfg_clk chain behind a spare hold buffer and takes its D
+# from a spare gate. Each must pass on the list of that change and fail on
+# lists that leave the flop out, name a spare the layout lacks, or call a
+# tied spare used.
+SPARE_ECO_DIR = build/spare_eco
+SPARE_ECO_GROUP = 49
+SPARE_ECO_FLOP = spare_$(SPARE_ECO_GROUP)_flop
+SPARE_READERS = floorplan scan_table spare_table hold clock_tree
+
+.PHONY: check_spare_readers
+
+$(SPARE_ECO_DIR)/spare_eco.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb tests/spares/use_spares.tcl
+	mkdir -p $(SPARE_ECO_DIR)
+	FAULT_SOURCE=$(FLOW_DIR) FLOW_RESULTS=$(SPARE_ECO_DIR) SPARE_GROUP=$(SPARE_ECO_GROUP) \
+		$(PNR) $(PNR_FLAGS) tests/spares/use_spares.tcl > $(SPARE_ECO_DIR)/eco.log 2>&1 || { tail -5 $(SPARE_ECO_DIR)/eco.log; exit 1; }
+	grep '^used' $(SPARE_ECO_DIR)/eco.log
+
+spare_reader_floorplan = CHECK_STAGE=placed CHECK_DEF=$(SPARE_ECO_DIR)/spare_eco.def $(CHECK_FLOORPLAN)
+spare_reader_scan_table = SCAN_DEF=$(SPARE_ECO_DIR)/spare_eco.def SCAN_TABLE=$(SPARE_ECO_DIR)/scan_chains.rst \
+	$(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl
+spare_reader_spare_table = CHECK_DEF=$(SPARE_ECO_DIR)/spare_eco.def SPARE_TABLE=$(SPARE_ECO_DIR)/spare_cells.rst \
+	SPARE_DEF_MD5=copy SPARE_LIST_MD5=copy $(OPENROAD) -exit scripts/spare_table.tcl
+spare_reader_hold = CHECK_STAGE=spare_eco FLOW_RESULTS=$(SPARE_ECO_DIR) $(PNR) $(PNR_FLAGS) scripts/hold_report.tcl
+spare_reader_clock_tree = CHECK_STAGE=spare_eco FLOW_RESULTS=$(SPARE_ECO_DIR) $(PNR) $(PNR_FLAGS) scripts/clock_tree.tcl
+
+# faulty lists and the line that each must add
+spare_fault_omitted = ^MISS $(SPARE_ECO_FLOP) has its tie cut (CLK on [^)]*) and is not in the spare list$$
+spare_fault_unknown = ^MISS spare list line 6 (spare_99_nand2): the layout has no spare spare_99_nand2$$
+spare_fault_tied = ^MISS spare list line 6 (spare_$(SPARE_ECO_GROUP)_nor2): used as gate but still tied$$
+
+check_spare_readers: $(addprefix $(SPARE_ECO_DIR)/reader_,$(addsuffix .ok,$(SPARE_READERS)))
+
+# both extract into the same file
+$(SPARE_ECO_DIR)/reader_clock_tree.ok: | $(SPARE_ECO_DIR)/reader_hold.ok
+
+$(SPARE_ECO_DIR)/reader_%.ok: $(SPARE_ECO_DIR)/spare_eco.odb scripts/spare_list.tcl FORCE
+	rm -f $@
+	SPARES_USED=$(SPARE_ECO_DIR)/spares_used.tsv $(spare_reader_$*) > $(SPARE_ECO_DIR)/$*_used.log 2>&1 \
+		|| { grep '^MISS' $(SPARE_ECO_DIR)/$*_used.log || tail -5 $(SPARE_ECO_DIR)/$*_used.log; echo "$*: failed on the list of the change"; exit 1; }
+	tools/check_log.sh $(SPARE_ECO_DIR)/$*_used.log
+	grep -h -E '^(spare |ok   spare|hold cells|check_[a-z_]+:|scan_table:|spare_table:)' $(SPARE_ECO_DIR)/$*_used.log
+	for fault in omitted unknown tied; do \
+		if SPARES_USED=$(SPARE_ECO_DIR)/spares_$$fault.tsv $(spare_reader_$*) > $(SPARE_ECO_DIR)/$*_$$fault.log 2>&1; then \
+			echo "$*: passed on the $$fault list"; exit 1; fi; \
+	done
+	grep -q '$(spare_fault_omitted)' $(SPARE_ECO_DIR)/$*_omitted.log
+	grep -q '$(spare_fault_unknown)' $(SPARE_ECO_DIR)/$*_unknown.log
+	grep -q '$(spare_fault_tied)' $(SPARE_ECO_DIR)/$*_tied.log
+	grep -h '^MISS' $(SPARE_ECO_DIR)/$*_omitted.log $(SPARE_ECO_DIR)/$*_unknown.log $(SPARE_ECO_DIR)/$*_tied.log
+	touch $@
+
+# the clock tree check on copies of the test change whose spare flop hangs on
+# a link_clk leaf net, or on the cfg_clk net above a leaf buffer, where it
+# must fail on that flop
+SPARE_CLOCK_FAULT_DIR = build/spare_clock_fault
+
+.PHONY: check_spare_clock_fault
+
+check_spare_clock_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl scripts/spare_list.tcl tests/spares/use_spares.tcl
+	for fault in link trunk; do \
+		mkdir -p $(SPARE_CLOCK_FAULT_DIR)/$$fault; \
+		FAULT_SOURCE=$(FLOW_DIR) FLOW_RESULTS=$(SPARE_CLOCK_FAULT_DIR)/$$fault SPARE_GROUP=$(SPARE_ECO_GROUP) SPARE_CLOCK=$$fault \
+			$(PNR) $(PNR_FLAGS) tests/spares/use_spares.tcl > $(SPARE_CLOCK_FAULT_DIR)/$$fault/eco.log 2>&1 \
+			|| { tail -5 $(SPARE_CLOCK_FAULT_DIR)/$$fault/eco.log; exit 1; }; \
+		grep '^used' $(SPARE_CLOCK_FAULT_DIR)/$$fault/eco.log; \
+		if SPARES_USED=$(SPARE_CLOCK_FAULT_DIR)/$$fault/spares_used.tsv CHECK_STAGE=spare_eco FLOW_RESULTS=$(SPARE_CLOCK_FAULT_DIR)/$$fault \
+			$(PNR) $(PNR_FLAGS) scripts/clock_tree.tcl > $(SPARE_CLOCK_FAULT_DIR)/$$fault/check.log 2>&1; then \
+			echo "check_clock_tree passed on the $$fault fault"; exit 1; fi; \
+		grep -E '^(spare |MISS|check_)' $(SPARE_CLOCK_FAULT_DIR)/$$fault/check.log; \
+	done
+	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK on [^ ]* is not a cfg_clk sink$$' $(SPARE_CLOCK_FAULT_DIR)/link/check.log
+	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK is on [^ ]*, not on a leaf net of the cfg_clk tree$$' $(SPARE_CLOCK_FAULT_DIR)/trunk/check.log
