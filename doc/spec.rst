@@ -935,7 +935,7 @@ the outputs tied low. The flow swaps flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after global placement. Clock
 gates, those of the register files included, take scan_en as their test
 enable. Macros, the reset synchronizers, the PLL output registers and the
-spare flip-flops are not scanned.
+spare flip-flops that no metal-only change uses are not scanned.
 
 Power
 -----
@@ -1295,13 +1295,14 @@ point that falls over a register-file column moves to the nearest free rows.
 Nine more stand near the parser (u_parser), the timing generator (u_timing)
 and the AXI registers (u_regs), three near each. The groups are added after
 global placement and legalized with the other cells. ``make spare_table``
-writes the table of every spare cell with its name, cell and place.
+writes the table of every spare cell with its name, cell, place and use.
 
 All inputs of a group are tied low through its tie cell, the flip-flop's
 clock included, because the flip-flop is on no tree. Outputs are left open.
 The spare cells are outside the scan chains and are marked dont_touch, so
-that repair leaves them alone. The floorplan and scan checks, the hold-cell
-share and the SLVT share count them apart, by name.
+that repair leaves them alone. The floorplan and scan checks and the
+hold-cell share count them apart, by name, until a metal-only change uses
+them, and the SLVT share always does.
 
 A metal-only change leaves the base layers as they are and uses a spare
 cell as follows:
@@ -1314,3 +1315,52 @@ cell as follows:
 4. Reroute only the touched nets on the routed database.
 5. Insert the fillers again.
 6. Run sign-off again.
+
+Spare list
+~~~~~~~~~~
+
+The stage that makes a metal-only change writes ``spares_used.tsv`` beside
+its layout. The file is tab-separated. Its first line is the header
+``spare cell role function tie_cut pins``, and each further line describes
+one spare that the change uses or holds in reserve. A file with the header
+alone means that no spare is in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - spare
+     - instance name (spare_39_flop)
+   * - cell
+     - master of the instance (SDFHx1_ASAP7_75t_R)
+   * - role
+     - flop (a spare_NN_flop), gate, hold (a buffer used as a hold delay)
+       or reserve (not connected and still tied)
+   * - function
+     - what the spare does in the change, in words
+   * - tie_cut
+     - the input pins taken off the tie net, separated by commas, or ``-``
+       for a spare in reserve
+   * - pins
+     - every cut input and every connected output, as PIN=NET separated by
+       spaces (``CLK=clknet_leaf_7__2068_ QN=eco_pll_sync1``), or ``-`` for
+       a spare in reserve
+
+An input counts as tied while a TIELO cell drives its net. The floorplan
+and scan check, the scan chain table, the spare cell table, the hold-cell
+share and the clock tree check read the list that the make variable
+``SPARES_USED`` names (``build/flow/spares_used.tsv`` by default). Each of
+them fails when the list is missing or has a line that cannot be read, when
+it names a spare that the layout lacks or gives the spare another cell,
+when a spare in use is still tied or its cut pins and nets differ from the
+layout, when a spare in reserve is no longer tied, and when the layout has
+a spare whose tie is cut that the list does not name.
+
+A spare flip-flop in use is a scan register like any other. It must be on
+a chain of the domain that clocks it, and the scan chain table gives its
+chain and its position from scan_in. The spare flip-flops serve the
+configuration registers, so each must hang on a leaf net of the cfg_clk
+tree, and it counts among the cfg_clk sinks for insertion delay and skew.
+A spare buffer with the role hold counts as a hold cell in the hold-cell
+share. Free spares and spares in reserve stay apart as before.
