@@ -93,9 +93,9 @@
       "+test=startup",
       "+test=islands",
       "+test=steering",
-      "+test=pacing",
       "+test=pointer +period_ns=1.002",
-      "+test=mute"
+      "+test=mute",
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/spec.rst",
