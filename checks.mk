@@ -154,6 +154,25 @@ mute_fault:
 		echo "$$fault: $$(grep -m 1 '^BENCH FAIL at' $(MUTE_FAULT_DIR)/$$fault/run.log)"; \
 	done
 
+# the lock_loss run on a copy of the RTL whose pix clock multiplexer is held on pix_clk, where it
+# must fail in its capture-mode part and nowhere else
+PIX_MUX_FAULT_DIR = build/pix_clock_mux_fault
+PIX_MUX_PATCH ?= tests/mutants/pix_clock_mux.patch
+
+.PHONY: pix_clock_mux_fault
+
+pix_clock_mux_fault:
+	rm -rf $(PIX_MUX_FAULT_DIR)
+	mkdir -p $(PIX_MUX_FAULT_DIR)
+	cp -r rtl $(PIX_MUX_FAULT_DIR)/rtl
+	patch -s -p1 -d $(PIX_MUX_FAULT_DIR)/rtl < $(PIX_MUX_PATCH)
+	printf '%s\n' $(addprefix $(PIX_MUX_FAULT_DIR)/,$(RTL_FILES) $(MACRO_MODELS)) $(CELL_MODEL_FILES) $(BENCH_FILES) \
+		> $(PIX_MUX_FAULT_DIR)/files.f
+	$(call sim_four_state,weywot_ftc_tb,$(PIX_MUX_FAULT_DIR)/files.f,--timescale 1ns/1ps +test=lock_loss,$(PIX_MUX_FAULT_DIR)/run.log); \
+		grep -q '^BENCH FAIL lock_loss' $(PIX_MUX_FAULT_DIR)/run.log || { echo "the lock_loss run did not fail"; exit 1; }
+	grep '^BENCH FAIL at' $(PIX_MUX_FAULT_DIR)/run.log
+	! grep '^BENCH FAIL at' $(PIX_MUX_FAULT_DIR)/run.log | grep -v ' in capture mode$$'
+
 # power by group of release 1.1 and release 2.0, and release 2.0 scaled to the
 # 4K60 raster. POWER_R11 and POWER_R20 are sign-off folders that hold
 # report.json, power/instances.tsv and power/clocks.log
