@@ -278,6 +278,9 @@ $(RELEASE20_FLOW)/final.def: $(RELEASE20_DIR)/Makefile
 		|| { tail -20 release20.log; exit 1; }
 	echo "$(RELEASE20_DEF_MD5)  $@" | md5sum -c
 
+$(RELEASE20_FLOW)/final.gds $(RELEASE20_FLOW)/12_finish.odb $(RELEASE20_FLOW)/3_scan.def: $(RELEASE20_FLOW)/final.def
+	test -f $@
+
 release20: $(RELEASE20_FLOW)/final.def
 
 # the start of release 2.1, with its parasitics and scan chain list

@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault check_clock_gate_fault spare_table margins
+.PHONY: reset_x scan_shift bench_check mutants ci signoff eco_changes eco_changes_fault layout_picture check_clock_tree_fault check_clock_gate_fault spare_table margins
 
 # no control output unknown after reset, from X
 RESET_X_DIR = build/reset_x
@@ -46,13 +46,14 @@ early: $(FLOW_DIR)/early.def
 # the test command of the README
 ci: bench_check ci_flow reset_x early
 
-# everything from a clean checkout to GDS, then the whole sign-off and the
+# everything from a clean checkout to GDS (release 2.0 rebuilt from its commit and the
+# metal-only change on it), then the whole sign-off and the
 # own checks, each run to its end whatever the others gave; SIGNOFF_FLAGS=--release
 # applies the release bars to the whole run
-signoff: synth release10 gds views
+signoff: synth release10 release20 gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
-	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x || status=1; \
+	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x check_masks || status=1; \
 	exit $$status
 
 # pictures of the routed layout for the README and the records: the
@@ -331,3 +332,21 @@ check_spare_clock_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl s
 	done
 	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK on [^ ]* is not a cfg_clk sink$$' $(SPARE_CLOCK_FAULT_DIR)/link/check.log
 	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK is on [^ ]*, not on a leaf net of the cfg_clk tree$$' $(SPARE_CLOCK_FAULT_DIR)/trunk/check.log
+
+# nets whose wires the metal-only change altered, and its cells against
+# release 2.0's, which must all be equal
+eco_changes: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def scripts/def_changes.py
+	python3 scripts/def_changes.py $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def $(FLOW_DIR)/pll_eco_changes.txt
+
+# the comparison on a copy of the final DEF with one filler moved by a site,
+# where it must fail
+ECO_CHANGES_FAULT_DIR = build/eco_changes_fault
+
+eco_changes_fault: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def scripts/def_changes.py
+	mkdir -p $(ECO_CHANGES_FAULT_DIR)
+	awk '!done && /^ *- FILLER/ && match($$0, /\( [0-9]+ /) { x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x + 54 " "); done = 1 } { print }' \
+		$(FLOW_DIR)/final.def > $(ECO_CHANGES_FAULT_DIR)/moved.def
+	! cmp -s $(FLOW_DIR)/final.def $(ECO_CHANGES_FAULT_DIR)/moved.def
+	if python3 scripts/def_changes.py $(RELEASE20_FLOW)/final.def $(ECO_CHANGES_FAULT_DIR)/moved.def $(ECO_CHANGES_FAULT_DIR)/changes.txt \
+		> $(ECO_CHANGES_FAULT_DIR)/run.log; then echo "eco_changes passed on a moved filler"; exit 1; fi
+	grep '^MISS def_changes: 1 components' $(ECO_CHANGES_FAULT_DIR)/run.log

@@ -8,9 +8,11 @@ covers it. Rows R1 to R11 come from the first review of the plan, rows S1 to
 S5 from a second reading of the plan and the requirements, rows D1 and
 up from the design work itself, rows E1 to E5 from a reading of the
 release 1.1 change (video mute by a functional ECO) against the built
-block, and rows G1 and G2 from a like reading of the release 2.0 change
+block, rows G1 and G2 from a like reading of the release 2.0 change
 (register-file clock gating on a new layout) against the block and its
-flow.
+flow, and rows M1 to M5 from a reading of the release 2.1 change (PLL
+lock-loss interrupt as a metal-only change) against release 2.0's block, its
+flow, checks and sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +301,65 @@ flow.
        and scan_clk insertion at SS (342.0 ps); sign-off's electrical
        check; the hold-cell share in ``make check_hold`` (4.88%), record
        Release 2.0 layout
+   * - M1
+     - high
+     - The sign-off configuration lists pll_lock as a synchronizer crossing
+       into u_pll_lock_sync alone, so its path into a spare first stage is
+       unlisted and the crossings check fails. The scan table knows no spare
+       flip-flop and stops on the first one in use, and the hold-cell share
+       never counts a spare buffer used as a hold delay.
+     - The metal-only stage writes the list of spares used with their
+       functions. The crossing entry for the new first stage is written from
+       it into a configuration file of its own, which the sign-off compares
+       with the build's copy; the scan table, scan shift, clock tree check,
+       floorplan check and hold-cell share read the list and fail when it
+       and the layout disagree.
+     - crossings and rebuilt checks of the whole sign-off; ``make
+       scan_table`` (5 spare flops on chain 12), ``make scan_shift`` (16
+       chains), ``make check_hold`` (8,260 hold cells, 4.88%), ``make
+       check_spare_readers``; record Release 2.1 metal-only change
+   * - M2
+     - medium
+     - New read-data terms ORed in front of the D pins of r_data_q act after
+       its read_go hold, so a STATUS response held for s_axi_rready changes
+       bit 10 when the lock changes.
+     - The read-data terms go on the read multiplexer's output nets ahead of
+       the hold; only the cfg_irq term goes in front of a D pin, built from
+       the next-state values.
+     - the held STATUS read of the bench run lock_loss; equivalence of the
+       patched netlist with the resynthesized RTL
+   * - M3
+     - medium
+     - The synchronizer hop and the new scan hops carry no logic. With
+       SDFHx1 at FF a hop fails once its capture clock is about 25 ps later
+       than its launch, and release 2.0's worst hold is such a hop at +6.6
+       ps.
+     - Both synchronizer stages and their chain neighbours hang on one
+       cfg_clk leaf, and every new flip-flop on its neighbour's leaf. Two
+       flip-flops enter the only two cfg hops that carry hold buffers; no
+       such hop lies beside the other three, which enter plain hops of their
+       own leaves. A spare buffer or inverter pair is named in reserve for
+       each of the nine new hops.
+     - hold in every mode at FF in the whole sign-off: the new hops' worst
+       is +29.1 ps (spare_39_flop into spare_50_flop), listed as a class in
+       the margins record; ``make check_clock_tree`` (cfg_clk 136.4 to
+       140.0 ps at SS with the 5 new sinks)
+   * - M4
+     - medium
+     - The router takes no list of nets to hold, so a claim that every other
+       wire keeps its route cannot stand; release 1.1's ECO moved 21
+       neighbours, a cfg trunk net among them.
+     - The claim is dropped. The record lists every net whose wires
+       changed, and the cfg_clk tree, port budgets and hold are judged on
+       the result.
+     - ``scripts/def_changes.py`` and the frozen check's nets_rerouted (54:
+       19 new, 31 with changed pins, 4 neighbours, no clock trunk); clock
+       tree check and whole sign-off; record Release 2.1 metal-only change
+   * - M5
+     - medium
+     - pll_lock is sampled on cfg_clk edges 2.0 ns apart, so a low pulse
+       shorter than one period can fall between edges and set nothing.
+     - The specification states that a low time of two cfg periods (4 ns)
+       or more is always recorded and a shorter one may be missed.
+     - the bench run lock_loss, which drops pll_lock for exactly 4.0 ns at
+       three positions between cfg edges
