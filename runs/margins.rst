@@ -1,18 +1,22 @@
 Timing margins of the signed-off layout
 =======================================
 
-Release 2.0 is a new layout of the block, run again from the floorplan, with
-the clocks of the nine register files gated. Its whole sign-off with
-``--record`` (SIGNOFF PASS, 29 checks, called the record run below) meets
-setup and hold in every mode and corner, with setup +6.6 ps and hold +6.6 ps
-at worst. Every slack in this record is from that run unless another run is
-named. ``make margins`` runs ``scripts/worst_endpoints.py`` on the sign-off's
-timing folders and writes ``runs/margins.txt``: the ten worst setup and hold
-endpoints of func, shift and capture at SS and FF, the five worst paths from
-input ports and to output ports, and four classes of the register files. These
-are the five worst clock-gating setup and hold checks at the ENA pins of the
-18 register-file gates at SS and FF, and the five worst hold checks at the
-macros' write pins and read pins at FF. Each line gives the slack, start point
+Release 2.1 is release 2.0's routed layout with a metal-only change on its
+spare cells (record Release 2.1 metal-only change). Its whole sign-off with
+``--record`` (SIGNOFF PASS, 30 checks with the lock, called the record run
+below) meets setup and hold in every mode and corner, with setup +6.6 ps and
+hold +6.6 ps at worst, as release 2.0. Every slack in this record is from
+that run unless another run is named. Of the 330 endpoints that release
+2.0's list and this one share, none moved by more than 1.1 ps. ``make margins`` runs ``scripts/worst_endpoints.py``
+on the sign-off's timing folders and writes ``runs/margins.txt``: the ten
+worst setup and hold endpoints of func, shift and capture at SS and FF, the
+five worst paths from input ports and to output ports, four classes of the
+register files and one of the metal change. These are the five worst
+clock-gating setup and hold checks at the ENA pins of the 18 register-file
+gates at SS and FF, the five worst hold checks at the macros' write pins and
+read pins at FF, and the five worst setup and hold checks into and out of
+the five spare flip-flops that the metal change uses, with the synchronizer
+hop and the new scan hops among them. Each line gives the slack, start point
 and path group. The slacks are the sign-off's own (extracted wires, 5% OCV).
 The classes below cover every thin endpoint of that file.
 
@@ -69,6 +73,14 @@ The classes below cover every thin endpoint of that file.
      - +28.1
      - 885.5 ps of RVT logic on the counter's carry chain
      - faster cells on that chain
+   * - metal-change flip-flops, synchronizer and new scan hops
+     - every mode, FF, hold
+     - spare_50_flop (SI) from spare_39_flop, the scan hop between the two
+       synchronizer stages
+     - +29.1
+     - clock to QN of an SDFHx1 on the same cfg_clk leaf as its capture, no
+       cell on the path
+     - spare_50_buf2, held in reserve for this hop
    * - register-file clock gates, hold
      - every mode, FF
      - u_lbuf.u_ram[4].u_rclk_gate.u_icg/ENA from u_lbuf.rd_ptr[0]
@@ -82,7 +94,10 @@ The classes below cover every thin endpoint of that file.
      - the write enable register to its gate in one link cycle (path not read)
      - none needed
 
-Everything else has room. Func setup at FF is at least +109.6 ps (the same
+Everything else has room. pll_lock reaches the new synchronizer's first
+stage (spare_39_flop) with +839.9 ps under its 1 ns bound at SS, and the
+other paths into the metal change's flip-flops keep at least +1,236.2 ps of
+cfg_clk setup at SS. Func setup at FF is at least +109.6 ps (the same
 lane-lock outputs), and the other func setup endpoints at SS are at least
 +38.0 ps (u_parser.reserved[5] from u_parser.d_gen_island[0]). The FRL inputs
 keep +40.6 ps of setup at SS (frl_rx_data[3] into u_lane0.bits[3]) and
@@ -90,7 +105,7 @@ keep +40.6 ps of setup at SS (frl_rx_data[3] into u_lane0.bits[3]) and
 at least +23.8 ps, a scan path from u_rs.group_data[62] into the SI pin of
 u_deskew.grp_data[57] on one leaf buffer. In func mode scan_in[15] keeps
 +25.9 ps of hold at FF into u_timing.word[0][52] under its 0 ps minimum
-delay. Setup in shift and capture is at least +5,805.6 ps (pix_rst_n to
+delay. Setup in shift and capture is at least +5,806.2 ps (pix_rst_n to
 u_timing.line[3] under the 2.5 ns input delay of the 10 ns scan_clk period).
 
 Lane-lock outputs

@@ -3,13 +3,13 @@ weywot_ftc,bench_pixels_per_cycle,2
 weywot_ftc,cell_area_um2,13336.3
 weywot_ftc,core_area_um2,27119.2
 weywot_ftc,die_area_um2,30716.4
-weywot_ftc,excepted_endpoints,986
+weywot_ftc,excepted_endpoints,988
 weywot_ftc,exceptions,23
 weywot_ftc,hold_slack_ns,0.006604
 weywot_ftc,max_delays_ns,1
 weywot_ftc,period_ns,1
-weywot_ftc,power_mw,50.7868
+weywot_ftc,power_mw,50.791
 weywot_ftc,setup_slack_ns,0.006637
-weywot_ftc,synth_cells,53929
-weywot_ftc,timed_endpoints,141441
-weywot_ftc,wire_length_um,487066
+weywot_ftc,synth_cells,53969
+weywot_ftc,timed_endpoints,141471
+weywot_ftc,wire_length_um,487469
