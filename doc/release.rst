@@ -9,6 +9,42 @@ Ports, registers and the rules for the top are given in the interface
 specification (Weywot-FTC interface), whose section Integration is written
 for the chip team.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the PLL lock-loss interrupt. pll_lock is synchronized into
+cfg_clk as well, read directly as STATUS bit 10, and its fall sets
+IRQ_STATUS bit 11, which IRQ_ENABLE bit 11 puts onto cfg_irq (interface
+specification, PLL lock). Firmware so learns of a loss of lock within four
+cfg_clk periods whether or not pix_clk, the PLL's own clock, still runs. A
+low time of 4 ns or more is always recorded. Ports, pins and every other
+register are those of release 2.0.
+
+The change is metal alone on release 2.0's routed and filled layout, rebuilt
+from c576678 with its released final DEF (record Release 2.1 metal-only
+change). 19 spare cells of release 2.0 are used: five SDFHx1 flip-flops (the
+two synchronizer stages, the previous value, IRQ_STATUS bit 11 and
+IRQ_ENABLE bit 11) and fourteen gates, from groups 39, 40, 48, 49 and 50
+(specification, Spare cells; ``doc/spare_cells.rst`` marks each spare used
+or free). No cell was added, removed, moved or resized, fillers included.
+The new flip-flops are on cfg_clk leaves and on the cfg scan chain, which
+holds 672 registers (``doc/scan_chains.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks against release 2.0
+     - layers
+   * - changed
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+   * - unchanged
+     - every front-end layer, V0 and M1 (whose shapes differ in form only,
+       with the same geometry), V7, M8, V8 and M9
+
+54 nets carry new wires: 19 new, 31 whose pins changed and 4 neighbours that
+the router moved, none of them a clock trunk. Timing, power and the other
+figures of release 2.0 hold (README, target table).
+
 Release 2.0
 -----------
 
@@ -291,7 +327,7 @@ Known limits
    * - thin timing margins
      - setup +6.6 ps at frl_lane_lock[1] (func, SS), hold +6.6 ps on scan
        paths of the block buffer and +6.9 ps at a register-file write pin
-       (FF), in release 2.0
+       (FF), in releases 2.0 and 2.1
      - Timing margins of the signed-off layout
    * - power counted by the typical view
      - the saving of the register-file gates is as the kit's typical view
@@ -306,12 +342,13 @@ Known limits
      - the pins and obstructions of the real macros must be checked against
        the project's copies of the kit's fake macros
      - Power grid and register-file abstracts
-   * - mutants 21 and 28
-     - count as survivors in the sign-off's score (28 of 30); mutant 21
-       holds the pix clock multiplexer on the functional clock, which the
-       locked testbench, never in scan mode, cannot see; the sign-off's
-       proof of mutant 28 stays undecided
-     - Release 2.0 layout, Survivors 9 and 28
+   * - mutant 28
+     - counts as a survivor in the sign-off's score (29 of 30), because the
+       sign-off's own proof stays undecided; a proof under
+       ``tests/mutants`` shows that it changes no output. Mutant 21 of
+       release 2.0's draw is caught by the capture-mode part of lock_loss
+       in release 2.1
+     - Survivors 9 and 28, Tests
    * - DRC coverage
      - the deck ran on 66 of the die's 330 windows, and 51,400 markers in
        16 rules that stock blocks break too are not judged; no run has
@@ -322,14 +359,33 @@ Known limits
        3.3 ps earlier than sign-off; the check keeps 4 ps at the late edge,
        which a larger difference on another layout would exceed
      - Timing margins of the signed-off layout
-   * - mute bench gap
+   * - mute copy reset
      - a lost reset of the timing generator's mute copy is caught by no
-       run, and the testbench is locked as it stood at release 1.1
-     - Tests, Mute run
-   * - spare cells unused
-     - no metal-only change has used a spare cell yet, so the procedure of
-       the specification has not been run
-     - specification, Spare cells
+       run; a proof shows that it changes no output
+       (``tests/mutants/mute_reset.sh``)
+     - Tests
+   * - new scan hops without hold buffers
+     - only two cfg hops of release 2.0 carry hold buffers; the
+       synchronizer stages and IRQ_ENABLE bit 11 entered plain hops on
+       their neighbours' leaves (hold +29.1 ps at FF at worst), with a
+       spare buffer or inverter pair named in reserve for each
+     - Release 2.1 metal-only change
+   * - lock-loss latency in silicon
+     - the bench and gate-level simulation see the bit and cfg_irq at the
+       third cfg_clk edge; the fourth edge that a metastable first stage
+       can take is stated but not simulated, and a lost cfg reset of the
+       new synchronizer would be seen by no run
+     - Tests
+   * - twelve bench runs
+     - the sign-off takes twelve runs at most, so the pacing checks run
+       inside the steering run to make room for lock_loss
+     - Tests
+   * - register files in the GDS
+     - the merge leaves the register files as empty cells, as in every
+       release, because their LEF views are found relative to the DEF's
+       folder; the mask comparison judges merged geometry and lists, but
+       does not judge, layers from V1 up
+     - Release 2.1 metal-only change
    * - view check margin
      - the timing views are compared with the block without driving cells,
        as they were written; with a driver on both, one AXI input differed

@@ -201,6 +201,16 @@ sign-off ran, without taps.
      - 0
      - 13,336
      - Release 2.0 layout
+   * - release 2.1: metal-only change on release 2.0's spare cells (19
+       spares, 54 nets rerouted)
+     - GDS
+     - 6.6
+     - 0
+     - 6.6
+     - incremental, on the 50 changed nets
+     - 0
+     - 13,336
+     - Release 2.1 metal-only change
 
 Function runs of the sign-off command, on the RTL:
 
@@ -241,6 +251,11 @@ Function runs of the sign-off command, on the RTL:
      - 12 of 12 pass; 28 of 30 caught (survivors 21 and 28), 20 of 20 in
        control; 99.2% of lines, 98.2% of branches
      - Release 2.0 layout
+   * - release 2.1 RTL, bench with lock_loss (pacing carried inside
+       steering)
+     - 12 of 12 pass; 29 of 30 caught (survivor 28), 20 of 20 in control;
+       99.2% of lines, 98.2% of branches; gate-level 24 of 24
+     - Tests (tests/README.rst)
 
 Whole sign-off on the routed layout:
 
@@ -298,6 +313,14 @@ Whole sign-off on the routed layout:
    * - whole sign-off of release 2.0's run c, recorded
      - SIGNOFF PASS, 29 passed; power 50.79 mW recorded
      - Release 2.0 layout
+   * - release 2.1 layout, logic group alone, then timing, layout and decks
+     - SIGNOFF PARTIAL, 6 and 16 passed, none failed; frozen base layers
+       kept, 54 nets rerouted
+     - Release 2.1 metal-only change
+   * - whole sign-off of the release 2.1 layout, recorded
+     - SIGNOFF PASS, 30 passed (the lock among them); synthesis 53,969
+       cells, excepted endpoints 988, power 50.791 mW recorded
+     - Release 2.1 metal-only change
    * - release run of release 2.0, ``make signoff SIGNOFF_FLAGS=--release``
        from a clean checkout of 8e00ddc beside the lock
      - SIGNOFF PASS, 30 passed under the release bars (the lock among them),

@@ -105,12 +105,18 @@ new via's M1 enclosure lies inside a cell pin.
 Results
 -------
 
-Sign-off's logic group on the ECO layout passed: equivalence of the whole
-patched netlist with the resynthesized RTL (scan held off), the RTL check,
-crossings with the new synchronizer entry, and the frozen table (base
+Sign-off's logic group on the ECO layout passed first: equivalence of the
+whole patched netlist with the resynthesized RTL (scan held off), the RTL
+check, crossings with the new synchronizer entry, and the frozen table (base
 layers, pins, pin order and outline against release 2.0's final DEF, with
 cells added, removed, resized and moved all 0). Its timing, layout and deck
-groups passed as well (``--only timing,layout,decks``).
+groups passed next (``--only timing,layout,decks``), and the whole sign-off
+with ``--record`` then ended in SIGNOFF PASS with 30 checks, the lock among
+them. It renewed ``runs/signoff.csv``: against release 2.0's record, the
+synthesized cells rose from 53,929 to 53,969, the excepted endpoints from 986
+to 988 (the new synchronizer's crossing), the timed endpoints from 141,441 to
+141,471 and the wire length from 487,066 to 487,469 um; power stayed at
+50.79 mW and setup and hold at +6.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +152,25 @@ groups passed as well (``--only timing,layout,decks``).
      - 667
      - 672
 
-``make scan_shift`` shifted all 16 chains of the patched netlist, the cfg
-chain with 672 flip-flops and 1,712 bits compared. The views read back
-within 1.6 ps (``make check_views``), and the LEF view's pins equal release
-1.0's (290 pins and 351 port shapes).
+The own checks on the ECO layout all passed. ``make scan_shift`` shifted
+all 16 chains of the patched netlist, the cfg chain with 672 flip-flops and
+1,712 bits compared. The clock tree check took the five flip-flops as
+cfg_clk sinks on leaf nets (cfg_clk 136.4 to 140.0 ps at SS against 136.4 to
+139.2, the new sinks at 138.5 to 139.8 ps); link, pix and scan_clk kept
+release 2.0's figures (scan_clk insertion 342.0 ps at SS), and the lane-lock
+registers their window. The hold share stayed at 4.88% (8,260 cells, no
+spare used as a hold cell) with typical hold +16.1 ps in shift and capture
+and +16.9 ps in func, SLVT at 3.25%, and the floorplan and scan check found
+each used spare flip-flop on cfg chain 12 and every other spare tied. The
+views read back within 1.6 ps (``make check_views``), and the LEF view's
+pins equal release 1.0's (290 pins and 351 port shapes).
+
+Not done
+--------
+
+- No cfg hop with hold buffers lies beside groups 39, 49 and 50, so three
+  flip-flops entered plain hops. Their hold is +29.1 ps at FF at worst, and
+  the reserve buffers were not needed.
+- The router moved 4 neighbouring nets that the change did not touch.
+- The GDS keeps the register files as empty cells, as release 2.0's does,
+  and the mask comparison judges merged geometry.
