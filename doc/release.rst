@@ -41,9 +41,23 @@ holds 672 registers (``doc/scan_chains.rst``).
      - every front-end layer, V0 and M1 (whose shapes differ in form only,
        with the same geometry), V7, M8, V8 and M9
 
-54 nets carry new wires: 19 new, 31 whose pins changed and 4 neighbours that
-the router moved, none of them a clock trunk. Timing, power and the other
-figures of release 2.0 hold (README, target table).
+Release 2.1 is commit 1c0b0d8. 54 nets carry new wires: 19 new, 31 whose
+pins changed and 4 neighbours that the router moved, none of them a clock
+trunk. Timing, power and the other figures of release 2.0 hold (README,
+target table).
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of 1c0b0d8 with the lock beside it, rebuilt releases 1.0 and 2.0
+from their commits to their released digests, ran the metal-only change and
+ended in ``SIGNOFF PASS`` with 31 checks passed under the release bars, all
+16 items of the record within their bars, and every own check passed, the
+mask comparison among them (exit status 0, 48 minutes; record Sign-off from a
+clean checkout, Release 2.1).
+
+Release 2.0 stays buildable from its commit: ``make release20`` in this
+checkout rebuilds it in ``build/release20`` and checks its final DEF against
+the released digest, and ``make signoff`` in a clean checkout of c576678
+signs it off. Releases 1.1 and 1.0 build from theirs as below.
 
 Release 2.0
 -----------

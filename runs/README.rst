@@ -332,3 +332,9 @@ Whole sign-off on the routed layout:
        own checks pass, the clock tree check with 4 ps at the late edge;
        exit status 0 in 38 minutes
      - Sign-off from a clean checkout
+   * - release run of release 2.1, ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout of 1c0b0d8 beside the lock
+     - SIGNOFF PASS, 31 passed under the release bars (the lock and the
+       rebuilt crossing entry among them), record 16 of 16; own checks
+       pass, the mask comparison among them; exit status 0 in 48 minutes
+     - Sign-off from a clean checkout

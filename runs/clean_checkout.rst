@@ -261,3 +261,41 @@ second run's clock tree check ended with ``4.0 ps from its late edge``.
 Release 2.0 is the second run's commit, c576678. The verdict lines of all
 its checks are in ``runs/signoff_release.txt``. Not run: a build on another
 machine.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout with a metal-only change on its spare
+cells (record Release 2.1 metal-only change). A whole sign-off with
+``--record`` in the project's own build folder ended in ``SIGNOFF PASS``
+with 30 checks passed (the record not compared) and renewed
+``runs/signoff.csv``.
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of 1c0b0d8 beside the lock folder, with an empty build folder and an
+empty ``HOME``. It synthesized the RTL, rebuilt release 1.0 from e814921 and
+release 2.0 from c576678, whose final DEFs matched their released digests,
+ran the metal-only change on release 2.0's database, wrote the GDS and the
+views, ran the whole sign-off under the release bars and then the own
+checks. It took 48 minutes at eight threads and exited with status 0::
+
+    build/release10/build/flow/final.def: OK
+    build/release20/build/flow/final.def: OK
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 141 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc: 31 passed; not applicable: antenna, levels, faults
+    check_lef_pins: 290 pins and 351 port shapes equal in build/views/weywot_ftc.lef and build/release10/build/views/weywot_ftc.lef
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+    check_masks: PASS, 12 layers differing, 0 misses, in 10 s
+
+The run counts 31 checks where release 2.0's counted 30, because the
+configuration now lists a rebuilt file, the crossing entry that the
+metal-only stage writes. The lock holds the limits file alone, so the lock
+check has two items where release 2.0's had three. The run's final DEF is
+byte for byte that of the project's build (MD5
+6d894654b83566d19ed86357a115b0cb), and every figure equals the record.
+Release 2.1 is that commit, 1c0b0d8. The verdict lines of all its checks
+are in ``runs/signoff_release.txt``. Not run: a build on another machine.
