@@ -4,9 +4,14 @@ module cb_buffer (
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [63:0] wr_data,
+  input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [63:0] rd_data
 );
+
+  // Flip-flop implementation. Every row is read through the two multiplexer
+  // levels on every cycle, so the read enable, which the register-file
+  // implementation needs, is not used here.
 
   // addresses are {bank, row} with row 0 to 14
   localparam int BANKS = 16;

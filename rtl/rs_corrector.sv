@@ -333,12 +333,21 @@ module rs_corrector #(
 
   logic [63:0] buffer_data;
 
+  // An enabled read never addresses the row written in the same cycle: when a
+  // block's read begins, the writer is 5 rows behind the reader (modulo 240),
+  // and a writer that rewinds after a dropped block lands only on the row of
+  // a reader that has drained and is no longer enabled. The register-file
+  // implementation of the buffer relies on this.
+  buffer_collision: assert property (@(posedge clk) disable iff (!rst_n)
+    reading && buffer_write |-> read_row != buffer_row);
+
   cb_buffer u_cbuf (
     .clk    (clk),
     .scan_en(scan_en),
     .wr_en  (buffer_write),
     .wr_addr(buffer_row),
     .wr_data(group_data),
+    .rd_en  (reading),
     .rd_addr(read_row),
     .rd_data(buffer_data)
   );

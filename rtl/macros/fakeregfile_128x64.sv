@@ -24,4 +24,42 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Collision check. A read that the macro takes at the same instant as a
+  // write to the same row returns undefined data, so it fails the run. The
+  // check starts once both ports have been seen idle, which the users'
+  // resets give; before that the pins carry whatever state a run starts in.
+  logic       armed = 1'b0;
+  logic       write_seen = 1'b0;
+  logic       read_seen = 1'b0;
+  time        write_time;
+  time        read_time;
+  logic [6:0] write_row;
+  logic [6:0] read_row;
+
+  always @(wen_in or ren_in) begin
+    if (!wen_in && !ren_in) begin
+      armed = 1'b1;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      write_seen = 1'b1;
+      write_time = $time;
+      write_row = waddr_in;
+      collision_on_write: assert (!(armed && read_seen && read_time == $time && read_row == waddr_in))
+        else $error("fakeregfile_128x64 %m: row %0d written and read at the same edge", waddr_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      read_seen = 1'b1;
+      read_time = $time;
+      read_row = raddr_in;
+      collision_on_read: assert (!(armed && write_seen && write_time == $time && write_row == raddr_in))
+        else $error("fakeregfile_128x64 %m: row %0d read and written at the same edge", raddr_in);
+    end
+  end
+
 endmodule
