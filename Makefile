@@ -5,16 +5,41 @@ export FLOW_HOME
 
 include tools/tools.mk
 
+# Two levels share this file: weywot_ftc, the released block, and
+# weywot_ftc_rf, the derivative whose block buffer stands in two register
+# files (make LEVEL=weywot_ftc_rf ..., or the *_rf targets below). Each
+# level has its own design file, which lists its RTL, its flow settings,
+# its sign-off configuration and its own build folder. Both have the top
+# module weywot_ftc.
+LEVEL ?= weywot_ftc
+ifeq ($(LEVEL),weywot_ftc)
+BUILD = build
+DESIGN_JSON = design.json
+FLOW_SETTINGS ?= flow/settings.tcl
+FINAL_STAGE = 13_pll_eco
+SIGNOFF_CONFIG = signoff/weywot_ftc.toml
+LEVEL_SUFFIX =
+else ifeq ($(LEVEL),weywot_ftc_rf)
+BUILD = build/weywot_ftc_rf
+DESIGN_JSON = designs/weywot_ftc_rf.json
+FLOW_SETTINGS ?= flow/settings_rf.tcl
+FINAL_STAGE = 12_finish
+SIGNOFF_CONFIG = signoff/weywot_ftc_rf.toml
+LEVEL_SUFFIX = _rf
+else
+$(error LEVEL is weywot_ftc or weywot_ftc_rf, not $(LEVEL))
+endif
+
 DESIGN_TOP = weywot_ftc
 DESIGN_MACROS = fakeregfile_128x64 fakeregfile_64x64
-DESIGN_RTL ?= $(wildcard rtl/lib/*.sv) $(filter-out rtl/$(DESIGN_TOP).sv,$(wildcard rtl/*.sv)) rtl/$(DESIGN_TOP).sv
+DESIGN_RTL ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
 export DESIGN_TOP DESIGN_MACROS DESIGN_RTL
 
 # Stages follow the content of their sources, not their dates, because a
 # new checkout dates every file anew. Each source has a digest under
-# build/digest, rewritten only when the file's content changes, and the
+# $(BUILD)/digest, rewritten only when the file's content changes, and the
 # stages depend on the digests.
-DIGEST_DIR = build/digest
+DIGEST_DIR = $(BUILD)/digest
 digest = $(addprefix $(DIGEST_DIR)/,$(addsuffix .md5,$(1)))
 source_of = $(patsubst $(DIGEST_DIR)/%.md5,%,$(1))
 
@@ -25,20 +50,19 @@ $(DIGEST_DIR)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
-SYNTH_DIR ?= build/synth
-FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC = constraints/func.sdc
 export SYNTH_SDC
 
-FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_SDC = constraints/func.sdc
 FLOW_RESULTS = $(FLOW_DIR)
 FLOW_NETLIST = $(NETLIST)
 export FLOW_SETTINGS FLOW_SDC FLOW_RESULTS FLOW_NETLIST
 
 # the register files' abstracts, from the kit's
-MACRO_LEF_DIR = build/macros
+MACRO_LEF_DIR = $(BUILD)/macros
 MACRO_LEFS = $(addprefix $(MACRO_LEF_DIR)/,$(addsuffix .lef,$(DESIGN_MACROS)))
 export MACRO_LEF_DIR
 
@@ -56,23 +80,22 @@ STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
 # whose own files set them.
 RELEASE10_COMMIT = e814921a0493b00ef541f415d3c05a6bd7095f3f
 RELEASE10_DEF_MD5 = 4dd13c369015cf978eab24daf5252360
-RELEASE10_DIR = build/release10
+RELEASE10_DIR = $(BUILD)/release10
 RELEASE10_FLOW = $(RELEASE10_DIR)/build/flow
 RELEASE10_VIEWS = $(RELEASE10_DIR)/build/views
 RELEASE10_ENV = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(addprefix -u ,$(RELEASE10_EXPORTS))
 RELEASE10_EXPORTS = FLOW_HOME DESIGN_TOP DESIGN_MACROS DESIGN_RTL SYNTH_SDC FLOW_SETTINGS FLOW_SDC FLOW_RESULTS FLOW_NETLIST \
 	MACRO_LEF_DIR SYNTH_THREADS SYNTH_EFFORT SYNTH_VTS EQUIV_THREADS EQUIV_WALL EQUIV_RESET_CYCLES FINAL_STAGE \
-	VIEWS_DIR VIEWS_WORK VIEW_THREADS SPARES_USED
+	VIEWS_DIR VIEWS_WORK VIEW_THREADS SPARES_USED VIEW_NAME
 
 # Release 2.1 is release 2.0's routed and filled database with a metal-only
 # change on its spare cells. The start is rebuilt from release 2.0's own
 # commit in the same way, and must give its final DEF byte for byte.
 RELEASE20_COMMIT = c5766785fd1c3b8517f908a61d422646bfeca6d1
 RELEASE20_DEF_MD5 = 012536d871fa6a111e5017aea5f08f5e
-RELEASE20_DIR = build/release20
+RELEASE20_DIR = $(BUILD)/release20
 RELEASE20_FLOW = $(RELEASE20_DIR)/build/flow
 
-FINAL_STAGE = 13_pll_eco
 export FINAL_STAGE
 
 # the spares that the metal-only change of the final stage uses, against
@@ -99,7 +122,7 @@ $(NETLIST): $(call digest,$(DESIGN_RTL) tools/synth.tcl $(wildcard constraints/*
 
 # cells and area by unit, kept in runs/
 synth_units: $(NETLIST)
-	cp $(SYNTH_DIR)/units.txt runs/synth_units.txt
+	cp $(SYNTH_DIR)/units.txt runs/synth_units$(LEVEL_SUFFIX).txt
 
 # physical flow, one database a stage
 $(FLOW_DIR)/1_floorplan.odb: $(call digest,flow/floorplan.tcl) $(NETLIST) $(FLOW_COMMON)
@@ -145,7 +168,7 @@ check_floorplan: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/6_repair.odb scripts/check_f
 
 # the same check on a copy of the final DEF with one scan flop made plain
 # again and left off its chain, where it must fail once
-FLOORPLAN_FAULT_DIR = build/floorplan_fault
+FLOORPLAN_FAULT_DIR = $(BUILD)/floorplan_fault
 
 check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts/spare_list.tcl tests/floorplan/plain_flop.tcl
 	mkdir -p $(FLOORPLAN_FAULT_DIR)
@@ -161,7 +184,7 @@ check_floorplan_fault: $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts
 # the same check on a copy of the final DEF where one free spare flop is
 # clocked by a functional clock net, off the chains, no longer a tied spare
 # and not in the spare list: both faults must show, and nothing else
-SPARE_FAULT_DIR = build/floorplan_spare_fault
+SPARE_FAULT_DIR = $(BUILD)/floorplan_spare_fault
 
 .PHONY: check_floorplan_spare_fault
 
@@ -217,7 +240,7 @@ check_floorplan_final: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def $(SPARE
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_placed.log; exit 1; }
 	grep -h -E '^(ok|MISS|check_)' $(FLOW_DIR)/check_final_start.log $(FLOW_DIR)/check_final_placed.log
 
-# placed DEF for signoff run signoff/weywot_ftc.toml --early build/flow/early.def
+# placed DEF for signoff run signoff/weywot_ftc.toml --early $(BUILD)/flow/early.def
 early_def: $(FLOW_DIR)/early.def
 
 $(FLOW_DIR)/early.def: $(FLOW_DIR)/6_repair.odb
@@ -227,7 +250,7 @@ $(FLOW_DIR)/early.def: $(FLOW_DIR)/6_repair.odb
 ci_flow: timing check_floorplan equiv early_def
 
 # clock tree, hold, routing and the final layout
-$(FLOW_DIR)/7_cts.odb: $(call digest,flow/cts.tcl) $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
+$(FLOW_DIR)/7_cts.odb: $(call digest,flow/cts.tcl flow/macro_gate_check.tcl) $(FLOW_DIR)/6_repair.odb $(FLOW_COMMON)
 	$(call pnr_run,flow/cts.tcl,$(basename $@).log)
 
 cts: $(FLOW_DIR)/7_cts.odb
@@ -315,10 +338,8 @@ gds: $(FLOW_DIR)/final.gds
 
 # sign-off of the layout, timing and decks
 SIGNOFF = signoff
-SIGNOFF_CONFIG = signoff/weywot_ftc.toml
-
 signoff_layout: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only timing,layout,decks --out build/signoff_layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only timing,layout,decks --out $(BUILD)/signoff_layout
 
 # the grid's drop estimate and the feed points for sign-off's power.sources
 DROP_STAGE ?= $(FINAL_STAGE)

@@ -3,12 +3,12 @@
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES = $(DESIGN_RTL)
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff eco_changes eco_changes_fault layout_picture check_clock_tree_fault check_clock_gate_fault spare_table margins
+.PHONY: reset_x scan_shift bench_check mutants ci signoff eco_changes eco_changes_fault layout_picture check_clock_tree_fault check_clock_gate_fault check_macro_gate_fault spare_table margins
 
 # no control output unknown after reset, from X
-RESET_X_DIR = build/reset_x
+RESET_X_DIR = $(BUILD)/reset_x
 
 reset_x: tests/reset_x/weywot_ftc_reset_x_tb.sv $(RTL_FILES)
 	mkdir -p $(RESET_X_DIR)
@@ -20,7 +20,7 @@ reset_x: tests/reset_x/weywot_ftc_reset_x_tb.sv $(RTL_FILES)
 # scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
 SCAN_CHAINS ?= $(FLOW_DIR)/pll_eco_scan_chains.txt
-SCAN_DIR ?= build/scan_shift
+SCAN_DIR ?= $(BUILD)/scan_shift
 
 scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cells.tcl
 	mkdir -p $(SCAN_DIR)
@@ -31,14 +31,13 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tes
 		[ $$status -eq 0 ] && grep -q '^scan_shift: [0-9]* passed, 0 failed$$' $(SCAN_DIR)/run.log
 
 # the sign-off command's function checks, each group in its own folder
-SIGNOFF_CONFIG = signoff/weywot_ftc.toml
 SIGNOFF_FLAGS ?=
 
 bench_check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff_mutants
 
 early: $(FLOW_DIR)/early.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/early.def
@@ -52,13 +51,13 @@ ci: bench_check ci_flow reset_x early
 # applies the release bars to the whole run
 signoff: synth release10 release20 gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x check_masks || status=1; \
 	exit $$status
 
 # pictures of the routed layout for the README and the records: the
 # placement coloured by clock domain, the routing and the link_clk tree
-PICTURE_DIR = build/picture
+PICTURE_DIR = $(BUILD)/picture
 PICTURE_WIDTH = 760
 PICTURE_COLOURS = 32
 PICTURE_TIMEOUT = 900
@@ -79,7 +78,7 @@ layout_picture: $(FLOW_DIR)/final.def $(FLOW_DIR)/spares_used.tsv $(FLOW_COMMON)
 
 # the clock tree check on a copy with two clock buffers of a lane-lock register
 # made slower, where it must fail
-CLOCK_FAULT_DIR = build/clock_tree_fault
+CLOCK_FAULT_DIR = $(BUILD)/clock_tree_fault
 
 check_clock_tree_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl tests/clock_tree/slow_buffers.tcl
 	mkdir -p $(CLOCK_FAULT_DIR)
@@ -98,7 +97,7 @@ check_clock_tree_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl te
 # other arrivals by a few tenths of a picosecond. The leaf buffer that then
 # drives the macro pin may also push scan_clk's insertion or a skew over its
 # bar, which the fault may add beside the gate's miss.
-CLOCK_GATE_FAULT_DIR = build/clock_gate_fault
+CLOCK_GATE_FAULT_DIR = $(BUILD)/clock_gate_fault
 CLOCK_GATE_FAULT_PIN = u_pq.u_ram.u_macro/wclk
 CLOCK_GATE_FAULT_GATE = u_pq.u_ram.u_wclk_gate.u_icg
 
@@ -119,24 +118,38 @@ check_clock_gate_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl te
 	grep -q '^> MISS $(CLOCK_GATE_FAULT_PIN) is not driven through its own gate $(CLOCK_GATE_FAULT_GATE): on ' $(CLOCK_GATE_FAULT_DIR)/added.txt
 	! grep -v -E '^> MISS ($(CLOCK_GATE_FAULT_PIN) is not driven through its own gate|scan_clk insertion delay|[a-z]+_clk skew)' $(CLOCK_GATE_FAULT_DIR)/added.txt
 
+# the clock tree stage's gate check on its database, where it must pass, and
+# on a copy where the first register-file gate on link_clk hangs on the
+# nearest pix_clk leaf, where it must stop on that gate alone
+MACRO_GATE_FAULT_DIR = $(BUILD)/macro_gate_fault
+
+check_macro_gate_fault: $(FLOW_DIR)/7_cts.odb flow/macro_gate_check.tcl tests/clock_tree/gate_on_pix.tcl
+	mkdir -p $(MACRO_GATE_FAULT_DIR)
+	FAULT_SOURCE=$(FLOW_DIR) FLOW_RESULTS=$(MACRO_GATE_FAULT_DIR) \
+		$(PNR) $(PNR_FLAGS) tests/clock_tree/gate_on_pix.tcl > $(MACRO_GATE_FAULT_DIR)/check.log 2>&1 \
+		|| { tail -5 $(MACRO_GATE_FAULT_DIR)/check.log; exit 1; }
+	grep -E '^(moved|macro clock gate|check_macro_gates)' $(MACRO_GATE_FAULT_DIR)/check.log
+	[ $$(grep -c ' would hang on another tree: expected u_link_clk_mux.u_mux, found u_pix_clk_mux.u_mux$$' $(MACRO_GATE_FAULT_DIR)/check.log) -eq 1 ]
+	grep -q '^check_macro_gates stopped on .* alone$$' $(MACRO_GATE_FAULT_DIR)/check.log
+
 # the spare cells of the final layout by name, cell, place and use
 spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl scripts/spare_list.tcl
-	mkdir -p build
-	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def SPARE_TABLE=build/spare_cells.rst \
+	mkdir -p $(BUILD)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def SPARE_TABLE=$(BUILD)/spare_cells.rst \
 		SPARE_DEF_MD5=$$(md5sum < $(FLOW_DIR)/final.def | cut -c1-32) SPARE_LIST_MD5=$$(md5sum 2>/dev/null < $(SPARES_USED) | cut -c1-32) \
 		$(OPENROAD) -exit scripts/spare_table.tcl \
-		> build/spare_table.log 2>&1 || { grep -E '^(MISS|spare_table:)' build/spare_table.log || tail -5 build/spare_table.log; exit 1; }
-	mv build/spare_cells.rst doc/spare_cells.rst
-	grep '^spare_table:' build/spare_table.log
+		> $(BUILD)/spare_table.log 2>&1 || { grep -E '^(MISS|spare_table:)' $(BUILD)/spare_table.log || tail -5 $(BUILD)/spare_table.log; exit 1; }
+	mv $(BUILD)/spare_cells.rst doc/spare_cells.rst
+	grep '^spare_table:' $(BUILD)/spare_table.log
 
 # Release 2.1 is a metal-only change on release 2.0's layout, so the two GDS
 # files may differ only on V1 and the layers above it. Release 2.0's GDS is
 # the one of its own rebuild.
-RELEASE20_DIR ?= build/release20
+RELEASE20_DIR ?= $(BUILD)/release20
 RELEASE20_FLOW ?= $(RELEASE20_DIR)/build/flow
 MASKS_REFERENCE ?= $(RELEASE20_FLOW)/final.gds
 MASKS_REVISED ?= $(FLOW_DIR)/final.gds
-MASKS_DIR ?= build/masks
+MASKS_DIR ?= $(BUILD)/masks
 MASKS_TIMEOUT = 900
 
 # $(1): reference GDS, $(2): revised GDS, $(3): report
@@ -151,7 +164,7 @@ check_masks: $(MASKS_REFERENCE) $(MASKS_REVISED) scripts/mask_compare.py
 # the comparison on a copy of the reference with one standard cell moved east
 # by a placement site, where it must fail on the front-end layers, and on a
 # missing and a cut-off input
-MASKS_FAULT_DIR = build/masks_fault
+MASKS_FAULT_DIR = $(BUILD)/masks_fault
 MASKS_FAULT_STEP = $(shell sed -n 's/^set site_width //p' $(FLOW_SETTINGS))
 
 check_masks_fault: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/move_cell.py
@@ -177,7 +190,7 @@ check_masks_fault: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/move_c
 
 # the comparison of the reference with itself, which must list no layer, and
 # with a copy that holds one more M3 wire, which must list M3 alone and pass
-MASKS_METAL_DIR = build/masks_metal
+MASKS_METAL_DIR = $(BUILD)/masks_metal
 MASKS_METAL_BOX = 100,70,100.018,70.5
 
 check_masks_metal: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/add_shape.py
@@ -197,18 +210,18 @@ check_masks_metal: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/add_sh
 	grep -q '^check_masks: PASS, 1 layer differing, ' $(MASKS_METAL_DIR)/m3.log
 
 # worst endpoints of the whole sign-off, kept in runs/
-MARGINS_RUN ?= build/signoff_full
+MARGINS_RUN ?= $(BUILD)/signoff_full
 MARGINS_NAME ?= $(MARGINS_RUN)
 
 margins:
-	python3 scripts/worst_endpoints.py $(MARGINS_RUN) --name "$(MARGINS_NAME)" > build/margins.txt
-	mv build/margins.txt runs/margins.txt
+	python3 scripts/worst_endpoints.py $(MARGINS_RUN) --name "$(MARGINS_NAME)" > $(BUILD)/margins.txt
+	mv $(BUILD)/margins.txt runs/margins.txt
 
 # the mute run on two faulty copies of the RTL, where it must fail: mute taken in mid line, and
 # STATUS bit 9 from the delivered mute_en
-MUTE_FAULT_DIR = build/mute_fault
+MUTE_FAULT_DIR = $(BUILD)/mute_fault
 MUTE_FAULTS = mute_midline mute_status
-BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 
 .PHONY: mute_fault
 
@@ -226,7 +239,7 @@ mute_fault:
 
 # the lock_loss run on a copy of the RTL whose pix clock multiplexer is held on pix_clk, where it
 # must fail in its capture-mode part and nowhere else
-PIX_MUX_FAULT_DIR = build/pix_clock_mux_fault
+PIX_MUX_FAULT_DIR = $(BUILD)/pix_clock_mux_fault
 PIX_MUX_PATCH ?= tests/mutants/pix_clock_mux.patch
 
 .PHONY: pix_clock_mux_fault
@@ -255,16 +268,16 @@ POWER_R20_NAME ?= $(POWER_R20)
 
 power_table: scripts/power_table.py
 	@test -n "$(POWER_R11)" -a -n "$(POWER_R20)" || { echo "power_table: give POWER_R11=folder and POWER_R20=folder"; exit 1; }
-	mkdir -p build
-	python3 scripts/power_table.py $(POWER_R11) $(POWER_R20) --names "$(POWER_R11_NAME)" "$(POWER_R20_NAME)" > build/power_table.rst
-	mv build/power_table.rst runs/power_table.rst
+	mkdir -p $(BUILD)
+	python3 scripts/power_table.py $(POWER_R11) $(POWER_R20) --names "$(POWER_R11_NAME)" "$(POWER_R20_NAME)" > $(BUILD)/power_table.rst
+	mv $(BUILD)/power_table.rst runs/power_table.rst
 
 # The readers of the spare list on a copy of the final layout where one
 # spare flop joins a cfg_clk chain behind a spare hold buffer and takes its D
 # from a spare gate. Each must pass on the list of that change and fail on
 # lists that leave the flop out, name a spare the layout lacks, or call a
 # tied spare used.
-SPARE_ECO_DIR = build/spare_eco
+SPARE_ECO_DIR = $(BUILD)/spare_eco
 SPARE_ECO_GROUP = 49
 SPARE_ECO_FLOP = spare_$(SPARE_ECO_GROUP)_flop
 SPARE_READERS = floorplan scan_table spare_table hold clock_tree
@@ -314,7 +327,7 @@ $(SPARE_ECO_DIR)/reader_%.ok: $(SPARE_ECO_DIR)/spare_eco.odb scripts/spare_list.
 # the clock tree check on copies of the test change whose spare flop hangs on
 # a link_clk leaf net, or on the cfg_clk net above a leaf buffer, where it
 # must fail on that flop
-SPARE_CLOCK_FAULT_DIR = build/spare_clock_fault
+SPARE_CLOCK_FAULT_DIR = $(BUILD)/spare_clock_fault
 
 .PHONY: check_spare_clock_fault
 
@@ -340,7 +353,7 @@ eco_changes: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def scripts/def_chang
 
 # the comparison on a copy of the final DEF with one filler moved by a site,
 # where it must fail
-ECO_CHANGES_FAULT_DIR = build/eco_changes_fault
+ECO_CHANGES_FAULT_DIR = $(BUILD)/eco_changes_fault
 
 eco_changes_fault: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def scripts/def_changes.py
 	mkdir -p $(ECO_CHANGES_FAULT_DIR)

@@ -1,7 +1,7 @@
 # hand-off views of the routed block
 
-VIEWS_DIR = build/views
-VIEWS_WORK = build/views_work
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(BUILD)/views_work
 VIEW_THREADS ?= 4
 VIEW_CORNERS = ss tt ff
 export VIEWS_DIR VIEWS_WORK VIEW_THREADS
@@ -67,7 +67,7 @@ check_views: scripts/check_view_ports.tcl $(VIEW_CHECKS)
 
 # the port comparison on a copy whose FF view gives frl_lane_lock[0] 10 ps
 # more setup slack, where it must fail
-VIEWS_FAULT = build/views_fault
+VIEWS_FAULT = $(BUILD)/views_fault
 
 .PHONY: check_views_fault
 
@@ -87,10 +87,10 @@ SCAN_DEF ?= $(FLOW_DIR)/final.def
 TABLE_THREADS = 4
 
 scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl scripts/spare_list.tcl
-	mkdir -p build
+	mkdir -p $(BUILD)
 	SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=doc/scan_chains.rst $(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl \
-		> build/scan_table.log 2>&1 || { grep -E '^(MISS|scan_table:)' build/scan_table.log || tail -5 build/scan_table.log; exit 1; }
-	grep '^scan_table:' build/scan_table.log
+		> $(BUILD)/scan_table.log 2>&1 || { grep -E '^(MISS|scan_table:)' $(BUILD)/scan_table.log || tail -5 $(BUILD)/scan_table.log; exit 1; }
+	grep '^scan_table:' $(BUILD)/scan_table.log
 
 # the pin table for integration, from the block LEF view
 PIN_LEF ?= $(VIEW_BASE).lef
@@ -109,7 +109,7 @@ check_lef_pins: $(LEF_PINS_BLOCK) $(RELEASE10_FLOW)/final.def scripts/compare_le
 
 # the comparison on a copy with frl_lane_lock[0] moved one M4 track north,
 # where it must fail
-LEF_PINS_FAULT = build/lef_pins_fault
+LEF_PINS_FAULT = $(BUILD)/lef_pins_fault
 
 check_lef_pins_fault: scripts/compare_lef_pins.py tests/lef_pins/move_pin.py
 	rm -rf $(LEF_PINS_FAULT)

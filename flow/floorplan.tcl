@@ -91,45 +91,69 @@ proc snap_up {value step origin} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set line_buffer {}
-set packet_queue {}
-foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        fakeregfile_128x64 { lappend line_buffer [$inst getName] }
-        fakeregfile_64x64 { lappend packet_queue [$inst getName] }
-    }
-}
-set line_buffer [lsort -dictionary $line_buffer]
-if {[llength $line_buffer] != 8 || [llength $packet_queue] != 1} {
-    error "expected eight line-buffer macros and one packet-queue macro"
+
+# Without -exact the macro lands with its pins on their tracks, which the
+# router needs. Returns the lower-left corner where it landed.
+proc put_macro {name west south} {
+    global block dbu macro_x_period macro_x_phase core_west core_south row_height macro_orientation
+    set x [expr {[snap_up [expr {$west - $macro_x_phase}] $macro_x_period $core_west] + $macro_x_phase}]
+    set y [snap_up $south $row_height $core_south]
+    place_macro -macro_name $name -location [list $x $y] -orientation $macro_orientation
+    lassign [[$block findInst $name] getLocation] x y
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
-# westmost column: packet queue at the north end, then two line-buffer banks
-set columns [list [concat $packet_queue [lrange $line_buffer 0 1]] \
-    [lrange $line_buffer 2 4] [lrange $line_buffer 5 7]]
-set column_west [expr {$core_west + $link_region_width}]
-foreach column $columns {
-    set macro_west [expr {$column_west + $macro_channel}]
-    set height [expr {$macro_gap * ([llength $column] - 1)}]
-    foreach name $column {
-        set master [[$block findInst $name] getMaster]
-        set height [expr {$height + [$master getHeight] / double($dbu)}]
+if {[info exists macro_places]} {
+    # places given by the settings, as instance, west edge and south edge
+    set placed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set name [$inst getName]
+        set key [string map {\\ {}} $name]
+        if {![dict exists $macro_places $key]} {
+            error "macro $key has no place in the settings"
+        }
+        put_macro $name {*}[dict get $macro_places $key]
+        incr placed
     }
-    set top [expr {$core_south + ($core_height + $height) / 2}]
-    foreach name $column {
-        set master [[$block findInst $name] getMaster]
-        set bottom [expr {$top - [$master getHeight] / double($dbu)}]
-        set x [expr {[snap_up [expr {$macro_west - $macro_x_phase}] $macro_x_period $core_west] + $macro_x_phase}]
-        set y [snap_up $bottom $row_height $core_south]
-        # Without -exact the macro lands with its pins on their tracks, which the router needs.
-        place_macro -macro_name $name -location [list $x $y] -orientation $macro_orientation
-        lassign [[$block findInst $name] getLocation] x y
-        set x [expr {double($x) / $dbu}]
-        set y [expr {double($y) / $dbu}]
-        set top [expr {$y - $macro_gap}]
-        set width [expr {[$master getWidth] / double($dbu)}]
+    if {$placed != [dict size $macro_places]} {
+        error "$placed macros placed, the settings place [dict size $macro_places]"
     }
-    set column_west [expr {$x + $width}]
+} else {
+    set line_buffer {}
+    set packet_queue {}
+    foreach inst [$block getInsts] {
+        switch [[$inst getMaster] getName] {
+            fakeregfile_128x64 { lappend line_buffer [$inst getName] }
+            fakeregfile_64x64 { lappend packet_queue [$inst getName] }
+        }
+    }
+    set line_buffer [lsort -dictionary $line_buffer]
+    if {[llength $line_buffer] != 8 || [llength $packet_queue] != 1} {
+        error "expected eight line-buffer macros and one packet-queue macro"
+    }
+
+    # westmost column: packet queue at the north end, then two line-buffer banks
+    set columns [list [concat $packet_queue [lrange $line_buffer 0 1]] \
+        [lrange $line_buffer 2 4] [lrange $line_buffer 5 7]]
+    set column_west [expr {$core_west + $link_region_width}]
+    foreach column $columns {
+        set macro_west [expr {$column_west + $macro_channel}]
+        set height [expr {$macro_gap * ([llength $column] - 1)}]
+        foreach name $column {
+            set master [[$block findInst $name] getMaster]
+            set height [expr {$height + [$master getHeight] / double($dbu)}]
+        }
+        set top [expr {$core_south + ($core_height + $height) / 2}]
+        foreach name $column {
+            set master [[$block findInst $name] getMaster]
+            set bottom [expr {$top - [$master getHeight] / double($dbu)}]
+            lassign [put_macro $name $macro_west $bottom] x y
+            set top [expr {$y - $macro_gap}]
+            set width [expr {[$master getWidth] / double($dbu)}]
+        }
+        set column_west [expr {$x + $width}]
+    }
 }
 
 save_stage 1_floorplan

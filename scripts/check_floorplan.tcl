@@ -63,8 +63,8 @@ if {$stage eq "start"} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-    if {abs($utilization - $target_utilization) > 0.02} {
-        miss [format "starting utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+    if {$utilization > $target_utilization || $utilization < $target_utilization - 0.02} {
+        miss [format "starting utilization %.2f%%, target %.0f%% at most and within 2 points" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
     } else {
         pass [format "starting utilization %.1f%%" [expr {100 * $utilization}]]
     }
@@ -128,7 +128,8 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macros $inst }
 }
-if {[llength $macros] != 9} { miss "[llength $macros] macros, nine planned" }
+set planned [expr {[info exists macro_places] ? [dict size $macro_places] : 9}]
+if {[llength $macros] != $planned} { miss "[llength $macros] macros, $planned planned" }
 set channel [expr {round($macro_channel * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
 foreach macro $macros {
