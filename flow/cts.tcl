@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] macro_gate_check.tcl]
 load_stage 6_repair
 
 set block [ord::get_db_block]
@@ -211,22 +212,36 @@ set_dont_touch [get_cells scan_clk_buffer_*]
 # gate keeps its macro pin. The builder would otherwise give the gates a tree
 # of their own, clocked well apart from the registers that write and read
 # the macros.
+#
+# A gate's tree is that of the multiplexer that drives it here, not the one
+# its pin's name suggests: a register file can be read and written on the
+# same clock.
 set macro_gates {}
+set roots_file [open $results_dir/macro_gate_roots.txt w]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     regsub {\.u_macro$} [$inst getName] {} wrapper
-    foreach {pin root} $macro_clock_pins {
+    foreach pin [macro_gate_pins] {
         set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "[$inst getName] has no clock pin $pin"
+        }
         set driver [driver_of [$iterm getNet]]
         set gate_name $wrapper.u_${pin}_gate.u_icg
         if {$driver eq "NULL" || [[$driver getInst] getName] ne $gate_name} {
             error "[$inst getName]/$pin is not driven by its gate $gate_name"
         }
         set gate [$driver getInst]
+        set root [clock_root [[$gate findITerm CLK] getNet] {^(BUF|INV)}]
+        if {$root eq ""} {
+            error "$gate_name is driven by no clock multiplexer"
+        }
+        puts $roots_file "$gate_name $pin $root"
         lappend macro_gates [list $iterm $gate $root]
         [$gate findITerm CLK] disconnect
     }
 }
+close $roots_file
 puts "macro clock gates taken off the tree: [llength $macro_gates]"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -235,23 +250,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # leaves: nets of tree buffers that drive registers, with the root they reach
 # through buffers alone
-proc leaf_root {net} {
-    global clock_roots
-    set visited 0
-    while {$net ne "NULL" && $visited < 40} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        foreach {mux port} $clock_roots {
-            if {[$inst getName] eq $mux} { return $mux }
-        }
-        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
-        set net [[$inst findITerm A] getNet]
-        incr visited
-    }
-    return ""
-}
-
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -264,7 +262,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$sinks} continue
-    set root [leaf_root $net]
+    set root [clock_root $net {^BUF}]
     if {$root eq ""} continue
     dict lappend leaves $root [list $net [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]]
 }
@@ -328,6 +326,7 @@ foreach entry $macro_gates {
         [$buffer getName] [[$buffer getMaster] getName] [$gate getName] [[$gate getMaster] getName] \
         [$tree_net getName] [$tree_buffer getName] [[$tree_buffer getMaster] getName]]
 }
+check_macro_gates $results_dir/macro_gate_roots.txt
 
 # The builder sized each tree buffer for its own loads. A net that now also
 # feeds two or more macro clock gates takes the root buffer as its driver, or

@@ -1,5 +1,6 @@
 # make check_clock_tree, with CHECK_STAGE naming the routed database
 source [file join [file dirname [info script]] .. flow scenes.tcl]
+source [file join [file dirname [info script]] .. flow macro_gate_check.tcl]
 source [file join [file dirname [info script]] spare_list.tcl]
 set stage $::env(CHECK_STAGE)
 set corners {SS TT FF}
@@ -51,17 +52,26 @@ proc early_arrival {pin scene clock} {
     lindex [arrivals $pin $scene $clock] 0
 }
 
-# Register-file clock pins count as sinks of the clock their gate hangs on
-# in functional mode (macro_clock_pins names the tree's root), and of
-# scan_clk in shift. The timer takes rclk as a register clock pin but not
-# wclk, so both are added here and taken out of the registers.
-set macro_pin_count 18
+# Register-file clock pins count as sinks of the clock whose tree their gate
+# hangs on in functional mode, and of scan_clk in shift. The timer takes
+# rclk as a register clock pin but not wclk, so both are added here and
+# taken out of the registers.
+set macro_pin_count [expr {[info exists macro_places] ? 2 * [dict size $macro_places] : 18}]
 set macro_pins {}
+set block [ord::get_db_block]
 foreach macro $macro_masters {
     foreach cell [get_cells -filter "ref_name == $macro" *] {
-        foreach {pin_name root} $macro_clock_pins {
+        foreach pin_name [macro_gate_pins] {
             set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
-            lappend macro_pins [list $pin [dict get $clock_roots $root]]
+            set wrapper [regsub {\.u_macro$} [[sta::sta_to_db_inst $cell] getName] {}]
+            set gate [$block findInst $wrapper.u_${pin_name}_gate.u_icg]
+            set root [expr {$gate eq "NULL" ? "" : [clock_root [[$gate findITerm CLK] getNet] {^BUF}]}]
+            if {$root eq ""} {
+                miss "[get_full_name $pin] has a gate on no clock tree"
+                lappend macro_pins [list $pin ""]
+            } else {
+                lappend macro_pins [list $pin [dict get $clock_roots $root]]
+            }
         }
     }
 }
@@ -137,7 +147,6 @@ set_mode func
 # Spare flops that the spare list puts to use are sinks of the cfg_clk tree,
 # and so are in its figures above. Each must hang on one of its leaf nets.
 set spare_clock cfg_clk
-set block [ord::get_db_block]
 set use [spare_use $block]
 foreach fault [dict get $use faults] {
     miss $fault
