@@ -256,6 +256,27 @@ pix_clock_mux_fault:
 	grep '^BENCH FAIL at' $(PIX_MUX_FAULT_DIR)/run.log
 	! grep '^BENCH FAIL at' $(PIX_MUX_FAULT_DIR)/run.log | grep -v ' in capture mode$$'
 
+# the workload on a copy of the RTL whose corrector starts each block's read
+# on the writer's row, where the corrector's assertion and the register
+# file's model must both stop the run; with LEVEL=weywot_ftc_rf
+COLLISION_FAULT_DIR = $(BUILD)/collision_fault
+COLLISION_PATCH ?= tests/collision/reader_on_writer.patch
+
+.PHONY: collision_fault
+
+collision_fault:
+	rm -rf $(COLLISION_FAULT_DIR)
+	mkdir -p $(COLLISION_FAULT_DIR)
+	cp --parents $(RTL_FILES) $(MACRO_MODELS) $(COLLISION_FAULT_DIR)/
+	patch -s -p1 -d $(COLLISION_FAULT_DIR) < $(COLLISION_PATCH)
+	printf '%s\n' $(addprefix $(COLLISION_FAULT_DIR)/,$(RTL_FILES) $(MACRO_MODELS)) $(CELL_MODEL_FILES) $(BENCH_FILES) \
+		> $(COLLISION_FAULT_DIR)/files.f
+	$(call sim_four_state,weywot_ftc_tb,$(COLLISION_FAULT_DIR)/files.f,--timescale 1ns/1ps +test=workload,$(COLLISION_FAULT_DIR)/run.log); \
+		grep -m 1 'buffer_collision' $(COLLISION_FAULT_DIR)/run.log || { echo "the corrector's assertion did not fire"; exit 1; }
+	grep -m 1 'written and read at the same edge\|read and written at the same edge' $(COLLISION_FAULT_DIR)/run.log \
+		|| { echo "the register file's model did not fire"; exit 1; }
+	! grep -q '^BENCH PASS' $(COLLISION_FAULT_DIR)/run.log
+
 # power by group of release 1.1 and release 2.0, and release 2.0 scaled to the
 # 4K60 raster. POWER_R11 and POWER_R20 are sign-off folders that hold
 # report.json, power/instances.tsv and power/clocks.log

@@ -98,7 +98,10 @@ foreach {mux port} $clock_roots {
         if {$net ne $scan_net || ![llength $chain] || $inversions % 2} continue
         $input disconnect
         $input connect $scan_net
-        lappend removed {*}$chain
+        # two branches can share a pair
+        foreach inst $chain {
+            if {$inst ni $removed} { lappend removed $inst }
+        }
     }
 }
 foreach inst $removed {
