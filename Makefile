@@ -26,6 +26,9 @@ FLOW_SETTINGS ?= flow/settings_rf.tcl
 FINAL_STAGE = 12_finish
 SIGNOFF_CONFIG = signoff/weywot_ftc_rf.toml
 LEVEL_SUFFIX = _rf
+# no metal-only change: no spare in use, and the flow's own chain list
+SPARES_USED :=
+SCAN_CHAINS = $(BUILD)/flow/scan_chains.txt
 else
 $(error LEVEL is weywot_ftc or weywot_ftc_rf, not $(LEVEL))
 endif
@@ -104,7 +107,7 @@ SPARES_USED ?= $(FLOW_DIR)/spares_used.tsv
 export SPARES_USED
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: release10 release20 pll_eco final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 release20 pll_eco final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_final equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -231,10 +234,25 @@ $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_function
 
 final_netlist: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v
 
+# the final layout's netlist; on weywot_ftc, release 2.1's patched netlist
+# against the RTL of this checkout
+equiv_final: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_functional.v $(NETLIST)
+	DESIGN_RTL="$(SNAPSHOT_RTL)" $(call equiv_run,$<,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equiv_final)
+
 # The final layout is release 2.0's with a metal-only change, so its
 # floorplan is checked at release 2.0's scan stage, before any spare existed.
 check_floorplan_final: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def $(SPARES_USED) scripts/check_floorplan.tcl scripts/spare_list.tcl
 	CHECK_STAGE=start CHECK_DEF=$(RELEASE20_FLOW)/3_scan.def SPARES_USED= $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
+		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \
+		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_placed.log; exit 1; }
+	grep -h -E '^(ok|MISS|check_)' $(FLOW_DIR)/check_final_start.log $(FLOW_DIR)/check_final_placed.log
+
+# the derivative's floorplan and scan rules on its final layout
+.PHONY: check_floorplan_rf
+
+check_floorplan_rf: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts/spare_list.tcl
+	CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_placed.log; exit 1; }

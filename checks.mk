@@ -42,8 +42,28 @@ mutants:
 early: $(FLOW_DIR)/early.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/early.def
 
-# the test command of the README
-ci: bench_check ci_flow reset_x early
+# the test command of the README: weywot_ftc's function checks, its flow
+# through placement with the early sign-off, and the same flow for the
+# derivative
+ci: bench_check ci_flow reset_x early ci_rf
+
+.PHONY: ci_rf signoff_rf signoff_level
+
+ci_rf:
+	$(MAKE) LEVEL=weywot_ftc_rf ci_flow early
+
+# The derivative's whole sign-off and its own checks, from a clean checkout
+# to GDS and views: make signoff_rf (SIGNOFF_FLAGS=--release for the bars).
+signoff_rf:
+	$(MAKE) LEVEL=weywot_ftc_rf signoff_level
+
+signoff_level: synth gds views
+	@test "$(LEVEL)" = weywot_ftc_rf || { echo "signoff_level is the derivative's; weywot_ftc's is make signoff"; exit 1; }
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) -k check_floorplan_rf check_clock_tree check_hold check_vt check_views scan_shift reset_x \
+		check_macro_gate_fault collision_fault || status=1; \
+	exit $$status
 
 # everything from a clean checkout to GDS (release 2.0 rebuilt from its commit and the
 # metal-only change on it), then the whole sign-off and the

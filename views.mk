@@ -6,7 +6,9 @@ VIEW_THREADS ?= 4
 VIEW_CORNERS = ss tt ff
 export VIEWS_DIR VIEWS_WORK VIEW_THREADS
 
-VIEW_BASE = $(VIEWS_DIR)/$(DESIGN_TOP)
+VIEW_NAME = $(LEVEL)
+export VIEW_NAME
+VIEW_BASE = $(VIEWS_DIR)/$(VIEW_NAME)
 VIEW_SDCS = $(addprefix $(VIEW_BASE)_,$(addsuffix .sdc,$(MODES)))
 VIEW_LIBS = $(addprefix $(VIEW_BASE)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 VIEW_FILES = $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).spef $(VIEW_SDCS) $(VIEW_LIBS)

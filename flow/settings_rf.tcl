@@ -93,16 +93,16 @@ set macro_x_phase 0.270
 
 # power
 #
-# Straps are given as width, spacing, pitch and offset in um. The grid was
-# sized for release 1.1, whose ungated register files drew 6.6 mW each at
-# the workload (their typical view and the 3 mW of the specification),
-# three quarters of the block's power, in three narrow columns. Gated, they
-# draw 3.2 mW each, so these figures bound release 2.0's. Sign-off reads M5 to M9 at about 0.4 ohm a square, so 1.6 um
-# straps on a 50 um pitch under the bumps dropped 9 to 14%. M8 and M9 carry
-# a VDD and a VSS strap every 6.4 um, so that every bump has straps of its
-# rail under its 16 um pad and the M7 straps reach an M8 strap within a few
-# microns. Over each register file a grid of its own runs M5 straps every
-# 1.08 um across the M4 stripes, and M6 and M7 straps every 5.4 um up to M8.
+# Straps are given as width, spacing, pitch and offset in um, as for
+# weywot_ftc: M8 and M9 carry a VDD and a VSS strap every 6.4 um, so that
+# every bump has straps of its rail under its 16 um pad, and each register
+# file has a grid of its own (M5 every 1.08 um across its M4 stripes, M6
+# and M7 every 5.4 um up to M8). The derivative puts 11 register files at
+# 3 mW and about 20 mW of logic on 14,809 um2 of core, about 3.5 W/mm2,
+# with 6 VDD and 12 VSS pads over the die in place of 12 and 15. A first
+# drop run on its routed grid (make LEVEL=weywot_ftc_rf drop, on the first
+# full pass) estimated 0.98% on VDD and 1.57% on VSS with these straps, so
+# they stay.
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
@@ -121,9 +121,8 @@ set m9_resistance 8.9e-3
 
 # The splitter's bumps: 16 um pads on a 50 um pitch for each rail, the VSS
 # array 25 um from the VDD array, given by the centre of the first pad. The
-# drop estimate takes the register files at 6.6 mW and 22 mW of logic
-# (release 1.1's ungated figures in its whole sign-off, a bound for release
-# 2.0), and the sheet and cut resistance that sign-off reads.
+# drop estimate takes the register files at the specification's 3 mW and
+# 20 mW of logic, and the sheet and cut resistance that sign-off reads.
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_vdd {33.48 31.32}

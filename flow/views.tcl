@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] scenes.tcl]
 
 set views_dir $::env(VIEWS_DIR)
+# the views' files carry the level's name; the cell is design_top at both levels
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design_top}]
 set thread_count $::env(VIEW_THREADS)
 
 # The port budgets of the SDC are taken at the mean clock arrival of the routed trees.
@@ -13,7 +15,7 @@ propagate_clocks
 # The writer gives set_driving_cell the name of the slow library. The name is
 # dropped, so that the file serves a session at any corner.
 foreach mode $flow_modes {
-    set file $views_dir/${design_top}_$mode.sdc
+    set file $views_dir/${view_name}_$mode.sdc
     write_sdc -mode $mode $file
     set channel [open $file]
     set text [read $channel]
@@ -31,14 +33,14 @@ foreach vt $design_vts {
         lappend physical_cells ${master}_ASAP7_75t_$vt
     }
 }
-write_verilog -remove_cells $physical_cells $views_dir/$design_top.v
+write_verilog -remove_cells $physical_cells $views_dir/$view_name.v
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+write_abstract_lef -bloat_occupied_layers $views_dir/$view_name.lef
 
 # parasitics
 #
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 # Extraction comes last because it drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/$design_top.spef
+write_spef $views_dir/$view_name.spef

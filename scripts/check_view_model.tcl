@@ -53,7 +53,7 @@ if {[lsort [dict keys $lef_pins]] ne [lsort [dict keys $pins]]} {
 }
 
 # timing view
-set library ${design_top}_$corner
+set library ${view_name}_$corner
 checked "timing view $corner reads" {read_liberty ${view}_$corner.lib}
 if {[get_lib_cells -quiet $library/$design_top] eq ""} {
     miss "timing view has no cell $library/$design_top"

@@ -1,5 +1,5 @@
 set work_dir $::env(VIEWS_WORK)
-set constraints_file $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_func.sdc
+set constraints_file $::env(VIEWS_DIR)/[expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $::env(DESIGN_TOP)}]_func.sdc
 set corners {ss tt ff}
 set pin_margin 5.0
 set reference_margin 5.0

@@ -1,6 +1,7 @@
 set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(VIEWS_WORK)
-set view $views_dir/$design_top
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design_top}]
+set view $views_dir/$view_name
 set misses 0
 
 proc miss {text} {

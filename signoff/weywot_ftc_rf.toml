@@ -100,3 +100,13 @@ scheme = "qualified"
 from = ["u_config_xfer.src_hold", "u_link_snapshot_xfer.src_hold", "u_pix_snapshot_xfer.src_hold"]
 reason = "held source words of the handshakes, taken under the synchronized request"
 
+
+# The splitter feeds the block from its bumps: 16 um pads on a 50 um pitch
+# for each rail, the VSS array 25 um from the VDD array, as for weywot_ftc.
+# Each pad is modelled as points every 2 um along each M9 strap of its rail
+# under it. The two source lists are written by flow/drop.tcl
+# (make LEVEL=weywot_ftc_rf drop, into build/weywot_ftc_rf/flow/power_sources.toml)
+# from the derivative's routed grid and copied here.
+[power]
+sources.VDD = [["M9", 37.280, 24.120], ["M9", 37.280, 26.120], ["M9", 37.280, 28.120], ["M9", 37.280, 30.120], ["M9", 37.280, 32.120], ["M9", 37.280, 34.120], ["M9", 37.280, 36.120], ["M9", 37.280, 38.120], ["M9", 30.880, 24.120], ["M9", 30.880, 26.120], ["M9", 30.880, 28.120], ["M9", 30.880, 30.120], ["M9", 30.880, 32.120], ["M9", 30.880, 34.120], ["M9", 30.880, 36.120], ["M9", 30.880, 38.120], ["M9", 37.280, 74.120], ["M9", 37.280, 76.120], ["M9", 37.280, 78.120], ["M9", 37.280, 80.120], ["M9", 37.280, 82.120], ["M9", 37.280, 84.120], ["M9", 37.280, 86.120], ["M9", 37.280, 88.120], ["M9", 30.880, 74.120], ["M9", 30.880, 76.120], ["M9", 30.880, 78.120], ["M9", 30.880, 80.120], ["M9", 30.880, 82.120], ["M9", 30.880, 84.120], ["M9", 30.880, 86.120], ["M9", 30.880, 88.120], ["M9", 88.480, 24.120], ["M9", 88.480, 26.120], ["M9", 88.480, 28.120], ["M9", 88.480, 30.120], ["M9", 88.480, 32.120], ["M9", 88.480, 34.120], ["M9", 88.480, 36.120], ["M9", 88.480, 38.120], ["M9", 82.080, 24.120], ["M9", 82.080, 26.120], ["M9", 82.080, 28.120], ["M9", 82.080, 30.120], ["M9", 82.080, 32.120], ["M9", 82.080, 34.120], ["M9", 82.080, 36.120], ["M9", 82.080, 38.120], ["M9", 75.680, 24.120], ["M9", 75.680, 26.120], ["M9", 75.680, 28.120], ["M9", 75.680, 30.120], ["M9", 75.680, 32.120], ["M9", 75.680, 34.120], ["M9", 75.680, 36.120], ["M9", 75.680, 38.120], ["M9", 88.480, 74.120], ["M9", 88.480, 76.120], ["M9", 88.480, 78.120], ["M9", 88.480, 80.120], ["M9", 88.480, 82.120], ["M9", 88.480, 84.120], ["M9", 88.480, 86.120], ["M9", 88.480, 88.120], ["M9", 82.080, 74.120], ["M9", 82.080, 76.120], ["M9", 82.080, 78.120], ["M9", 82.080, 80.120], ["M9", 82.080, 82.120], ["M9", 82.080, 84.120], ["M9", 82.080, 86.120], ["M9", 82.080, 88.120], ["M9", 75.680, 74.120], ["M9", 75.680, 76.120], ["M9", 75.680, 78.120], ["M9", 75.680, 80.120], ["M9", 75.680, 82.120], ["M9", 75.680, 84.120], ["M9", 75.680, 86.120], ["M9", 75.680, 88.120], ["M9", 139.680, 24.120], ["M9", 139.680, 26.120], ["M9", 139.680, 28.120], ["M9", 139.680, 30.120], ["M9", 139.680, 32.120], ["M9", 139.680, 34.120], ["M9", 139.680, 36.120], ["M9", 139.680, 38.120], ["M9", 133.280, 24.120], ["M9", 133.280, 26.120], ["M9", 133.280, 28.120], ["M9", 133.280, 30.120], ["M9", 133.280, 32.120], ["M9", 133.280, 34.120], ["M9", 133.280, 36.120], ["M9", 133.280, 38.120], ["M9", 126.880, 24.120], ["M9", 126.880, 26.120], ["M9", 126.880, 28.120], ["M9", 126.880, 30.120], ["M9", 126.880, 32.120], ["M9", 126.880, 34.120], ["M9", 126.880, 36.120], ["M9", 126.880, 38.120], ["M9", 139.680, 74.120], ["M9", 139.680, 76.120], ["M9", 139.680, 78.120], ["M9", 139.680, 80.120], ["M9", 139.680, 82.120], ["M9", 139.680, 84.120], ["M9", 139.680, 86.120], ["M9", 139.680, 88.120], ["M9", 133.280, 74.120], ["M9", 133.280, 76.120], ["M9", 133.280, 78.120], ["M9", 133.280, 80.120], ["M9", 133.280, 82.120], ["M9", 133.280, 84.120], ["M9", 133.280, 86.120], ["M9", 133.280, 88.120], ["M9", 126.880, 74.120], ["M9", 126.880, 76.120], ["M9", 126.880, 78.120], ["M9", 126.880, 80.120], ["M9", 126.880, 82.120], ["M9", 126.880, 84.120], ["M9", 126.880, 86.120], ["M9", 126.880, 88.120]]
+sources.VSS = [["M9", 14.880, 5.111], ["M9", 14.880, 7.111], ["M9", 14.880, 9.111], ["M9", 14.880, 11.111], ["M9", 14.880, 13.111], ["M9", 8.480, 5.111], ["M9", 8.480, 7.111], ["M9", 8.480, 9.111], ["M9", 8.480, 11.111], ["M9", 8.480, 13.111], ["M9", 14.880, 49.120], ["M9", 14.880, 51.120], ["M9", 14.880, 53.120], ["M9", 14.880, 55.120], ["M9", 14.880, 57.120], ["M9", 14.880, 59.120], ["M9", 14.880, 61.120], ["M9", 14.880, 63.120], ["M9", 8.480, 49.120], ["M9", 8.480, 51.120], ["M9", 8.480, 53.120], ["M9", 8.480, 55.120], ["M9", 8.480, 57.120], ["M9", 8.480, 59.120], ["M9", 8.480, 61.120], ["M9", 8.480, 63.120], ["M9", 14.880, 99.120], ["M9", 14.880, 101.120], ["M9", 8.480, 99.120], ["M9", 8.480, 101.120], ["M9", 66.080, 5.111], ["M9", 66.080, 7.111], ["M9", 66.080, 9.111], ["M9", 66.080, 11.111], ["M9", 66.080, 13.111], ["M9", 59.680, 5.111], ["M9", 59.680, 7.111], ["M9", 59.680, 9.111], ["M9", 59.680, 11.111], ["M9", 59.680, 13.111], ["M9", 53.280, 5.111], ["M9", 53.280, 7.111], ["M9", 53.280, 9.111], ["M9", 53.280, 11.111], ["M9", 53.280, 13.111], ["M9", 66.080, 49.120], ["M9", 66.080, 51.120], ["M9", 66.080, 53.120], ["M9", 66.080, 55.120], ["M9", 66.080, 57.120], ["M9", 66.080, 59.120], ["M9", 66.080, 61.120], ["M9", 66.080, 63.120], ["M9", 59.680, 49.120], ["M9", 59.680, 51.120], ["M9", 59.680, 53.120], ["M9", 59.680, 55.120], ["M9", 59.680, 57.120], ["M9", 59.680, 59.120], ["M9", 59.680, 61.120], ["M9", 59.680, 63.120], ["M9", 53.280, 49.120], ["M9", 53.280, 51.120], ["M9", 53.280, 53.120], ["M9", 53.280, 55.120], ["M9", 53.280, 57.120], ["M9", 53.280, 59.120], ["M9", 53.280, 61.120], ["M9", 53.280, 63.120], ["M9", 66.080, 99.120], ["M9", 66.080, 101.120], ["M9", 59.680, 99.120], ["M9", 59.680, 101.120], ["M9", 53.280, 99.120], ["M9", 53.280, 101.120], ["M9", 110.880, 5.111], ["M9", 110.880, 7.111], ["M9", 110.880, 9.111], ["M9", 110.880, 11.111], ["M9", 110.880, 13.111], ["M9", 104.480, 5.111], ["M9", 104.480, 7.111], ["M9", 104.480, 9.111], ["M9", 104.480, 11.111], ["M9", 104.480, 13.111], ["M9", 110.880, 49.120], ["M9", 110.880, 51.120], ["M9", 110.880, 53.120], ["M9", 110.880, 55.120], ["M9", 110.880, 57.120], ["M9", 110.880, 59.120], ["M9", 110.880, 61.120], ["M9", 110.880, 63.120], ["M9", 104.480, 49.120], ["M9", 104.480, 51.120], ["M9", 104.480, 53.120], ["M9", 104.480, 55.120], ["M9", 104.480, 57.120], ["M9", 104.480, 59.120], ["M9", 104.480, 61.120], ["M9", 104.480, 63.120], ["M9", 110.880, 99.120], ["M9", 110.880, 101.120], ["M9", 104.480, 99.120], ["M9", 104.480, 101.120]]
