@@ -5,14 +5,18 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that
 covers it. Rows R1 to R11 come from the first review of the plan, rows S1 to
-S5 from a second reading of the plan and the requirements, rows D1 and
-up from the design work itself, rows E1 to E5 from a reading of the
+S5 from a second reading of the plan and the requirements, rows W1 to W5
+from the design work itself, rows E1 to E5 from a reading of the
 release 1.1 change (video mute by a functional ECO) against the built
 block, rows G1 and G2 from a like reading of the release 2.0 change
 (register-file clock gating on a new layout) against the block and its
 flow, and rows M1 to M5 from a reading of the release 2.1 change (PLL
 lock-loss interrupt as a metal-only change) against release 2.0's block, its
-flow, checks and sign-off configuration.
+flow, checks and sign-off configuration. Rows D1 to D5 come from a reading
+of the release 3.0 change (the derivative weywot_ftc_rf, with the block
+buffer in two register files) against release 2.1's RTL, flow settings,
+tree stage, build and records, the kit's register-file views and the
+sign-off command's rules on levels and locks.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +141,7 @@ flow, checks and sign-off configuration.
      - The register file sends the whole configuration after each reset of
        either side ends, and the pix side waits for it.
      - bench runs ``test=resets`` and ``test=handshake``
-   * - D1
+   * - W1
      - low
      - The plan realigns the pix side at the next frame start after a
        line-number mismatch, but the queue and buffer contents are then
@@ -146,7 +150,7 @@ flow, checks and sign-off configuration.
        wait, which restarts the raster at the next active line record once
        the fill has reached the set point.
      - bench run ``test=uncorrectable``
-   * - D2
+   * - W2
      - medium
      - In the start-up wait the timing generator holds the first active line
        record until the fill reaches the set point. Records behind it fill
@@ -157,7 +161,7 @@ flow, checks and sign-off configuration.
        than one line. The limit is stated in the specification.
      - none; the testbench avoids it by sending no blanking-line islands with
        short lines
-   * - D3
+   * - W3
      - medium
      - The plan clocks the FRL port registers at no more than 200 ps at SS.
        On the routed tree the link domain's mean arrival lies near 240 ps,
@@ -175,7 +179,7 @@ flow, checks and sign-off configuration.
        to 6.7 ps of test-mode hold at FF (record Clock tree targets).
      - ``make check_clock_tree`` (window and mean at SS and FF),
        ``make check_clock_tree_fault``; sign-off's clocks and slack checks
-   * - D4
+   * - W4
      - medium
      - No bench run reached the run state's branches that skip words or send
        them black when the read pointer is off a line's first word, nor the
@@ -188,7 +192,7 @@ flow, checks and sign-off configuration.
        line's first word. The specification states the wait state's discard
        and which pixel pairs go black.
      - bench run ``test=pointer``
-   * - D5
+   * - W5
      - low
      - A late island whose position record reaches the queue head in the
        last cycle of a line is fetched there and stays staged into the next
@@ -363,3 +367,69 @@ flow, checks and sign-off configuration.
        or more is always recorded and a shorter one may be missed.
      - the bench run lock_loss, which drops pll_lock for exactly 4.0 ns at
        three positions between cfg edges
+   * - D1
+     - high
+     - The block buffer had no read enable, so a register file addressed
+       from the read pointer would be read, and its rclk gate opened, in
+       every cycle. After a link reset the first write and the idle read
+       both address row 0, and after a dropped block the writer rewinds onto
+       the row where the drained reader stands. Nor is the writer a block
+       away from the reader, because when a block's read begins it is only
+       5 rows behind it. A read clock that runs in every cycle also costs
+       about 2.7 mW, against about 1.8 mW with its gate.
+     - cb_buffer gains a read enable in both implementations, driven by the
+       corrector's reading flag and left unused by the flip-flop one. In the
+       register-file implementation ren_in and the rclk gate follow it. The
+       specification states the rule for enabled reads with its margin of 5
+       rows, and the corrector's assertion buffer_collision checks it.
+     - the corrector's assertion and the register file's model in all
+       twelve runs at RTL and at gate level in the derivative's whole
+       sign-off; ``make LEVEL=weywot_ftc_rf collision_fault``; equivalence
+       of release 2.1's patched netlist with the new RTL (``make
+       equiv_final`` and the logic group of weywot_ftc's whole sign-off);
+       power by group of the derivative
+   * - D2
+     - high
+     - The tree stage chose a register-file gate's tree by the macro pin's
+       name, wclk on link_clk and rclk on pix_clk. The block buffer's rclk
+       gates would then hang on pix_clk leaves while its read pointer and
+       output register run on link_clk. That is an unsynchronized crossing,
+       and the stage's own check, which asks only for a gate on every macro
+       pin, passes it.
+     - The stage takes each gate's tree from the clock multiplexer that
+       drives the gate's clock net in the placed netlist, and stops if a
+       gate would hang on another tree after the build. The clock tree check
+       takes each macro pin's domain from its gate's tree.
+     - ``make check_macro_gate_fault``, where the stage's check stops on a
+       gate moved onto a pix_clk leaf; ``make check_clock_tree`` with the
+       four new macro pins on link_clk; crossings of the derivative's whole
+       sign-off
+   * - D3
+     - medium
+     - The build read every file in rtl/ by wildcard, so a second module
+       cb_buffer would enter weywot_ftc's synthesis, equivalence check and
+       CI. One flow settings file served every build as well, so changing
+       it for the derivative would move weywot_ftc's rebuild.
+     - Each level takes its RTL list from its own design file. The
+       derivative's buffer is ``rtl_rf/cb_buffer.sv``, outside every folder
+       that is read by wildcard, and the derivative has its own flow
+       settings (``flow/settings_rf.tcl``) and build folder.
+     - weywot_ftc's build from the new checkout, which must give release
+       2.1's final DEF digest; CI
+   * - D4
+     - medium
+     - Buffer addresses are {bank, row} codes of 16 banks of 15 rows, 0x00
+       to 0xFE with row 15 of every bank skipped. A split into rows 0 to 127
+       and 128 to 239 loses bank 15 when taken as codes, and needs a
+       multiply ahead of raddr_in when taken as linear rows.
+     - The split is on address bit 7. Banks 0 to 7 stand in one register
+       file and banks 8 to 15 in the other, with bits 6:0 on the macro
+       address pins.
+     - the bench's twelve runs on the derivative, in which every row is used
+       in each super block; mutants on the derivative
+   * - D5
+     - none
+     - The claim that the locked pending list, which holds a single row,
+       keeps the project from listing an item as open.
+     - Not a fault. The locked row ``*`` matches every key.
+     - the lock check of every whole sign-off and of CI

@@ -876,6 +876,34 @@ where a few picoseconds matter.
 OpenSTA 3.1.0 stops with a segmentation fault in ``report_lib_cell`` on these
 views, while timing through them works.
 
+The derivative weywot_ftc_rf (specification, Derivative weywot_ftc_rf) has
+the same ports, registers and behaviour, and its views carry the same cell
+name, weywot_ftc. Its outline is 162.00 by 108.00 um against 214.65 by
+143.10 um, and its west and east pins stand at 1.872 and 1.152 um against
+2.16 and 1.44 um. The abstracts and timing views of the two levels
+therefore describe different cells of one name and cannot stand in one
+library, so a top uses one level or the other. The view files are named
+after the level, and each level writes them into its own folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - folder
+     - files
+     - Liberty libraries, each with the cell weywot_ftc
+   * - weywot_ftc
+     - ``build/views``
+     - ``weywot_ftc.*``
+     - weywot_ftc_ss, weywot_ftc_tt, weywot_ftc_ff
+   * - weywot_ftc_rf
+     - ``build/weywot_ftc_rf/views``
+     - ``weywot_ftc_rf.*``
+     - weywot_ftc_rf_ss, weywot_ftc_rf_tt, weywot_ftc_rf_ff
+
+Every figure of Integration is weywot_ftc's. The derivative's pins keep
+the edges and order of Placement and pins at their own pitches.
+
 Own layout checks
 ~~~~~~~~~~~~~~~~~
 

@@ -1473,3 +1473,265 @@ h_active_q[5] on leaf 12, and the previous value and IRQ_STATUS bit 11 enter
 the chain there. The synchronizer stages and IRQ_ENABLE bit 11 enter hops
 without hold buffers beside their groups, on their own leaves. The cfg chain
 grows from 667 to 672 flip-flops.
+
+Derivative weywot_ftc_rf
+------------------------
+
+The derivative weywot_ftc_rf is weywot_ftc with its block buffer
+(u_rs.u_cbuf) held in two fakeregfile_128x64 register files in place of
+15,360 flip-flops. The RTL top module is weywot_ftc at both levels, and
+ports, registers and behaviour are those of the interface specification
+(Weywot-FTC interface). The derivative's design file lists
+``rtl_rf/cb_buffer.sv`` in place of ``rtl/cb_buffer.sv``, and every other
+unit is the same file at both levels. The derivative has its own flow
+settings, sign-off configuration and build folder (``make
+LEVEL=weywot_ftc_rf``, ``make signoff_rf`` and ``make ci_rf``). The sections
+above hold for it except where this section differs.
+
+Block buffer in register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both implementations of cb_buffer have the same ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - clk, scan_en
+     - in
+     - link_clk, test enable of the clock gates
+   * - wr_en, wr_addr[7:0], wr_data[63:0]
+     - in
+     - write of one group
+   * - rd_en, rd_addr[7:0]
+     - in
+     - read of one group, enabled by the corrector's reading flag
+   * - rd_data[63:0]
+     - out
+     - the group, two cycles after its address
+
+Buffer addresses are {bank, row} codes of 16 banks of 15 rows, from 0x00 to
+0xFE with row 15 of every bank unused. The derivative splits them on address
+bit 7. Banks 0 to 7 stand in u_ram_lower and banks 8 to 15 in u_ram_upper,
+and address bits 6:0 drive waddr_in and raddr_in, so rows 15, 31 and so on
+of each macro stay empty. One write and one read can take place in the same
+cycle, in one macro or in both.
+
+Each macro sits in the line buffer's wrapper lb_ram, so its wclk and rclk
+pass through clock gates of their own with scan_en as test enable
+(Register-file clocks). A macro's write gate opens in a cycle that writes
+it and its read gate in a cycle that reads it. The corrector's write and
+read enables are low after reset, so each gate stays closed until the first
+access to its macro.
+
+rd_en is high while the corrector reads a block's data groups. The
+register-file implementation needs it, because a macro must be neither read
+nor clocked on its read pin in an idle cycle. The flip-flop implementation
+reads every row through its multiplexer in every cycle and leaves rd_en
+unused, so weywot_ftc's function does not change.
+
+Read latency is two cycles from read address to rd_data in both
+implementations. The corrector's read pointer register drives raddr_in
+directly, and rd_en with address bit 7 drives ren_in. The macro's own input
+register takes the place of the first multiplexer level's register, and the
+macro's output is registered once, selected by address bit 7 as it was
+registered at the first edge.
+
+Collision rule
+~~~~~~~~~~~~~~
+
+An enabled read never addresses the row that is written in the same cycle,
+because a register file returns undefined data when one row is written and
+read at the same edge.
+
+When a block's read begins, the writer is 235 rows ahead of the reader
+modulo 240, which puts it 5 rows behind the reader. During the read the
+reader moves one row in every cycle and the writer at most one, so those 5
+rows are the smallest margin. After a link reset the writer and the idle
+reader both stand at row 0. After a dropped block (Corrector) the writer
+rewinds to that block's first row, which can be the row where the reader
+stopped after it drained the previous block. In both cases the reader is
+not enabled, so no enabled read meets the write.
+
+Two checks hold the rule. The corrector's assertion buffer_collision checks
+it in every run at RTL. The register file's model fails a run on a write
+and an enabled read of one row at the same edge, at RTL and at gate level,
+once both of its ports have been seen idle, which every reset gives. ``make
+LEVEL=weywot_ftc_rf collision_fault`` runs the workload on a copy of the
+corrector that starts a block's read on the writer's row, and both checks
+stop that run.
+
+Sizes
+~~~~~
+
+The table sets the derivative's first synthesis against weywot_ftc's
+synthesis of the same checkout (runs/, synthesis by unit of each level).
+Areas are at the slow corner, with the register files at their Liberty
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - weywot_ftc
+     - weywot_ftc_rf
+   * - block buffer u_rs.u_cbuf, cells
+     - 24,839
+     - 155
+   * - block buffer u_rs.u_cbuf, area (um2)
+     - 5,974.1
+     - 579.0, two macros and their wrapper
+   * - cells
+     - 53,978
+     - 29,283
+   * - standard cells (um2)
+     - 10,226.2
+     - 4,277.1
+   * - DFFHQN flip-flops
+     - 22,991
+     - 6,604
+   * - register files
+     - 9, 2,430.8 um2
+     - 11, 2,981.2 um2
+   * - total area (um2)
+     - 12,657.0
+     - 7,258.3
+
+Every other unit is the same RTL at both levels. Its cell count differs
+between the two syntheses by a few percent at most, because flat synthesis
+optimizes across the units.
+
+Hold repair shrinks with the flip-flops. After the hold stage of the
+derivative's first full pass the layout held 701 hold cells (57.4 um2,
+1.14% of 5,018.7 um2 of standard cells), against 6,090 (474.5 um2) after
+release 2.0's hold stage. Of release 2.0's hold cells, 4,953 were on scan
+hops, nearly all of them in the flip-flop block buffer.
+
+Outline
+~~~~~~~
+
+The core is sized as weywot_ftc's was (section Floorplan), from the first synthesis
+at 53% starting utilization, counted after the scan swap as standard cells
+and macros over the core. The register files count here at the area of
+their abstracts, which exceeds their Liberty area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after synthesis
+     - 4,277.1
+   * - scan swap, 6,604 flip-flops at 0.0729 um2 each
+     - 481.4
+   * - register files, 10 x 8.36 x 33.6 + 8.36 x 28.0
+     - 3,043.0
+   * - core at 53%
+     - 14,720
+
+The core keeps 3:2 with an even number of 0.27 um rows. 368 rows, the
+nearest even count that stays at or under 53%, give 149.04 x 99.36 um
+(14,808.6 um2). The floorplan check measured 52.7% on the scan stage, and
+it holds starting utilization at or under 53% and within two points of it.
+With weywot_ftc's margins of 6.48 um east and west and 4.32 um north and
+south, the die is 162.00 x 108.00 um (17,496 um2). The derivative's die
+must not exceed 18,500 um2. weywot_ftc's die is 214.65 x 143.10 um
+(30,716 um2).
+
+Floorplan
+~~~~~~~~~
+
+The core is 99.36 um tall, less than three 33.6 um register files with
+their gaps, so the macros stand in rows rather than in weywot_ftc's
+columns. The two block-buffer macros stand side by side across the middle
+of the core, east of the corrector and the decoders, with their pins
+facing west toward the corrector. The line buffer's eight macros and the
+packet queue stand in two rows along the north and south core edges from
+x = 77.6 um eastward, the queue first in the north row beside the parser.
+The band between the rows holds the parser and the pix logic, which
+reaches the east pins through the 10.8 um left east of the rows. Every
+macro is placed R0 with a channel on its pin (west) side, 6.33 um wide.
+Places are given from the die's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - west edge (um)
+     - south edge (um)
+   * - u_rs.u_cbuf.u_ram_lower.u_macro, u_rs.u_cbuf.u_ram_upper.u_macro
+     - 48.222, 62.910
+     - 37.26
+   * - u_pq.u_ram.u_macro
+     - 77.598
+     - 75.60
+   * - u_lbuf.u_ram[0] to [3].u_macro
+     - 92.286, 106.974, 121.662, 136.350
+     - 69.93
+   * - u_lbuf.u_ram[4] to [7].u_macro
+     - 92.286, 106.974, 121.662, 136.350
+     - 4.32
+
+Pins keep their edges, layers and order. The released pitches do not fit
+the 108 um edges, because 55 west pins at 2.16 um need 117 um and 89 east
+pins at 1.44 um need 127 um. The west and east pitches are therefore 1.872
+and 1.152 um, which keep the 0.144 um phase of the M3 to M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - weywot_ftc pitch
+     - weywot_ftc_rf pitch
+   * - west
+     - M4
+     - 2.16 um
+     - 1.872 um
+   * - east
+     - M4
+     - 1.44 um
+     - 1.152 um
+   * - north
+     - M5
+     - 1.44 um
+     - 1.44 um
+   * - south
+     - M5
+     - 4.32 um
+     - 4.32 um
+
+The derivative has 27 groups of spare cells, 297 cells in all, about 1% of
+its 29,283 synthesized cells. 18 groups stand on a 6 by 3 grid and three
+beside each of the parser, the timing generator and the registers. The
+groups hold the cells of Spare cells.
+
+The power grid keeps weywot_ftc's straps (Power grid). A first drop run on
+the derivative's routed grid (``make LEVEL=weywot_ftc_rf drop``, on its
+first full pass) estimated 0.98% on VDD and 1.57% on VSS. These are the
+flow's estimates, not sign-off's.
+
+Clock trees
+~~~~~~~~~~~
+
+The block buffer's two macros add four gated clock pins, wclk and rclk of
+each, and all four are on link_clk, so the derivative has 22 gated
+register-file clock pins. They hang as the other gates do (section Clock
+trees), each gate one buffer level above the nearest link leaf with
+a clock buffer beside the macro pin, and the insertion and skew targets
+include them.
+
+The tree stage takes each gate's tree from the clock multiplexer that
+drives the gate's clock net in the placed netlist, not from the macro pin's
+name, because the block buffer's read clocks are on link_clk and the line
+buffer's and packet queue's on pix_clk. It stops if a gate would hang on
+another tree after the build, and ``make check_macro_gate_fault`` shows
+that stop on a gate moved onto a pix_clk leaf. The clock tree check takes
+each macro pin's domain from its gate's tree in the same way.
+
+Without the block buffer's flip-flops the link tree has far fewer sinks. The
+window of the FRL port registers depends on the routed tree, so ``make
+LEVEL=weywot_ftc_rf check_clock_tree`` measures it again on the derivative's
+layout against the targets of section Clock trees.

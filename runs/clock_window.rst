@@ -3,7 +3,7 @@ Clock tree window of the FRL port registers
 
 The 200 ps latency target of the FRL port registers is replaced by the
 window that the FRL port budgets leave (specification, Clock trees; design
-review D3). ``make check_clock_tree`` now measures, at SS and FF, every FRL
+review W3). ``make check_clock_tree`` now measures, at SS and FF, every FRL
 port register against the link tree's mean arrival, and each lane-lock
 register against the latest latency that the functional output budget
 allows at SS and the earliest that test-mode output hold allows at FF. Both

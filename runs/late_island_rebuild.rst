@@ -2,7 +2,7 @@ Rebuild after the late-island fix
 =================================
 
 The pointer run, given a link period of 1.002 ns, failed on the frozen RTL
-(LATE_ISLAND rose by 9, expected 10; design review D5, record Survivors 9
+(LATE_ISLAND rose by 9, expected 10; design review W5, record Survivors 9
 and 28). The timing generator now fetches no island record in a line's last
 cycle unless the next line's record is held. All twelve runs of the run
 list passed with the change (bench built by Verilator outside the sign-off

@@ -168,7 +168,7 @@ island's position record fetched in the last cycle of line 3
 passed and stays staged into line 4. It is dropped at ``hp`` 9
 (15,206.768 ns), in the cycle in which the pixel-0 discard (``due_discard``)
 takes another position record, and ``late_island`` is one pulse for both.
-The specification counts every island discarded as late. This is row D5 of
+The specification counts every island discarded as late. This is row W5 of
 the design review. The trials at set points of 352, 480 and 608 bytes failed
 the same way.
 
