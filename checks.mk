@@ -26,7 +26,7 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tes
 	mkdir -p $(SCAN_DIR)
 	tclsh tests/scan_shift/cells.tcl $(SCAN_NETLIST) $(CELL_MODELS) $(SCAN_DIR)/cells.v
 	printf '%s\n' tests/scan_shift/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(CELL_MODEL_FILES) > $(SCAN_DIR)/files.f
-	$(call sim_four_state,scan_shift_tb,$(SCAN_DIR)/files.f,+chains=$(SCAN_CHAINS),$(SCAN_DIR)/run.log); status=$$?; \
+	$(call sim_four_state,scan_shift_tb,$(SCAN_DIR)/files.f,+chains=$(SCAN_CHAINS) +no_collision_check,$(SCAN_DIR)/run.log); status=$$?; \
 		grep -E '^(chain|scan_shift:)' $(SCAN_DIR)/run.log || tail -20 $(SCAN_DIR)/run.log; \
 		[ $$status -eq 0 ] && grep -q '^scan_shift: [0-9]* passed, 0 failed$$' $(SCAN_DIR)/run.log
 

@@ -28,6 +28,9 @@ module fakeregfile_128x64 (
   // write to the same row returns undefined data, so it fails the run. The
   // check starts once both ports have been seen idle, which the users'
   // resets give; before that the pins carry whatever state a run starts in.
+  // A scan shift test turns it off with +no_collision_check, because
+  // shifting feeds the enables and addresses from the chains.
+  logic       checked;
   logic       armed = 1'b0;
   logic       write_seen = 1'b0;
   logic       read_seen = 1'b0;
@@ -35,6 +38,8 @@ module fakeregfile_128x64 (
   time        read_time;
   logic [6:0] write_row;
   logic [6:0] read_row;
+
+  initial checked = !$test$plusargs("no_collision_check");
 
   always @(wen_in or ren_in) begin
     if (!wen_in && !ren_in) begin
@@ -47,7 +52,7 @@ module fakeregfile_128x64 (
       write_seen = 1'b1;
       write_time = $time;
       write_row = waddr_in;
-      collision_on_write: assert (!(armed && read_seen && read_time == $time && read_row == waddr_in))
+      collision_on_write: assert (!(checked && armed && read_seen && read_time == $time && read_row == waddr_in))
         else $error("fakeregfile_128x64 %m: row %0d written and read at the same edge", waddr_in);
     end
   end
@@ -57,7 +62,7 @@ module fakeregfile_128x64 (
       read_seen = 1'b1;
       read_time = $time;
       read_row = raddr_in;
-      collision_on_read: assert (!(armed && write_seen && write_time == $time && write_row == raddr_in))
+      collision_on_read: assert (!(checked && armed && write_seen && write_time == $time && write_row == raddr_in))
         else $error("fakeregfile_128x64 %m: row %0d read and written at the same edge", raddr_in);
     end
   end
