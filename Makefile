@@ -18,6 +18,8 @@ DESIGN_JSON = design.json
 FLOW_SETTINGS ?= flow/settings.tcl
 FINAL_STAGE = 13_pll_eco
 SIGNOFF_CONFIG = signoff/weywot_ftc.toml
+# release 2.1's final DEF, which the build of this checkout must give
+RELEASE21_DEF_MD5 = 6d894654b83566d19ed86357a115b0cb
 LEVEL_SUFFIX =
 else ifeq ($(LEVEL),weywot_ftc_rf)
 BUILD = build/weywot_ftc_rf
@@ -343,6 +345,12 @@ pll_eco: $(FLOW_DIR)/13_pll_eco.odb
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
+
+.PHONY: check_release21
+
+check_release21: $(FLOW_DIR)/final.def
+	@test "$(LEVEL)" = weywot_ftc || { echo "check_release21 is weywot_ftc's"; exit 1; }
+	echo "$(RELEASE21_DEF_MD5)  $<" | md5sum -c
 
 # GDS: the kit's cell layouts merged in, the register files as black boxes
 KLAYOUT = klayout

@@ -72,7 +72,7 @@ signoff_level: synth gds views
 signoff: synth release10 release20 gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
-	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x check_masks || status=1; \
+	$(MAKE) -k check_release21 check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x check_masks || status=1; \
 	exit $$status
 
 # pictures of the routed layout for the README and the records: the
