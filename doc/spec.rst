@@ -1636,7 +1636,9 @@ nearest even count that stays at or under 53%, give 149.04 x 99.36 um
 (14,808.6 um2). The floorplan check measured 52.7% on the scan stage, and
 it holds starting utilization at or under 53% and within two points of it.
 With weywot_ftc's margins of 6.48 um east and west and 4.32 um north and
-south, the die is 162.00 x 108.00 um (17,496 um2). The derivative's die
+south, the die is 162.00 x 108.00 um (17,496 um2). The derivative's RTL and this
+outline were frozen after its first full pass through routing, GDS and
+its whole sign-off, which met every target. The derivative's die
 must not exceed 18,500 um2. weywot_ftc's die is 214.65 x 143.10 um
 (30,716 um2).
 
