@@ -109,7 +109,7 @@ SPARES_USED ?= $(FLOW_DIR)/spares_used.tsv
 export SPARES_USED
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: release10 release20 pll_eco final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_final equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 release20 pll_eco final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -236,10 +236,6 @@ $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_function
 
 final_netlist: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v
 
-# the final layout's netlist; on weywot_ftc, release 2.1's patched netlist
-# against the RTL of this checkout
-equiv_final: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_functional.v $(NETLIST)
-	DESIGN_RTL="$(SNAPSHOT_RTL)" $(call equiv_run,$<,$(SYNTH_DIR)/stages,$(FLOW_DIR)/equiv_final)
 
 # The final layout is release 2.0's with a metal-only change, so its
 # floorplan is checked at release 2.0's scan stage, before any spare existed.

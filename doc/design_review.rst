@@ -385,8 +385,8 @@ sign-off command's rules on levels and locks.
      - the corrector's assertion and the register file's model in all
        twelve runs at RTL and at gate level in the derivative's whole
        sign-off; ``make LEVEL=weywot_ftc_rf collision_fault``; equivalence
-       of release 2.1's patched netlist with the new RTL (``make
-       equiv_final`` and the logic group of weywot_ftc's whole sign-off);
+       of release 2.1's patched netlist with the new RTL in the equivalence
+       check of weywot_ftc's whole sign-off;
        power by group of the derivative
    * - D2
      - high
