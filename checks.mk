@@ -297,6 +297,17 @@ collision_fault:
 		|| { echo "the register file's model did not fire"; exit 1; }
 	! grep -q '^BENCH PASS' $(COLLISION_FAULT_DIR)/run.log
 
+# the two levels side by side, kept in runs/: each level's whole sign-off
+# folder and flow folder (for its clock tree and hold checks)
+LEVEL_TABLE_FTC ?= build/signoff_full build/flow
+LEVEL_TABLE_RF ?= build/weywot_ftc_rf/signoff_full build/weywot_ftc_rf/flow
+
+.PHONY: level_table
+
+level_table: scripts/level_table.py
+	python3 scripts/level_table.py weywot_ftc $(LEVEL_TABLE_FTC) weywot_ftc_rf $(LEVEL_TABLE_RF) > $(BUILD)/level_table.rst
+	mv $(BUILD)/level_table.rst runs/level_table.rst
+
 # power by group of release 1.1 and release 2.0, and release 2.0 scaled to the
 # 4K60 raster. POWER_R11 and POWER_R20 are sign-off folders that hold
 # report.json, power/instances.tsv and power/clocks.log
