@@ -141,7 +141,8 @@ foreach name $legend {
     gui::delete_label $name
 }
 set used_spares [dict create]
-set spare_list [open $::env(PICTURE_SPARES)]
+set spare_file $::env(PICTURE_SPARES)
+set spare_list [open [expr {$spare_file eq "" ? "/dev/null" : $spare_file}]]
 gets $spare_list
 while {[gets $spare_list line] >= 0} {
     lassign [split $line \t] name cell role

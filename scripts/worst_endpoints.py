@@ -316,7 +316,7 @@ def main():
     parser.add_argument("--register-files", type=int, default=5,
                         help="endpoints listed at the register files' clock gates and pins")
     parser.add_argument("--spares", default="build/flow/spares_used.tsv",
-                        help="spares that the metal-only change uses")
+                        help="spares that the metal-only change uses; an empty name for a layout without one")
     options = parser.parse_args()
 
     lines = []
@@ -325,7 +325,7 @@ def main():
         if not os.path.isfile(summary):
             raise Unreadable("%s: missing" % summary)
         figures = json.load(open(summary))["figures"]
-        spare_flops = read_spares(options.spares)
+        spare_flops = read_spares(options.spares) if options.spares else set()
         for mode in MODES:
             for corner in CORNERS:
                 folder = os.path.join(options.run, "timing", mode, corner)
@@ -345,7 +345,8 @@ def main():
                                                  lambda record: "/" not in record["end"])
                     listings = [("", ranked), (", from input ports", from_inputs), (", to output ports", to_outputs)]
                     classes = register_file_classes(timing, side, corner, folder)
-                    classes += spare_flop_class(timing, side, spare_flops, folder)
+                    if spare_flops:
+                        classes += spare_flop_class(timing, side, spare_flops, folder)
                     for title, chosen in classes:
                         listed = worst_endpoints(timing, reports, side, options.register_files, chosen)
                         if not listed:
