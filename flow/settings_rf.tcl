@@ -37,6 +37,8 @@ set core_width [expr {$core_rows * 0.405}]
 set die_width [expr {$core_width + 2 * $margin_east_west}]
 set die_height [expr {$core_height + 2 * $margin_north_south}]
 set target_utilization 0.53
+# the floorplan check holds the start at or under the target
+set utilization_tolerance {0.02 0.0}
 
 # routing: M1 holds the rails and cell pins, M8 and M9 the grid
 set signal_layers M2-M7
