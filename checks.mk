@@ -301,11 +301,14 @@ collision_fault:
 # folder and flow folder (for its clock tree and hold checks)
 LEVEL_TABLE_FTC ?= build/signoff_full build/flow
 LEVEL_TABLE_RF ?= build/weywot_ftc_rf/signoff_full build/weywot_ftc_rf/flow
+LEVEL_TABLE_FTC_RUN ?= whole sign-off
+LEVEL_TABLE_RF_RUN ?= whole sign-off
 
 .PHONY: level_table
 
 level_table: scripts/level_table.py
-	python3 scripts/level_table.py weywot_ftc $(LEVEL_TABLE_FTC) weywot_ftc_rf $(LEVEL_TABLE_RF) > $(BUILD)/level_table.rst
+	python3 scripts/level_table.py weywot_ftc "$(LEVEL_TABLE_FTC_RUN)" $(LEVEL_TABLE_FTC) \
+		weywot_ftc_rf "$(LEVEL_TABLE_RF_RUN)" $(LEVEL_TABLE_RF) > $(BUILD)/level_table.rst
 	mv $(BUILD)/level_table.rst runs/level_table.rst
 
 # power by group of release 1.1 and release 2.0, and release 2.0 scaled to the

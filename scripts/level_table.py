@@ -1,6 +1,7 @@
 """The two levels side by side, from each level's whole sign-off and own checks.
 
-usage: level_table.py NAME SIGNOFF_DIR FLOW_DIR NAME SIGNOFF_DIR FLOW_DIR
+usage: level_table.py NAME RUN SIGNOFF_DIR FLOW_DIR NAME RUN SIGNOFF_DIR FLOW_DIR
+(RUN says which run the sign-off folder holds)
 """
 import json
 import re
@@ -12,14 +13,14 @@ def fail(text):
     sys.exit(f"level_table: {text}")
 
 
-def read_level(name, signoff_dir, flow_dir):
+def read_level(name, run, signoff_dir, flow_dir):
     report = Path(signoff_dir) / "report.json"
     if not report.is_file():
         fail(f"no {report}")
     data = json.loads(report.read_text())
     if data.get("verdict") != "PASS":
         fail(f"{report} is not a passing run ({data.get('verdict')})")
-    level = {"name": name, "run": signoff_dir, "figures": data["figures"]}
+    level = {"name": name, "run": signoff_dir, "description": run, "figures": data["figures"]}
 
     hold_log = Path(flow_dir) / "check_hold.log"
     if not hold_log.is_file():
@@ -51,9 +52,9 @@ def figure(level, key):
 
 
 def main():
-    if len(sys.argv) != 7:
-        fail("give NAME SIGNOFF_DIR FLOW_DIR for each of two levels")
-    levels = [read_level(*sys.argv[1:4]), read_level(*sys.argv[4:7])]
+    if len(sys.argv) != 9:
+        fail("give NAME RUN SIGNOFF_DIR FLOW_DIR for each of two levels")
+    levels = [read_level(*sys.argv[1:5]), read_level(*sys.argv[5:9])]
 
     rows = []
 
@@ -95,7 +96,7 @@ def main():
     print("sign-off of each level and its own clock tree and hold checks:")
     print()
     for level in levels:
-        print(f"- {level['name']}: ``{level['run']}``")
+        print(f"- {level['name']}: {level['description']} (``{level['run']}``)")
     print()
     print(".. list-table::")
     print("   :header-rows: 1")
