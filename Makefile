@@ -15,7 +15,7 @@ LEVEL ?= weywot_ftc
 ifeq ($(LEVEL),weywot_ftc)
 BUILD = build
 DESIGN_JSON = design.json
-FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_SETTINGS = flow/settings.tcl
 FINAL_STAGE = 13_pll_eco
 SIGNOFF_CONFIG = signoff/weywot_ftc.toml
 # release 2.1's final DEF, which the build of this checkout must give
@@ -24,7 +24,7 @@ LEVEL_SUFFIX =
 else ifeq ($(LEVEL),weywot_ftc_rf)
 BUILD = build/weywot_ftc_rf
 DESIGN_JSON = designs/weywot_ftc_rf.json
-FLOW_SETTINGS ?= flow/settings_rf.tcl
+FLOW_SETTINGS = flow/settings_rf.tcl
 FINAL_STAGE = 12_finish
 SIGNOFF_CONFIG = signoff/weywot_ftc_rf.toml
 LEVEL_SUFFIX = _rf
@@ -37,7 +37,7 @@ endif
 
 DESIGN_TOP = weywot_ftc
 DESIGN_MACROS = fakeregfile_128x64 fakeregfile_64x64
-DESIGN_RTL ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+DESIGN_RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
 export DESIGN_TOP DESIGN_MACROS DESIGN_RTL
 
 # Stages follow the content of their sources, not their dates, because a
