@@ -156,10 +156,10 @@ check_macro_gate_fault: $(FLOW_DIR)/7_cts.odb flow/macro_gate_check.tcl tests/cl
 spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl scripts/spare_list.tcl
 	mkdir -p $(BUILD)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FLOW_DIR)/final.def SPARE_TABLE=$(BUILD)/spare_cells.rst \
-		SPARE_DEF_MD5=$$(md5sum < $(FLOW_DIR)/final.def | cut -c1-32) SPARE_LIST_MD5=$$(md5sum 2>/dev/null < $(SPARES_USED) | cut -c1-32) \
+		SPARE_DEF_MD5=$$(md5sum < $(FLOW_DIR)/final.def | cut -c1-32) SPARE_LIST_MD5=$$(cat $(or $(SPARES_USED),/dev/null) | md5sum | cut -c1-32) \
 		$(OPENROAD) -exit scripts/spare_table.tcl \
 		> $(BUILD)/spare_table.log 2>&1 || { grep -E '^(MISS|spare_table:)' $(BUILD)/spare_table.log || tail -5 $(BUILD)/spare_table.log; exit 1; }
-	mv $(BUILD)/spare_cells.rst doc/spare_cells.rst
+	mv $(BUILD)/spare_cells.rst doc/spare_cells$(LEVEL_SUFFIX).rst
 	grep '^spare_table:' $(BUILD)/spare_table.log
 
 # Release 2.1 is a metal-only change on release 2.0's layout, so the two GDS

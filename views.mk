@@ -90,7 +90,7 @@ TABLE_THREADS = 4
 
 scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl scripts/spare_list.tcl
 	mkdir -p $(BUILD)
-	SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=doc/scan_chains.rst $(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl \
+	SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=doc/scan_chains$(LEVEL_SUFFIX).rst $(OPENROAD) -threads $(TABLE_THREADS) -exit scripts/scan_table.tcl \
 		> $(BUILD)/scan_table.log 2>&1 || { grep -E '^(MISS|scan_table:)' $(BUILD)/scan_table.log || tail -5 $(BUILD)/scan_table.log; exit 1; }
 	grep '^scan_table:' $(BUILD)/scan_table.log
 
@@ -98,7 +98,7 @@ scan_table: $(SCAN_DEF) $(FLOW_COMMON) scripts/scan_table.tcl scripts/spare_list
 PIN_LEF ?= $(VIEW_BASE).lef
 
 pin_table: $(PIN_LEF) scripts/pin_table.py
-	python3 scripts/pin_table.py $(PIN_LEF) doc/pins.rst
+	python3 scripts/pin_table.py $(PIN_LEF) doc/pins$(LEVEL_SUFFIX).rst
 
 # the block LEF view's pins against release 1.0's, which a top may have placed
 LEF_PINS_BLOCK ?= $(VIEW_BASE).lef
