@@ -387,7 +387,8 @@ sign-off command's rules on levels and locks.
        sign-off; ``make LEVEL=weywot_ftc_rf collision_fault``; equivalence
        of release 2.1's patched netlist with the new RTL in the equivalence
        check of weywot_ftc's whole sign-off;
-       power by group of the derivative
+       power by group of the derivative. All passed in release 3.0's
+       release runs, and the power table is ``runs/level_table.rst``
    * - D2
      - high
      - The tree stage chose a register-file gate's tree by the macro pin's
@@ -403,7 +404,7 @@ sign-off command's rules on levels and locks.
      - ``make check_macro_gate_fault``, where the stage's check stops on a
        gate moved onto a pix_clk leaf; ``make check_clock_tree`` with the
        four new macro pins on link_clk; crossings of the derivative's whole
-       sign-off
+       sign-off. All passed in release 3.0's release run of the derivative
    * - D3
      - medium
      - The build read every file in rtl/ by wildcard, so a second module
@@ -415,7 +416,8 @@ sign-off command's rules on levels and locks.
        that is read by wildcard, and the derivative has its own flow
        settings (``flow/settings_rf.tcl``) and build folder.
      - weywot_ftc's build from the new checkout, which must give release
-       2.1's final DEF digest; CI
+       2.1's final DEF digest (``make check_release21``, passed in release
+       3.0's release run); CI, passed on 2a451bc
    * - D4
      - medium
      - Buffer addresses are {bank, row} codes of 16 banks of 15 rows, 0x00
@@ -426,10 +428,12 @@ sign-off command's rules on levels and locks.
        file and banks 8 to 15 in the other, with bits 6:0 on the macro
        address pins.
      - the bench's twelve runs on the derivative, in which every row is used
-       in each super block; mutants on the derivative
+       in each super block; mutants on the derivative (12 of 12 runs, 24 of
+       24 at gate level, mutants 28 of 30 and 20 of 20 in the release run)
    * - D5
      - none
      - The claim that the locked pending list, which holds a single row,
        keeps the project from listing an item as open.
      - Not a fault. The locked row ``*`` matches every key.
-     - the lock check of every whole sign-off and of CI
+     - the lock check of every whole sign-off and of CI (3 of 3 in both
+       release runs of release 3.0; CI's clone has no lock beside it)

@@ -1,13 +1,83 @@
 Weywot-FTC releases
 ===================
 
-Weywot-FTC hands over ``weywot_ftc``, the FRL-to-TMDS rate converter of the
-HDMI 2.1 splitter, as one flat routed block in ASAP7 with nine register-file
-macros. It takes four 12 Gbps FRL lanes on a 1.0 GHz link clock and sends
-4K60 8-bit video as three TMDS lanes on the pixel clock of an external PLL.
-Ports, registers and the rules for the top are given in the interface
-specification (Weywot-FTC interface), whose section Integration is written
-for the chip team.
+Weywot-FTC hands over the FRL-to-TMDS rate converter of the HDMI 2.1
+splitter as one flat routed block in ASAP7, at two levels whose cell is
+``weywot_ftc``: weywot_ftc itself, with nine register-file macros, and from
+release 3.0 the smaller derivative weywot_ftc_rf, with eleven. It takes four
+12 Gbps FRL lanes on a 1.0 GHz link clock and sends 4K60 8-bit video as
+three TMDS lanes on the pixel clock of an external PLL. Ports, registers and
+the rules for the top are given in the interface specification (Weywot-FTC
+interface), whose section Integration is written for the chip team. The two
+levels' views describe different outlines under one cell name and cannot
+stand in one library (interface specification, Hand-off views).
+
+Release 3.0
+-----------
+
+Release 3.0 is the first release of the derivative weywot_ftc_rf. Its block
+buffer, 240 rows of 64 bits in the corrector, is held in two
+fakeregfile_128x64 register files in place of 15,360 flip-flops, which
+halves the block (specification, Derivative weywot_ftc_rf). Function,
+ports, pins and their order, clocks, modes, registers and budgets are those
+of weywot_ftc, and both levels pass the same locked testbench. The read
+latency of the block buffer stays two cycles, and an enabled read never
+meets a write of the same row, with a margin of 5 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - weywot_ftc (release 2.1)
+     - weywot_ftc_rf (release 3.0)
+   * - die
+     - 214.65 x 143.10 um, 30,716 um2
+     - 162.00 x 108.00 um, 17,496 um2
+   * - cells after synthesis, flip-flops
+     - 53,969, 23,022
+     - 29,272, 6,635
+   * - standard-cell and macro area
+     - 13,336 and 2,481 um2
+     - 5,100 and 3,043 um2
+   * - power at the workload
+     - 50.79 mW
+     - 49.67 mW
+   * - worst setup and hold
+     - +6.6 and +6.6 ps
+     - +65.6 and +8.9 ps
+   * - hold cells
+     - 4.88%
+     - 2.08%
+   * - west and east pin pitch
+     - 2.16 and 1.44 um
+     - 1.872 and 1.152 um
+
+``runs/level_table.rst`` gives every figure of both levels, with the runs
+that made them, and the README the derivative's targets. Release 3.0 is
+commit 2a451bc.
+
+The release runs were made on one fresh clone of 2a451bc beside the lock
+folder, with an empty build folder and an empty ``HOME`` (record Sign-off
+from a clean checkout, Release 3.0). ``make signoff_rf
+SIGNOFF_FLAGS=--release`` built the derivative from synthesis to its views
+and ended in ``SIGNOFF PASS`` with 29 checks under the release bars, the
+lock and all 16 items of the record among them, and every own check passed
+(exit status 0, 34 minutes). Its final DEF is that of the freeze build. In
+the same checkout, weywot_ftc's parts were built beside the derivative's
+sign-off (``make synth release10 release20 gds views``: releases 1.0 and
+2.0 rebuilt to their digests, the metal-only change, GDS and views), and
+``make signoff SIGNOFF_FLAGS=--release`` then found them up to date, gave
+release 2.1's final DEF (MD5 6d894654b83566d19ed86357a115b0cb), and ended
+in ``SIGNOFF PASS`` with 31 checks, its equivalence check proving release
+2.1's patched netlist equal to this checkout's RTL, and every own check
+passed (exit status 0, 42 minutes).
+
+weywot_ftc stays at release 2.1: this checkout builds it to release 2.1's
+final DEF (``make check_release21``), and ``make signoff`` signs it off as
+before. Its flip-flop block buffer gained the unused read enable, which the
+equivalence check of its whole sign-off proves harmless. The derivative is
+built with ``make signoff_rf`` or ``make LEVEL=weywot_ftc_rf`` and any
+target.
 
 Release 2.1
 -----------

@@ -299,3 +299,79 @@ byte for byte that of the project's build (MD5
 6d894654b83566d19ed86357a115b0cb), and every figure equals the record.
 Release 2.1 is that commit, 1c0b0d8. The verdict lines of all its checks
 are in ``runs/signoff_release.txt``. Not run: a build on another machine.
+
+Release 3.0
+-----------
+
+Release 3.0 is the first release of the derivative weywot_ftc_rf, and
+weywot_ftc stays at release 2.1. Both levels were built and signed off from
+one fresh clone of 2a451bc beside the lock folder, with an empty build
+folder and an empty ``HOME``, at the flow's pinned eight threads:
+
+1. ``make signoff_rf SIGNOFF_FLAGS=--release`` synthesized the derivative,
+   ran its flow from the floorplan to the GDS and views, its whole sign-off
+   under the release bars and its own checks. It exited with status 0 after
+   34 minutes.
+2. Once the derivative's views were written, ``make synth release10
+   release20 gds views`` built weywot_ftc's parts beside the derivative's
+   sign-off: release 1.0 and release 2.0 rebuilt from their commits to their
+   released digests, the metal-only change of release 2.1, the GDS and the
+   views (20 minutes).
+3. When the derivative's run had ended, ``make signoff
+   SIGNOFF_FLAGS=--release`` found those parts up to date and ran
+   weywot_ftc's whole sign-off under the release bars and its own checks,
+   the final DEF against release 2.1's digest among them.
+
+The derivative's run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  bench        18 of 18 items passed, 1145 s
+    PASS  gatesim      24 of 24 items passed, 1569 s
+    PASS  mutants      2 of 2 items passed, 1589 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc_rf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check_floorplan: all targets met
+    check_clock_tree: insertion within 350.0 ps and skew within 80.0 ps in every domain with the 22 register-file clock pins ...
+    check_hold: hold cells under 8.0% of the area and typical hold met in every mode
+    check_vt: SLVT 0.72% of 32665 cells with the spares, within 28%
+    check_view_ports: passed
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+    check_macro_gates stopped on u_lbuf.u_ram\[0\].u_wclk_gate.u_icg alone
+    ERROR: ... u_rs.u_cbuf.u_ram_upper.u_macro.collision_on_read: row 113 read and written at the same edge
+
+The last two lines are the two fault runs, which pass when the check stops
+on the fault. The derivative's final DEF (MD5
+4405d60817167dc3c3e526182bb6564f) is that of the project's freeze build,
+and every figure of the record equals that build's whole sign-off.
+
+weywot_ftc's run::
+
+    build/release10/build/flow/final.def: OK
+    build/release20/build/flow/final.def: OK
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 269 s
+    PASS  equiv        6 of 6 items passed, 755 s
+    PASS  gatesim      24 of 24 items passed, 1680 s
+    PASS  mutants      2 of 2 items passed, 1806 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS weywot_ftc: 31 passed; not applicable: antenna, levels, faults
+    build/flow/final.def: OK
+    check_lef_pins: 290 pins and 351 port shapes equal in build/views/weywot_ftc.lef and build/release10/build/views/weywot_ftc.lef
+    scan_shift: 16 passed, 0 failed
+    RESET_X PASS: no control output unknown after reset
+    check_masks: PASS, 12 layers differing, 0 misses, in 10 s
+
+It exited with status 0 after 42 minutes, 76 minutes after the start of the
+first step. The final DEF is release 2.1's (``make check_release21``, MD5
+6d894654b83566d19ed86357a115b0cb). The equivalence check proved release
+2.1's patched netlist equal to this checkout's RTL, in which the flip-flop
+block buffer has the unused read enable, and the gate-level runs passed
+with the register file's collision check in the line buffer's model. The
+figures equal release 2.1's record (synthesized cells 53,969, power 50.79
+mW, setup and hold +6.6 ps).
+
+Release 3.0 is 2a451bc. The verdict lines of both runs are in
+``runs/signoff_release.txt``. Not run: a build on another machine.
