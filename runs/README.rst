@@ -211,6 +211,24 @@ sign-off ran, without taps.
      - 0
      - 13,336
      - Release 2.1 metal-only change
+   * - derivative weywot_ftc_rf, first placement, ideal clocks
+     - repair after placement
+     - 101.0
+     - 0
+     - -0.3 (scan_clk)
+     - -
+     - -
+     - 4,972
+     - Derivative weywot_ftc_rf: first layout
+   * - derivative weywot_ftc_rf, first full pass (the freeze build)
+     - GDS
+     - 65.6
+     - 0
+     - 8.9
+     - none
+     - 0
+     - 5,100
+     - Derivative weywot_ftc_rf: first layout
 
 Function runs of the sign-off command, on the RTL:
 
@@ -256,6 +274,10 @@ Function runs of the sign-off command, on the RTL:
      - 12 of 12 pass; 29 of 30 caught (survivor 28), 20 of 20 in control;
        99.2% of lines, 98.2% of branches; gate-level 24 of 24
      - Tests (tests/README.rst)
+   * - derivative weywot_ftc_rf, locked testbench, its own mutant draw
+     - 12 of 12 pass; 28 of 30 caught (survivors 19 and 28), 20 of 20 in
+       control; 99.2% of lines, 98.2% of branches; gate-level 24 of 24
+     - Derivative weywot_ftc_rf: first layout
 
 Whole sign-off on the routed layout:
 
@@ -337,4 +359,16 @@ Whole sign-off on the routed layout:
      - SIGNOFF PASS, 31 passed under the release bars (the lock and the
        rebuilt crossing entry among them), record 16 of 16; own checks
        pass, the mask comparison among them; exit status 0 in 48 minutes
+     - Sign-off from a clean checkout
+   * - derivative weywot_ftc_rf, whole sign-off of the freeze build,
+       recorded
+     - SIGNOFF PASS, 28 passed; synthesis 29,272 cells, power 49.67 mW,
+       setup +65.6 ps, hold +8.9 ps recorded
+     - Derivative weywot_ftc_rf: first layout
+   * - release runs of release 3.0 from one clean checkout of 2a451bc
+       beside the lock, ``make signoff_rf`` and ``make signoff`` with
+       ``SIGNOFF_FLAGS=--release``
+     - weywot_ftc_rf: SIGNOFF PASS, 29 passed, record 16 of 16, own checks
+       pass, exit 0 in 34 minutes; weywot_ftc: SIGNOFF PASS, 31 passed,
+       record 16 of 16, release 2.1's final DEF, own checks pass, exit 0
      - Sign-off from a clean checkout
