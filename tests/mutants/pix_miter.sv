@@ -13,6 +13,7 @@ module pix_side (
   input  logic        video_en,
   input  logic        scramble_en,
   input  logic        island_en,
+  input  logic        mute_en,
   input  logic [12:0] set_point,
   input  logic        cfg_valid,
   input  logic        tmds_ready,
@@ -24,7 +25,7 @@ module pix_side (
   input  logic        pq_rd_valid,
   input  logic [63:0] pq_rd_data,
   input  logic        pq_discard,
-  output logic [8:0]  events,
+  output logic [9:0]  events,
   output logic [2:0]  out_kind,
   output logic        out_hsync,
   output logic        out_vsync,
@@ -47,15 +48,16 @@ module pix_side (
   pix_timing u_timing (
     .clk (clk), .rst_n (rst_n), .h_active (h_active), .h_front (h_front), .h_sync (h_sync),
     .h_back (h_back), .v_active (v_active), .v_front (v_front), .v_sync (v_sync), .v_back (v_back),
-    .video_en (video_en), .scramble_en (scramble_en), .island_en (island_en), .set_point (set_point),
-    .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_req (events[0]), .lb_rd_skip (events[1]),
+    .video_en (video_en), .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en),
+    .set_point (set_point), .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_req (events[0]), .lb_rd_skip (events[1]),
     .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
     .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
     .pq_rd_data (pq_rd_data), .pq_rd_pop (events[2]), .pq_discard (pq_discard), .sym_kind (sym_kind),
     .sym_hsync (sym_hsync), .sym_vsync (sym_vsync), .sym_data (sym_data), .sym_frame (sym_frame),
     .sym_scramble (sym_scramble), .isl_load (isl_load), .isl_header_write (isl_header_write),
     .isl_sub_write (isl_sub_write), .isl_rec (isl_rec), .sample (events[3]), .running (events[4]),
-    .underrun (events[5]), .realign (events[6]), .skipped (events[7]), .late_island (events[8])
+    .underrun (events[5]), .realign (events[6]), .skipped (events[7]), .late_island (events[8]),
+    .muted (events[9])
   );
 
   island_encoder u_island (
@@ -68,8 +70,12 @@ module pix_side (
 
 endmodule
 
-// The right copy reads any value in bits 11:0 of a position record at the queue's read port.
-module pix_miter (
+// The right copy reads any value in bits 11:0 of a record of kind VARIED_KIND
+// at the queue's read port: a position record (01) for the proof, a line
+// record (00) for the run that must fail.
+module pix_miter #(
+  parameter logic [1:0] VARIED_KIND = 2'b01
+) (
   input logic        clk,
   input logic        rst_n,
   input logic [12:0] h_active,
@@ -83,6 +89,7 @@ module pix_miter (
   input logic        video_en,
   input logic        scramble_en,
   input logic        island_en,
+  input logic        mute_en,
   input logic [12:0] set_point,
   input logic        cfg_valid,
   input logic        tmds_ready,
@@ -99,14 +106,14 @@ module pix_miter (
 
   logic [63:0] right_data;
   logic [54:0] left_out, right_out;
-  logic [8:0]  left_events, right_events;
+  logic [9:0]  left_events, right_events;
 
-  assign right_data = {pq_rd_data[63:12], (pq_rd_data[63:62] == 2'b01) ? other_line : pq_rd_data[11:0]};
+  assign right_data = {pq_rd_data[63:12], (pq_rd_data[63:62] == VARIED_KIND) ? other_line : pq_rd_data[11:0]};
 
   pix_side left (
     .clk (clk), .rst_n (rst_n), .h_active (h_active), .h_front (h_front), .h_sync (h_sync), .h_back (h_back),
     .v_active (v_active), .v_front (v_front), .v_sync (v_sync), .v_back (v_back), .video_en (video_en),
-    .scramble_en (scramble_en), .island_en (island_en), .set_point (set_point), .cfg_valid (cfg_valid),
+    .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en), .set_point (set_point), .cfg_valid (cfg_valid),
     .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
     .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
     .pq_rd_data (pq_rd_data), .pq_discard (pq_discard), .events (left_events), .out_kind (left_out[2:0]),
@@ -117,7 +124,7 @@ module pix_miter (
   pix_side right (
     .clk (clk), .rst_n (rst_n), .h_active (h_active), .h_front (h_front), .h_sync (h_sync), .h_back (h_back),
     .v_active (v_active), .v_front (v_front), .v_sync (v_sync), .v_back (v_back), .video_en (video_en),
-    .scramble_en (scramble_en), .island_en (island_en), .set_point (set_point), .cfg_valid (cfg_valid),
+    .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en), .set_point (set_point), .cfg_valid (cfg_valid),
     .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
     .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
     .pq_rd_data (right_data), .pq_discard (pq_discard), .events (right_events), .out_kind (right_out[2:0]),
