@@ -28,6 +28,8 @@ FLOW_SETTINGS = flow/settings_rf.tcl
 FINAL_STAGE = 12_finish
 SIGNOFF_CONFIG = signoff/weywot_ftc_rf.toml
 LEVEL_SUFFIX = _rf
+# release 3.0's final DEF, which the build of this checkout must give
+RELEASE30_DEF_MD5 = 4405d60817167dc3c3e526182bb6564f
 # no metal-only change: no spare in use, and the flow's own chain list
 SPARES_USED :=
 SCAN_CHAINS = $(BUILD)/flow/scan_chains.txt
@@ -347,6 +349,24 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 check_release21: $(FLOW_DIR)/final.def
 	@test "$(LEVEL)" = weywot_ftc || { echo "check_release21 is weywot_ftc's"; exit 1; }
 	echo "$(RELEASE21_DEF_MD5)  $<" | md5sum -c
+
+# the derivative's: its build gives release 3.0's final DEF (make LEVEL=weywot_ftc_rf ...)
+.PHONY: check_release30 check_release30_fault
+RELEASE30_FAULT_DIR = $(BUILD)/release30_fault
+
+check_release30: $(FLOW_DIR)/final.def
+	@test "$(LEVEL)" = weywot_ftc_rf || { echo "check_release30 is the derivative's"; exit 1; }
+	echo "$(RELEASE30_DEF_MD5)  $<" | md5sum -c
+
+# the same comparison on a copy of the final DEF with its first digit changed, where it must fail
+check_release30_fault: $(FLOW_DIR)/final.def
+	@test "$(LEVEL)" = weywot_ftc_rf || { echo "check_release30_fault is the derivative's"; exit 1; }
+	rm -rf $(RELEASE30_FAULT_DIR)
+	mkdir -p $(RELEASE30_FAULT_DIR)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); at = re.search(r'[0-9]', text).start(); \
+		open(sys.argv[2], 'w').write(text[:at] + str((int(text[at]) + 1) % 10) + text[at + 1:])" $< $(RELEASE30_FAULT_DIR)/final.def
+	test "$$(cmp -l $< $(RELEASE30_FAULT_DIR)/final.def | wc -l)" = 1
+	! echo "$(RELEASE30_DEF_MD5)  $(RELEASE30_FAULT_DIR)/final.def" | md5sum -c
 
 # GDS: the kit's cell layouts merged in, the register files as black boxes
 KLAYOUT = klayout
