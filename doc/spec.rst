@@ -1603,6 +1603,13 @@ Every other unit is the same RTL at both levels. Its cell count differs
 between the two syntheses by a few percent at most, because flat synthesis
 optimizes across the units.
 
+The planned cell count that the sign-off's size check takes is 59,000 for
+the derivative, twice its estimate of about 29,500, as weywot_ftc's 100,000
+is twice its estimate of about 50,000. It is a setting, not a
+ceiling: the check fails a synthesized netlist of more than 1.5 times the
+setting, that is more than 88,500 cells for the derivative and 150,000 for
+weywot_ftc.
+
 Hold repair shrinks with the flip-flops. After the hold stage of the
 derivative's first full pass the layout held 701 hold cells (57.4 um2,
 1.14% of 5,018.7 um2 of standard cells), against 6,090 (474.5 um2) after
@@ -1638,9 +1645,12 @@ it holds starting utilization at or under 53% and within two points of it.
 With weywot_ftc's margins of 6.48 um east and west and 4.32 um north and
 south, the die is 162.00 x 108.00 um (17,496 um2). The derivative's RTL and this
 outline were frozen after its first full pass through routing, GDS and
-its whole sign-off, which met every target. The derivative's die
-must not exceed 18,500 um2. weywot_ftc's die is 214.65 x 143.10 um
-(30,716 um2).
+its whole sign-off, which met every target. The derivative's die is
+held at that frozen outline: the specification bounds it at 17,497 um2,
+so that an added row (0.27 um, 43.7 um2 of die) or site column (0.054 um,
+5.8 um2) fails, and it never grows. The bound of 18,500 um2 that stood before
+the outline was computed would have let the die grow by about 6%.
+weywot_ftc's die is 214.65 x 143.10 um (30,716 um2).
 
 Floorplan
 ~~~~~~~~~
