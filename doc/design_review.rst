@@ -16,7 +16,11 @@ flow, checks and sign-off configuration. Rows D1 to D5 come from a reading
 of the release 3.0 change (the derivative weywot_ftc_rf, with the block
 buffer in two register files) against release 2.1's RTL, flow settings,
 tree stage, build and records, the kit's register-file views and the
-sign-off command's rules on levels and locks.
+sign-off command's rules on levels and locks. Rows L1 to L4 come from a
+reading of release 3.0.1 (the derivative's outline in its limits, and its
+survivor proofs) against release 3.0's records, the derivative's mutant
+list, the sign-off command's lock and size rules and the earlier releases'
+build instructions.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +441,69 @@ sign-off command's rules on levels and locks.
      - Not a fault. The locked row ``*`` matches every key.
      - the lock check of every whole sign-off and of CI (3 of 3 in both
        release runs of release 3.0; CI's clone has no lock beside it)
+   * - L1
+     - high
+     - A proof of mutant 19 built like the parser proofs, with a pass that
+       turns every clock into one global clock, makes the register file's
+       write clock that global clock, so the gated clock drives nothing and
+       the gate's enable is dead logic. The same script would then call
+       equivalent a control that holds the enable at 0, which stops every
+       write to the lower register file and fails the workload run.
+     - The proof is made at the register-file wrapper's boundary, with
+       wclk, rclk and test_enable as free signals sampled at a finer global
+       step (clk2fflogic), the gate modelled as a latch open while the
+       clock is low ANDed with the clock, and the register file as its
+       model's storage and ports. The same script must report the control
+       with the enable held at 0 as not equivalent.
+     - ``make LEVEL=weywot_ftc_rf wclk_gate_proof wclk_gate_control`` in
+       ``make signoff_rf`` (record Survivor mutants). Both passed in
+       release 3.0.1's release run: equivalent in 131.5 s, the control not
+       equivalent in frame 2
+   * - L2
+     - medium
+     - A proof of the whole block's outputs from reset has two copies of
+       6,600 registers and 86,016 memory bits under the block's clocks, and
+       the buffer rows have no reset, so the copies differ on a read of an
+       unwritten row unless the corrector's write-before-read order is
+       proved as well. The sign-off's own proof of the mutant stays
+       undecided. For mutant 28, a run on the derivative repeats
+       weywot_ftc's run on the same files.
+     - Mutant 19 is proved on the wrapper from one common start state with
+       every input free, and the record states that the mutant changes
+       nothing outside that wrapper, so equal wrapper outputs give equal
+       block outputs. Mutant 28's place and change are checked in the
+       derivative's mutant list against weywot_ftc's, and the proof that both
+       levels use is run. Running it showed that its pix-side miter had been stale
+       since the video mute, and the miter was repaired.
+     - ``check_mutant28_place``, ``mutant_place_fault``,
+       ``mutant28_proof`` and ``mutant28_pix_fault`` in ``make signoff_rf``
+       (the first and third in ``make signoff`` too); record Survivor
+       mutants. All passed in both release runs of release 3.0.1
+   * - L3
+     - medium
+     - A changed locked file makes every earlier commit's sign-off fail its
+       lock comparison, which wants an equal copy of every locked file.
+       Release 2.1's commit has had no copy of the derivative's limits since
+       release 3.0, so the statement that a clean checkout of an earlier
+       release commit signs that release off was no longer true as written.
+     - Earlier releases are reproduced from this checkout by their final DEF
+       digests: releases 1.0 and 2.0 by their rebuilds, release 2.1 by
+       ``make check_release21`` and release 3.0 by ``make check_release30``
+       (seen failing on a copy changed in one character). The README says
+       that an earlier commit builds from its own checkout and signs off
+       only against the locked files of its own time. The release record
+       names the limits file's MD5 before and after.
+     - the final DEF digest checks in both release runs of release 3.0.1
+       (``make check_release30_fault`` in the derivative's): releases 1.0,
+       2.0, 2.1 and 3.0 reproduced, the changed copy failed; README,
+       Earlier releases
+   * - L4
+     - medium
+     - The documents called the cells setting of 59,000 the derivative's
+       ceiling, but the size check fails only above 1.5 times the setting,
+       88,500 cells (150,000 for weywot_ftc's 100,000).
+     - The setting stays twice each level's estimate, and the README and
+       the specification state the check's bound as it is.
+     - the README's target rows and the specification's section Sizes;
+       the size check of release 3.0.1's release runs (29,272 and 53,969
+       cells)

@@ -12,6 +12,53 @@ interface), whose section Integration is written for the chip team. The two
 levels' views describe different outlines under one cell name and cannot
 stand in one library (interface specification, Hand-off views).
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 is commit 90180c5. It changes no RTL, constraint, flow
+setting or layout, so both levels hand over the layouts and views of their
+releases: weywot_ftc release 2.1's (final DEF MD5
+6d894654b83566d19ed86357a115b0cb) and weywot_ftc_rf release 3.0's
+(4405d60817167dc3c3e526182bb6564f), with every figure of the table below.
+
+- The derivative's die is bounded at its frozen outline, 17,497 um2 for
+  162.00 by 108.00 um (17,496 um2), in place of 18,500 um2, so that an
+  added row or site column fails. The limits file's MD5 was
+  475492499b468218c4441ab8167a7a25 at release 3.0 and is
+  d16efd728d3e1ff2ffea891ff66eeae3; nothing else in it changed.
+- The size check's cell setting stays twice each level's estimate, 59,000
+  and 100,000. The check fails above 1.5 times the setting, 88,500 and
+  150,000 cells; the setting is not a ceiling.
+- The derivative's two survivor mutants have proofs that its sign-off
+  target runs: mutant 19, the lower block-buffer register file's
+  write-clock gate enable held at 1, changes no output of the register-file
+  wrapper with both clocks free, and a control with the enable held at 0 is
+  reported as not equivalent; mutant 28 is weywot_ftc's mutant 28, and its
+  proof is run. That proof had been stale since release 1.1: its pix-side
+  miter left the video mute input undriven, and it failed when run again.
+  It was repaired and passes (record Survivor mutants).
+- Earlier releases are reproduced from this checkout by their final DEF
+  digests, release 3.0's by the new ``make check_release30``. An earlier
+  commit signs off only against the locked files of its own time (README,
+  Earlier releases).
+
+Both release runs were made on one fresh clone of 90180c5 beside the lock
+folder, with an empty build folder and an empty ``HOME`` (record Sign-off
+from a clean checkout, Release 3.0.1): ``make signoff_rf
+SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS`` with 29 checks, record
+16 of 16, release 3.0's final DEF and every own check passing, the survivor
+proofs among them (exit status 0, 33 minutes); ``make signoff
+SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS`` with 31 checks, record
+16 of 16, releases 1.0 and 2.0 rebuilt to their digests, release 2.1's
+final DEF and every own check passing (exit status 0, 35 minutes). CI
+passed from a fresh clone of 90180c5 in 18 minutes.
+
+Open: the sign-off's mutant check still counts the derivative's mutants 19
+and 28 as survivors, as its own proofs of them stay undecided; the
+project's proofs are made on the register-file wrapper and on the parser
+and pix side, not on the whole block. Every other open item of release 3.0
+is carried over (README, open items).
+
 Release 3.0
 -----------
 
@@ -432,7 +479,7 @@ Known limits
        ``tests/mutants`` shows that it changes no output. Mutant 21 of
        release 2.0's draw is caught by the capture-mode part of lock_loss
        in release 2.1
-     - Survivors 9 and 28, Tests
+     - Survivor mutants, Tests
    * - DRC coverage
      - the deck ran on 66 of the die's 330 windows, and 51,400 markers in
        16 rules that stock blocks break too are not judged; no run has

@@ -744,7 +744,7 @@ The generator has three states.
   later record must be at the queue head by its pixel 0. The corrector's
   block release alone spreads that delay over about 20 pix cycles at
   12 Gbps, and a set point of 256 bytes let records arrive late in the
-  pointer run's traffic (run record Survivors 9 and 28).
+  pointer run's traffic (run record Survivor mutants).
 - Run. The next line record is taken from the queue head as soon as it
   arrives during the previous line, so that the islands behind it can be
   staged before its pixel 0. At pixel 0 it must be a line record for exactly

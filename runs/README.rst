@@ -257,7 +257,7 @@ Function runs of the sign-off command, on the RTL:
      - 12 of 12 pass; 29 of 30 caught, mutant 28 proved to change no
        output; 99.2% of lines, 98.2% of branches; pointer fails at a
        1.002 ns link period
-     - Survivors 9 and 28
+     - Survivor mutants
    * - late-island fix, bench and gate-level simulation
      - 12 of 12 pass, pointer at 1.002 ns; gate-level 24 of 24
      - Rebuild after the late-island fix
@@ -371,4 +371,20 @@ Whole sign-off on the routed layout:
      - weywot_ftc_rf: SIGNOFF PASS, 29 passed, record 16 of 16, own checks
        pass, exit 0 in 34 minutes; weywot_ftc: SIGNOFF PASS, 31 passed,
        record 16 of 16, release 2.1's final DEF, own checks pass, exit 0
+     - Sign-off from a clean checkout
+   * - survivor proofs in the project's build folder at 6be7407
+       (``make LEVEL=weywot_ftc_rf mutant28_proof wclk_gate_proof
+       wclk_gate_control``, and the fault targets)
+     - mutant 28's proof failed on its stale pix-side miter, then passed
+       once repaired (parser 24.8 s, pix 1.9 s); mutant 19 equivalent in
+       113.4 s, its control not equivalent in frame 2
+     - Survivor mutants
+   * - release runs of release 3.0.1 from one clean checkout of 90180c5
+       beside the lock, ``make signoff_rf`` and ``make signoff`` with
+       ``SIGNOFF_FLAGS=--release``
+     - weywot_ftc_rf: SIGNOFF PASS, 29 passed, record 16 of 16, release
+       3.0's final DEF, survivor proofs and every own check pass, exit 0 in
+       33 minutes; weywot_ftc: SIGNOFF PASS, 31 passed, record 16 of 16,
+       release 2.1's final DEF, own checks pass, exit 0 in 35 minutes; CI
+       passed in 18 minutes
      - Sign-off from a clean checkout

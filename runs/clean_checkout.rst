@@ -375,3 +375,82 @@ mW, setup and hold +6.6 ps).
 
 Release 3.0 is 2a451bc. The verdict lines of both runs are in
 ``runs/signoff_release.txt``. Not run: a build on another machine.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 changes no RTL, constraint, flow setting or layout. Its
+commit, 90180c5, carries the lock's new copy of the derivative's limits
+(die_area_um2 bounded at 17,497 um2; the limits file's MD5 was
+475492499b468218c4441ab8167a7a25 at release 3.0 and is
+d16efd728d3e1ff2ffea891ff66eeae3), the survivor proofs in the derivative's
+sign-off target, the repaired pix-side miter of mutant 28's proof and the
+check of release 3.0's final DEF digest. Both levels were built and signed
+off from one fresh clone of 90180c5 beside the lock folder, with an empty
+build folder and an empty ``HOME``, in the order of release 3.0:
+
+1. ``make signoff_rf SIGNOFF_FLAGS=--release``: synthesis, the derivative's
+   flow to GDS and views, its whole sign-off under the release bars and its
+   own checks. Exit status 0 after 1,992 s (33 minutes).
+2. Beside it, once the derivative's views were written, ``make synth
+   release10 release20 gds views`` built weywot_ftc's parts: releases 1.0
+   and 2.0 rebuilt from their commits, both final DEFs matching their
+   released digests, the metal-only change, GDS and views (16 minutes).
+3. Then ``make signoff SIGNOFF_FLAGS=--release``: weywot_ftc's whole
+   sign-off under the release bars and its own checks. Exit status 0 after
+   2,124 s (35 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - weywot_ftc_rf
+     - weywot_ftc
+   * - verdict
+     - ``SIGNOFF PASS weywot_ftc_rf: 29 passed``; not applicable: frozen,
+       antenna, rebuilt, levels, faults
+     - ``SIGNOFF PASS weywot_ftc: 31 passed``; not applicable: antenna,
+       levels, faults
+   * - lock, record
+     - 3 of 3, 16 of 16
+     - 3 of 3, 16 of 16
+   * - final DEF
+     - 4405d60817167dc3c3e526182bb6564f, release 3.0's (``make
+       check_release30``); the copy changed in one character failed
+       (``make check_release30_fault``)
+     - 6d894654b83566d19ed86357a115b0cb, release 2.1's (``make
+       check_release21``); releases 1.0 and 2.0 rebuilt to their digests
+   * - figures
+     - synthesis 29,272 cells, die 17,496 um2, power 49.666 mW, setup
+       +65.6 ps, hold +8.9 ps, mutants 28 of 30 and 20 of 20, lines 99.18%,
+       branches 98.21%
+     - synthesis 53,969 cells, die 30,716 um2, power 50.791 mW, setup
+       +6.6 ps, hold +6.6 ps
+   * - survivor proofs
+     - mutant 28's place check passed and its fault failed as it must;
+       mutant 28's proof: parser equivalent in 24.78 s, pix side in
+       1.91 s, and with line records varied the pix side fails in frame 2;
+       mutant 19: equivalent in 131.51 s, the control not equivalent in
+       frame 2
+     - mutant 28's place check passed; its proof: parser equivalent in
+       24.32 s, pix side in 1.85 s
+   * - other own checks
+     - floorplan and scan rules, clock tree, hold share and TT hold, SLVT
+       share, view read-backs, scan shift, four-state reset, the tree
+       stage's gate fault and the collision fault: all passed
+     - floorplan and scan rules with the spares in use, clock tree, hold,
+       SLVT share, outline, view read-backs, LEF pins, scan shift (16 of
+       16), four-state reset, masks (12 layers differing, 0 misses): all
+       passed
+
+The figures are those of release 3.0 and release 2.1, whose final DEFs both
+runs gave again. The verdict lines and the own checks' result lines are in
+``runs/signoff_release.txt``.
+
+CI (``.ci/run``) passed from a fresh clone of 90180c5 with an empty
+``HOME`` in 18 minutes (17 min 59 s), beside the release runs; its clone has
+no lock beside it, so its lock check is not applicable.
+
+Not run for this release: the earlier release commits' own sign-offs,
+which fail their lock comparison beside today's lock by the lock rule
+(README, Earlier releases), and a build on another machine.

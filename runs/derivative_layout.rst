@@ -226,12 +226,14 @@ survivors stay listed:
   (``we`` of lb_ram) and not by the gate, so the extra write-clock edges all
   come with the write enable low and write nothing. Only the macro's clock
   power changes. The sign-off's proof leaves the register file's model out
-  and stays undecided. No proof was written for it.
+  and stays undecided. No proof was written for it. (Release 3.0.1 adds
+  one, record Survivor mutants.)
 - Mutant 28 is weywot_ftc's survivor 28 in the same parser RTL (record
-  Survivors 9 and 28). ``tests/mutants/island_char.sh`` proves that it
+  Survivor mutants). ``tests/mutants/island_char.sh`` proves that it
   changes no output, and the parser and pix units are the same files at both
   levels, so the proof holds for the derivative too. It was not run again on
-  the derivative's copy.
+  the derivative's copy. (At release 3.0.1 the proof, run again, failed
+  on a stale pix-side miter, which was repaired; record Survivor mutants.)
 
 Whole sign-off
 --------------

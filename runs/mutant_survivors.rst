@@ -1,5 +1,9 @@
-Survivors 9 and 28
-==================
+Survivor mutants
+================
+
+This record first covers weywot_ftc's survivors 9 and 28 of release 1.0's
+draw, and then (from section Pix-side miter repaired on) the derivative's
+survivors 19 and 28 of release 3.0's draw.
 
 The last whole sign-off caught 28 of the 30 drawn mutants. Mutant 9 holds
 the sign bit of the read-pointer distance at 0 in the wait state's skip
@@ -188,3 +192,170 @@ The gate-level check was not run. Its random starts move the clocks'
 phases, and the pointer run may then meet the late-island case above and
 fail on LATE_ISLAND. The whole sign-off was not run on this branch. Both
 ran later on the rebuilt layout with the change above.
+
+Pix-side miter repaired
+-----------------------
+
+The pix-side miter was written before the video mute (release 1.1), which
+gave the timing generator the input ``mute_en`` and the output ``muted``.
+The miter's copies were never joined to them, so each copy's ``mute_en`` was
+left undriven, and Yosys made it a free input of its own in each copy
+(``Treating undriven bit pix_miter.\right.u_timing.mute_en like $anyseq``).
+The proof was not run again after that change. Run on this checkout, whose
+``pix_timing.sv`` and ``island_encoder.sv`` are those of the video mute
+commit, it failed::
+
+    pix: Networks are NOT EQUIVALENT.  Time =     7.14 sec
+    pix: Output 0 of miter ".../island_char_lane1/pix" was asserted in frame 8.
+
+The failure says nothing about mutant 28: two copies with unrelated mute
+inputs differ anyway. The claims of releases 1.1 to 3.0 that
+``tests/mutants/island_char.sh`` proves mutant 28 to change no output rested
+on the run made before the mute, and no run backed them since. The miter
+now gives both copies one ``mute_en`` and compares ``muted`` with the other
+events, and the script stops when any signal inside a miter's copies is
+left undriven (it stopped the old miter, naming ``right.u_timing.mute_en``
+and ``left.u_timing.mute_en``). ``PIX_VARIED_KIND=0`` varies bits 11:0 of
+line records instead of position records, the bad input that was made by
+hand before; ``make mutant28_pix_fault`` runs it and passes only when the
+parser part proves and the pix part fails. Runs in the project's build
+folder at 6be7407:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make mutant28_proof`` (weywot_ftc and the derivative)
+     - ``parser: Networks are equivalent.  Time =    24.82 sec``;
+       ``pix: Networks are equivalent.  Time =     1.93 sec``
+   * - ``make LEVEL=weywot_ftc_rf mutant28_pix_fault``
+     - parser equivalent; ``pix: Output 1 of miter ... was asserted in
+       frame 2``, not proved
+   * - the script on a copy of the new miter without the ``mute_en``
+       connections
+     - ``pix: a signal inside the miter's copies is undriven``
+
+``tests/mutants/mute_reset.sh`` (release 1.1's proof) was run on this
+checkout too and still proves (``Networks are equivalent.  Time =
+24.11 sec``), with no signal undriven inside its copies. Its script has no
+such guard.
+
+Derivative survivors 19 and 28
+------------------------------
+
+The derivative's draw of release 3.0 left two survivors, which the locked
+bench cannot catch (record Derivative weywot_ftc_rf: first layout,
+Mutants):
+
+- Mutant 19: ``rtl/lib/clock_gate.sv:8: u_rs.u_cbuf.u_ram_lower.u_wclk_gate.enable
+  stuck at 1 at pin ENA of u_rs.u_cbuf.u_ram_lower.u_wclk_gate.u_icg``.
+- Mutant 28: ``rtl/frl_parser.sv:215: bit 1 of a constant inverted in
+  'b_type[1:0] == TYPE_ISLAND', in the logic of u_parser.island_char``.
+
+Both now have a proof that runs in ``make signoff_rf`` to its end. The
+mutant draw, the bench and the design are unchanged, and the sign-off's
+mutant check still counts both as survivors, because its own proofs of
+them stay undecided.
+
+Mutant 19
+~~~~~~~~~
+
+The block buffer's lower register file sits in a wrapper, ``lb_ram``
+(``rtl/lib/lb_ram.sv``), which gates the macro's write clock by the write
+enable ``we`` and drives the macro's write enable pin from the same ``we``.
+The gate is the kit's ICG: a latch, open while the clock is low, takes
+``ENA | SE``, and the gated clock is the clock AND the latch. With ENA held
+at 1, the gate passes every rising edge of wclk, but at each extra edge the
+latch held ``we`` low in the low phase before it, and the macro's write
+enable pin samples that same ``we`` at the edge, so nothing is written.
+With test_enable high both versions of the gate are open alike. Only the
+macro's clock power changes.
+
+A proof of the whole block would need two copies of 6,600 registers and
+86,016 memory bits under the block's clocks, and the buffer rows have no
+reset. The proof is therefore made at the wrapper's boundary, whose only
+output is its read data. The mutant changes nothing outside
+``u_rs.u_cbuf.u_ram_lower``: the mutant list names that one pin. So a
+wrapper whose read data equals the frozen wrapper's for every input gives
+the block the same outputs.
+
+``tests/mutants/wclk_gate.sh`` copies ``lb_ram.sv`` and ``clock_gate.sv``
+into ``build/mutants/``, holds ``u_wclk_gate``'s enable at 1 in one copy
+(``wclk_gate_high.patch``; the drawn pin, ENA of that gate's ICG, takes
+nothing else) and proves with Yosys and ABC (``dprove``) that the two
+wrappers' read data are equal:
+
+- The clock gate is ``tests/mutants/icg_latch.sv``, the ICG's behaviour as
+  above. The register file is its model's storage and ports, cut from
+  ``rtl/macros/fakeregfile_128x64.sv`` before its collision check, which
+  this mutant does not reach.
+- Every input is free: wclk, rclk, test_enable, the enables, addresses and
+  write data. Yosys ``clk2fflogic`` samples them at a global step finer
+  than either clock, so a clock edge is a step in which the sampled clock
+  rises, the latch follows its input in steps where the clock is low, and
+  the two clocks' edges fall in every order. A single-clock abstraction,
+  which turns every clock into one global clock, would make the gated
+  clock drive nothing and pass any enable.
+- Both copies start from one common state, all zero, the memory, the
+  latches and the sampled clocks included. Every memory content is
+  reachable from it by writes, since every input is free.
+- The script checks that both latches of each copy and both memories are
+  in the netlist (4 latches, 2 memories, no black box), and stops on any
+  signal left undriven inside a copy.
+
+The same script, on the control ``wclk_gate_low.patch``, which holds the
+enable at 0 and so stops every write, must report not equivalent. Runs in
+the project's build folder at 6be7407 (``make LEVEL=weywot_ftc_rf
+wclk_gate_proof wclk_gate_control``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation
+     - miter
+     - result
+   * - enable held at 1 (mutant 19)
+     - 83 inputs, 33,039 latches, 140,232 AND gates
+     - ``Networks are equivalent.  Time =   113.36 sec``
+   * - enable held at 0 (control)
+     - the same inputs
+     - ``Output 0 of miter ... was asserted in frame 2``, not equivalent
+
+In release 3.0.1's release run of the derivative (``make signoff_rf
+SIGNOFF_FLAGS=--release``, record Sign-off from a clean checkout) the proof
+gave ``Networks are equivalent.  Time =   131.51 sec`` and the control
+``Output 0 of miter ... was asserted in frame 2``.
+
+The mutation is made in the wrapper, so the proof covers every instance of
+``lb_ram``, the drawn one among them. Not run: a single-clock version of the
+proof on the control, to show the abstraction's blind spot; the
+explanation above is reasoning only.
+
+Mutant 28
+~~~~~~~~~
+
+The derivative's mutant 28 is weywot_ftc's, in the same parser file, which
+both levels read. ``make check_mutant28_place`` (``scripts/mutant_place.py``)
+reads the level's mutant list from its whole sign-off and checks that
+mutant 28's change text equals weywot_ftc's row in
+``tests/mutants/mutant28_weywot_ftc.csv`` in full (file, line 215, the
+TYPE_ISLAND compare, the signal and the cell), that
+``island_char_lane1.patch`` changes that file at that line and that the
+line it removes is line 215 of ``rtl/frl_parser.sv`` and holds the compare.
+The reference row was written by ``make mutant28_reference`` from
+weywot_ftc's list of release 3.0's release run, and ``make signoff`` checks
+weywot_ftc's own list against it. ``make mutant_place_fault`` moves
+mutant 28 to line 216 in a copy of the list, where the check must fail::
+
+    mutant_place: mutant 28 differs:
+      list:      rtl/frl_parser.sv:216: bit 1 of a constant inverted in ...
+      reference: rtl/frl_parser.sv:215: bit 1 of a constant inverted in ...
+
+Then ``make mutant28_proof`` runs that proof, which both levels use, with the repaired pix-side
+miter (section Pix-side miter repaired). The derivative's list from release
+3.0's release run passed the check, and the proof passed as in the table
+there. In release 3.0.1's release runs the place check passed on both
+levels' lists, the fault run failed as it must, and the proof passed on
+both (parser 24.78 and 24.32 s, pix side 1.91 and 1.85 s), with the pix
+fault run failing in frame 2.
