@@ -64,6 +64,7 @@ signoff_level: synth gds views
 	$(MAKE) -k check_release30 check_release30_fault check_floorplan_rf check_clock_tree check_hold check_vt check_views \
 		scan_shift reset_x check_macro_gate_fault collision_fault \
 		check_mutant28_place mutant_place_fault mutant28_proof mutant28_pix_fault wclk_gate_proof wclk_gate_control \
+		mute_reset_proof mute_reset_status_fault mute_reset_midline_fault mute_reset_undriven_fault mute_reset_port_fault \
 		|| status=1; \
 	exit $$status
 
@@ -75,7 +76,9 @@ signoff: synth release10 release20 gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) -k check_release21 check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x check_masks \
-		check_mutant28_place mutant28_proof || status=1; \
+		check_mutant28_place mutant28_proof \
+		mute_reset_proof mute_reset_status_fault mute_reset_midline_fault mute_reset_undriven_fault mute_reset_port_fault \
+		|| status=1; \
 	exit $$status
 
 # pictures of the routed layout for the README and the records: the
@@ -473,3 +476,51 @@ wclk_gate_proof: tests/mutants/wclk_gate.sh tests/mutants/wclk_gate_high.patch
 wclk_gate_control: tests/mutants/wclk_gate.sh tests/mutants/wclk_gate_low.patch
 	status=0; MUTANT_WORK=$(BUILD)/mutants tests/mutants/wclk_gate.sh tests/mutants/wclk_gate_low.patch || status=$$?; \
 		[ $$status -eq 1 ] || { echo "wclk_gate_control: the control was not reported as not equivalent (exit $$status)"; exit 1; }
+
+# The mute proof: the lost pix reset of the timing generator's mute copy
+# (mute_reset.patch) changes no output. Both levels carry this timing
+# generator, so both sign-off targets run it with its faults. The two fault
+# patches must be found not equivalent in the frames of the record, and the
+# script's guards must stop a miter whose mutant copy leaves mute_en
+# unconnected and a copy that gains an output which the miter never reads.
+MUTE_PROOF = tests/mutants/mute_reset.sh
+MUTE_PROOF_FILES = $(MUTE_PROOF) tests/mutants/mute_reset_miter.sv tests/mutants/ports_connected.py
+MUTE_GUARD_FAULT_DIR = $(BUILD)/mute_guard_fault
+
+.PHONY: mute_reset_proof mute_reset_status_fault mute_reset_midline_fault mute_reset_undriven_fault \
+	mute_reset_port_fault
+
+mute_reset_proof: $(MUTE_PROOF_FILES) tests/mutants/mute_reset.patch
+	MUTANT_WORK=$(BUILD)/mutants $(MUTE_PROOF) tests/mutants/mute_reset.patch
+
+# the proof on a fault patch: exit 1 with an output asserted in the given frame
+mute_fault_proof = mkdir -p $(BUILD)/mutants; \
+	status=0; MUTANT_WORK=$(BUILD)/mutants $(MUTE_PROOF) tests/mutants/$(1).patch > $(BUILD)/mutants/$(1).log 2>&1 || status=$$?; \
+	cat $(BUILD)/mutants/$(1).log; \
+	[ $$status -eq 1 ] && grep -q 'asserted in frame $(2)\.' $(BUILD)/mutants/$(1).log \
+		|| { echo "$(1): not reported as not equivalent in frame $(2) (exit $$status)"; exit 1; }
+
+mute_reset_status_fault: $(MUTE_PROOF_FILES) tests/mutants/mute_status.patch
+	$(call mute_fault_proof,mute_status,11)
+
+mute_reset_midline_fault: $(MUTE_PROOF_FILES) tests/mutants/mute_midline.patch
+	$(call mute_fault_proof,mute_midline,15)
+
+mute_reset_undriven_fault: $(MUTE_PROOF_FILES)
+	rm -rf $(MUTE_GUARD_FAULT_DIR)
+	mkdir -p $(MUTE_GUARD_FAULT_DIR)
+	sed '0,/\.mute_en (mute_en),/s/ *\.mute_en (mute_en),//' tests/mutants/mute_reset_miter.sv > $(MUTE_GUARD_FAULT_DIR)/miter.sv
+	! cmp -s tests/mutants/mute_reset_miter.sv $(MUTE_GUARD_FAULT_DIR)/miter.sv
+	status=0; MUTANT_WORK=$(MUTE_GUARD_FAULT_DIR) MUTE_MITER=$(MUTE_GUARD_FAULT_DIR)/miter.sv $(MUTE_PROOF) \
+		> $(MUTE_GUARD_FAULT_DIR)/undriven.log 2>&1 || status=$$?; \
+		cat $(MUTE_GUARD_FAULT_DIR)/undriven.log; \
+		[ $$status -eq 2 ] && grep -q '^mute_reset: undriven inside the copies: .*g_mutant\.u_timing\.mute_en' $(MUTE_GUARD_FAULT_DIR)/undriven.log \
+		|| { echo "mute_reset_undriven_fault: the guard did not stop the miter (exit $$status)"; exit 1; }
+
+mute_reset_port_fault: $(MUTE_PROOF_FILES) tests/mutants/mute_new_output.patch
+	mkdir -p $(BUILD)/mutants
+	status=0; MUTANT_WORK=$(BUILD)/mutants $(MUTE_PROOF) tests/mutants/mute_new_output.patch \
+		> $(BUILD)/mutants/mute_new_output.log 2>&1 || status=$$?; \
+		cat $(BUILD)/mutants/mute_new_output.log; \
+		[ $$status -eq 2 ] && grep -q '^mute_new_output: unconnected .*u_timing (pix_timing_mutant) port mute_seen' $(BUILD)/mutants/mute_new_output.log \
+		|| { echo "mute_reset_port_fault: the port check did not stop the proof (exit $$status)"; exit 1; }

@@ -238,8 +238,9 @@ folder at 6be7407:
 
 ``tests/mutants/mute_reset.sh`` (release 1.1's proof) was run on this
 checkout too and still proves (``Networks are equivalent.  Time =
-24.11 sec``), with no signal undriven inside its copies. Its script has no
-such guard.
+24.11 sec``), with no signal undriven inside its copies. Its script had no
+such guard at release 3.0.1 and was run by hand (section Mute proof guarded
+and run by make).
 
 Derivative survivors 19 and 28
 ------------------------------
@@ -359,3 +360,47 @@ there. In release 3.0.1's release runs the place check passed on both
 levels' lists, the fault run failed as it must, and the proof passed on
 both (parser 24.78 and 24.32 s, pix side 1.91 and 1.85 s), with the pix
 fault run failing in frame 2.
+
+Mute proof guarded and run by make
+----------------------------------
+
+The proof that the lost reset of the timing generator's mute copy changes no
+output (Tests, section Mute copy) was prone to go stale in the same way as
+mutant 28's pix-side miter, since it had no guard against a signal left
+undriven inside a copy and ran only by hand, as did its two fault patches.
+From release 3.0.2 ``tests/mutants/mute_reset.sh`` has the guard of
+``island_char.sh`` and ``wclk_gate.sh`` and their exit convention (0 proved,
+1 not equivalent, 2 anything else). It also stops when the miter leaves a
+port of a copy's module unconnected (``tests/mutants/ports_connected.py``),
+because the video mute added an output (``muted``) as well as an input, and
+an output that a miter never connects is never compared. The other two
+scripts run the same port check. Both sign-off targets run the proof and
+four fault targets. On the commit that adds them, in the build folders of
+both levels, they gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make mute_reset_proof``
+     - ``mute_reset: Networks are equivalent.  Time =    23.65 sec``
+   * - ``make mute_reset_status_fault``
+     - ``Output 0 of miter ... was asserted in frame 11``, not equivalent
+   * - ``make mute_reset_midline_fault``
+     - ``Output 1 of miter ... was asserted in frame 15``, not equivalent
+   * - ``make mute_reset_undriven_fault``
+     - ``mute_reset: undriven inside the copies:
+       mute_reset_miter.\mutant.g_mutant.u_timing.mute_en``, exit 2
+   * - ``make mute_reset_port_fault``
+     - ``mute_new_output: unconnected ... g_mutant.u_timing
+       (pix_timing_mutant) port mute_seen``, exit 2
+
+The port check passed on the miters of ``island_char.sh`` (2 and 4 module
+instances) and ``wclk_gate.sh`` (2), and those proofs still pass (parser
+24.07 s, pix side 1.82 s, ``wclk_gate_high`` 92.19 s, control not
+equivalent in frame 2). The port check sees only the miter's connections to
+each copy. Inside a copy the SystemVerilog frontend elaborates the
+hierarchy into one module, so a port left open between two of the design's
+own modules is not its concern.
+

@@ -31,6 +31,7 @@ prove() {
         read_verilog -formal -sv $miters/${name}_miter.sv
         $params
         prep -top ${name}_miter
+        write_json $work/$name.hierarchy.json
         flatten
         memory_map
         opt -fast
@@ -50,6 +51,7 @@ prove() {
         echo "$inner" | head -3 | sed "s/^/$name: undriven /"
         echo "$name: a signal inside the miter's copies is undriven"; exit 1
     fi
+    python3 "$miters/ports_connected.py" "$work/$name.hierarchy.json" "$name" || exit 1
     timeout 1800 yosys-abc -c "read_aiger $work/$name.aig; print_stats; fold; strash; dprove" \
         > "$work/$name.abc.log" 2>&1 || true
     grep -E 'Networks are|UNDECIDED|asserted in frame' "$work/$name.abc.log" | sed "s/^/$name: /" | tail -2

@@ -52,6 +52,7 @@ yosys -q -l "$work/yosys.log" -p "
     $(read_copy mutant)
     read_verilog -formal -sv $here/wclk_gate_miter.sv
     prep -top wclk_gate_miter
+    write_json $work/hierarchy.json
     flatten
     select -assert-none t:ICGx1_ASAP7_75t_R t:fakeregfile_128x64 t:clock_gate
     select -assert-count 4 t:\$dlatch
@@ -72,6 +73,8 @@ yosys -q -l "$work/yosys.log" -p "
 # copy would be a free input of its own in each copy
 inner=$(grep 'Treating undriven bit' "$work/yosys.log" | awk '{ print $5 }' | awk -F. 'NF > 2')
 [ -z "$inner" ] || fail "undriven inside the copies: $(echo $inner | head -c 200)"
+# an output that the miter leaves unconnected would never be compared
+python3 "$here/ports_connected.py" "$work/hierarchy.json" "$name" || fail "a port of the copies is unconnected"
 timeout "$proof_timeout" yosys-abc -c "read_aiger $work/miter.aig; print_stats; fold; strash; dprove" \
     > "$work/abc.log" 2>&1
 abc_status=$?
