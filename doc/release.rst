@@ -15,61 +15,128 @@ stand in one library (interface specification, Hand-off views).
 Release 3.0.1
 -------------
 
-Release 3.0.1 is commit 90180c5. It changes no RTL, constraint, flow
-setting or layout, so both levels hand over the layouts and views of their
-releases: weywot_ftc release 2.1's (final DEF MD5
-6d894654b83566d19ed86357a115b0cb) and weywot_ftc_rf release 3.0's
-(4405d60817167dc3c3e526182bb6564f), with every figure of the table below.
+Release 3.0.1 is commit 90180c5, and its records and release notes are in
+the commits that follow it. It changes no RTL, constraint, flow setting or
+layout, so both levels hand over the layouts and views of their releases:
+weywot_ftc release 2.1's (final DEF MD5 6d894654b83566d19ed86357a115b0cb)
+and weywot_ftc_rf release 3.0's (4405d60817167dc3c3e526182bb6564f). Every
+figure of release 3.0 stands (README, Targets and results). The release
+changes the following:
 
-- The derivative's die is bounded at its frozen outline, 17,497 um2 for
-  162.00 by 108.00 um (17,496 um2), in place of 18,500 um2, so that an
-  added row or site column fails. The limits file's MD5 was
-  475492499b468218c4441ab8167a7a25 at release 3.0 and is
-  d16efd728d3e1ff2ffea891ff66eeae3; nothing else in it changed.
-- The size check's cell setting stays twice each level's estimate, 59,000
-  and 100,000. The check fails above 1.5 times the setting, 88,500 and
-  150,000 cells; the setting is not a ceiling.
-- The derivative's two survivor mutants have proofs that its sign-off
-  target runs: mutant 19, the lower block-buffer register file's
-  write-clock gate enable held at 1, changes no output of the register-file
-  wrapper with both clocks free, and a control with the enable held at 0 is
-  reported as not equivalent; mutant 28 is weywot_ftc's mutant 28, and its
-  proof is run. That proof had been stale since release 1.1: its pix-side
-  miter left the video mute input undriven, and it failed when run again.
-  It was repaired and passes (record Survivor mutants).
-- Earlier releases are reproduced from this checkout by their final DEF
-  digests, release 3.0's by the new ``make check_release30``. An earlier
-  commit signs off only against the locked files of its own time (README,
-  Earlier releases).
+- Outline in the limits. The derivative's locked limits now bound
+  die_area_um2 at 17,497 um2, its frozen outline of 162.00 by 108.00 um
+  (17,496 um2), so that an added row or site column fails. They bounded it
+  at 18,500 um2 before the outline was computed. Nothing else in the limits
+  changed. The limits file's MD5 was 475492499b468218c4441ab8167a7a25 at
+  release 3.0 and is d16efd728d3e1ff2ffea891ff66eeae3. The specification's
+  outline paragraph (Derivative weywot_ftc_rf, Outline) and the README's
+  outline row follow.
+- Cells. The size check's setting stays twice each level's estimate, 59,000
+  for the derivative and 100,000 for weywot_ftc. It is a setting, not a
+  ceiling, and the check fails a synthesized netlist above 1.5 times it,
+  88,500 and 150,000 cells (specification, Derivative weywot_ftc_rf, Sizes).
+- Survivor proofs. The derivative's mutant 19, the lower block-buffer
+  register file's write-clock gate enable held at 1, is proved to change no
+  output at the register-file wrapper's boundary, with both clocks and
+  test_enable free and the gate modelled as the kit's ICG. The same script
+  (``tests/mutants/wclk_gate.sh``) reports a control that holds the enable
+  at 0 as not equivalent. Mutant 28 of the derivative's list is checked to
+  be weywot_ftc's mutant 28 (``rtl/frl_parser.sv`` line 215, the
+  TYPE_ISLAND compare), and the proof that both levels use is run. ``make
+  signoff_rf`` runs all of them to their end, and ``make signoff`` runs
+  mutant 28's place check and proof for weywot_ftc (record Survivor
+  mutants).
+- A stale proof found. Run again, mutant 28's proof failed. Its pix-side
+  miter predates the video mute of release 1.1 and left the timing
+  generator's new ``mute_en`` undriven in each copy, so the two copies had
+  unrelated mute inputs. The claims of releases 1.1 to 3.0 that it proves
+  mutant 28 rested on a run made before that change. The miter now joins
+  ``mute_en`` and compares ``muted``, the script stops on any signal left
+  undriven inside a copy, and the proof passes again (record Survivor
+  mutants, Pix-side miter repaired). The mute copy's proof
+  (``tests/mutants/mute_reset.sh``) was run again as well and passed with
+  nothing undriven inside its copies, but its script had no guard against
+  such a signal, and it was run by hand, not by a sign-off target.
+- Earlier releases by their digests. ``make signoff_rf`` checks the
+  derivative's final DEF against release 3.0's digest (``make
+  check_release30``, seen failing with ``make check_release30_fault`` on a
+  copy changed in one character), as ``make signoff`` checks release 1.0's,
+  2.0's and 2.1's. An earlier commit signs off only against the locked
+  files of its own time (section Earlier releases).
 
 Both release runs were made on one fresh clone of 90180c5 beside the lock
 folder, with an empty build folder and an empty ``HOME`` (record Sign-off
-from a clean checkout, Release 3.0.1): ``make signoff_rf
-SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS`` with 29 checks, record
-16 of 16, release 3.0's final DEF and every own check passing, the survivor
-proofs among them (exit status 0, 33 minutes); ``make signoff
-SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS`` with 31 checks, record
-16 of 16, releases 1.0 and 2.0 rebuilt to their digests, release 2.1's
-final DEF and every own check passing (exit status 0, 35 minutes). CI
-passed from a fresh clone of 90180c5 in 18 minutes.
+from a clean checkout, Release 3.0.1). ``make signoff_rf
+SIGNOFF_FLAGS=--release`` built the derivative from synthesis to its views
+and ended in ``SIGNOFF PASS`` with 29 checks under the release bars, the
+lock (3 of 3) and all 16 items of the record among them. Its final DEF is
+release 3.0's, its figures are those of release 3.0 (setup +65.6 ps, hold
++8.9 ps, power 49.67 mW, die 17,496 um2, 29,272 cells, mutants 28 of 30 and
+20 of 20), and every own check passed, the survivor proofs among them
+(mutant 19 equivalent in 131.5 s, its control not equivalent in frame 2,
+mutant 28's parser and pix parts equivalent in 24.8 and 1.9 s). It exited
+with status 0 after 33 minutes. In the same checkout, weywot_ftc's parts
+were built beside that sign-off (``make synth release10 release20 gds
+views``, which rebuilt releases 1.0 and 2.0 to their digests and ran the
+metal-only change, the GDS and the views). ``make signoff
+SIGNOFF_FLAGS=--release`` then gave release 2.1's final DEF and ended in
+``SIGNOFF PASS`` with 31 checks, record 16 of 16, and every own check
+passed, mutant 28's place check and proof among them (exit status 0 after
+35 minutes). CI (``.ci/run``) passed from a fresh clone of 90180c5 with an
+empty ``HOME`` in 18 minutes, beside the release runs. The commits of the
+release after 90180c5 change only documents and records.
 
-Open: the sign-off's mutant check still counts the derivative's mutants 19
-and 28 as survivors, as its own proofs of them stay undecided; the
-project's proofs are made on the register-file wrapper and on the parser
-and pix side, not on the whole block. Every other open item of release 3.0
-is carried over (README, open items).
+Closed by this release: the derivative's mutant 19 has a proof, mutant 28's
+proof runs for the derivative (and for weywot_ftc, in ``make signoff``), the
+outline bound and the cells bound are stated as they are, and the documents
+say how each earlier release is reproduced. Still open: the sign-off's
+mutant check counts the derivative's mutants 19 and 28 as survivors,
+because its own proofs of them stay undecided, and the project's proofs are
+made on the register-file wrapper and on the parser and pix side, not on
+the whole block. Every other open item of release 3.0 is carried over
+(section Known limits).
 
 Release 3.0
 -----------
 
-Release 3.0 is the first release of the derivative weywot_ftc_rf. Its block
-buffer, 240 rows of 64 bits in the corrector, is held in two
-fakeregfile_128x64 register files in place of 15,360 flip-flops, which
-halves the block (specification, Derivative weywot_ftc_rf). Function,
-ports, pins and their order, clocks, modes, registers and budgets are those
-of weywot_ftc, and both levels pass the same locked testbench. The read
-latency of the block buffer stays two cycles, and an enabled read never
-meets a write of the same row, with a margin of 5 rows.
+Release 3.0 is commit 2a451bc, and its records and release notes are in the
+commits that follow it. It is the first release of the derivative
+weywot_ftc_rf. Its block buffer, 240 rows of 64 bits in the corrector, is
+held in two fakeregfile_128x64 register files, the macro of the line
+buffer, in place of 15,360 flip-flops, which halves the block
+(specification, Derivative weywot_ftc_rf). Function, ports, pins and their
+order, clocks, modes, registers, budgets and the locked testbench are those
+of weywot_ftc, and both levels pass the same twelve runs. The derivative's
+design file (``designs/weywot_ftc_rf.json``) lists ``rtl_rf/cb_buffer.sv``
+in place of the flip-flop buffer, and the derivative has its own flow
+settings (``flow/settings_rf.tcl``), sign-off configuration
+(``signoff/weywot_ftc_rf.toml``, which includes the locked limits
+``signoff/weywot_ftc_rf.limits.toml``) and build folder
+(``build/weywot_ftc_rf``).
+
+Both buffers gained a read enable, driven by the corrector's reading flag,
+which the flip-flop buffer leaves unused. The register-file buffer splits
+its {bank, row} addresses on bit 7, gates each macro's write and read clocks
+by that cycle's enables, and keeps the read latency of two cycles. An
+enabled read never addresses the row written in the same cycle, because the
+writer is 5 rows behind the reader when a block's read begins. The
+corrector's assertion ``buffer_collision`` checks it in every RTL run, and
+the register file's model fails any run, at RTL or gate level, that writes
+and reads one row at the same edge (``make LEVEL=weywot_ftc_rf
+collision_fault`` shows both stopping a faulty copy). The tree stage now
+takes each register-file gate's tree from the clock multiplexer that drives
+it in the placed netlist, so the four block-buffer clock pins hang on
+link_clk, and it stops if a gate would hang on another tree (``make
+check_macro_gate_fault``).
+
+The derivative's first synthesis has 29,283 cells, 4,277.1 um2 of standard
+cells and 6,604 flip-flops. At 53% starting utilization, counted as for
+weywot_ftc, its core is 149.04 by 99.36 um and its die 162.00 by 108.00 um
+(17,496 um2, 43% less than weywot_ftc's), which the specification bounds at
+17,497 um2 from release 3.0.1 (18,500 um2 before). Its RTL and outline were
+frozen at commit d983419 after a first full pass met every target (record
+Derivative weywot_ftc_rf: first layout). Hold cells, which the flip-flop
+buffer's scan hops had made 4.88% of weywot_ftc's area, are 2.08% here.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +167,11 @@ meets a write of the same row, with a margin of 5 rows.
      - 1.872 and 1.152 um
 
 ``runs/level_table.rst`` gives every figure of both levels, with the runs
-that made them, and the README the derivative's targets. Release 3.0 is
-commit 2a451bc.
+that made them, and the README (Targets and results) sets the targets of
+both levels against their results. The derivative's figures at release 3.0
+came from its whole sign-off with ``--record`` on the freeze build
+(``runs/signoff.csv``) and its own checks, and the release run gave the
+same final DEF and figures.
 
 The release runs were made on one fresh clone of 2a451bc beside the lock
 folder, with an empty build folder and an empty ``HOME`` (record Sign-off
@@ -111,15 +181,16 @@ and ended in ``SIGNOFF PASS`` with 29 checks under the release bars, the
 lock and all 16 items of the record among them, and every own check passed
 (exit status 0, 34 minutes). Its final DEF is that of the freeze build. In
 the same checkout, weywot_ftc's parts were built beside the derivative's
-sign-off (``make synth release10 release20 gds views``: releases 1.0 and
-2.0 rebuilt to their digests, the metal-only change, GDS and views), and
-``make signoff SIGNOFF_FLAGS=--release`` then found them up to date, gave
-release 2.1's final DEF (MD5 6d894654b83566d19ed86357a115b0cb), and ended
-in ``SIGNOFF PASS`` with 31 checks, its equivalence check proving release
-2.1's patched netlist equal to this checkout's RTL, and every own check
-passed (exit status 0, 42 minutes).
+sign-off (``make synth release10 release20 gds views``, which rebuilt
+releases 1.0 and 2.0 to their digests and ran the metal-only change, the
+GDS and the views), and ``make signoff SIGNOFF_FLAGS=--release`` then found
+them up to date, gave release 2.1's final DEF (MD5
+6d894654b83566d19ed86357a115b0cb), and ended in ``SIGNOFF PASS`` with 31
+checks, its equivalence check proving release 2.1's patched netlist equal
+to this checkout's RTL, and every own check passed (exit status 0, 42
+minutes).
 
-weywot_ftc stays at release 2.1: this checkout builds it to release 2.1's
+weywot_ftc stays at release 2.1. This checkout builds it to release 2.1's
 final DEF (``make check_release21``), and ``make signoff`` signs it off as
 before. Its flip-flop block buffer gained the unused read enable, which the
 equivalence check of its whole sign-off proves harmless. The derivative is
@@ -129,52 +200,73 @@ target.
 Release 2.1
 -----------
 
-Release 2.1 adds the PLL lock-loss interrupt. pll_lock is synchronized into
-cfg_clk as well, read directly as STATUS bit 10, and its fall sets
-IRQ_STATUS bit 11, which IRQ_ENABLE bit 11 puts onto cfg_irq (interface
-specification, PLL lock). Firmware so learns of a loss of lock within four
-cfg_clk periods whether or not pix_clk, the PLL's own clock, still runs. A
-low time of 4 ns or more is always recorded. Ports, pins and every other
-register are those of release 2.0.
+Release 2.1 is commit 1c0b0d8, and its records and release notes are in
+the commits that follow it. It adds the PLL lock-loss interrupt, which
+tells firmware when the external PLL loses lock (specification, Registers,
+and interface specification, PLL lock). Up to release 2.0, firmware learnt
+of it only by polling STATUS bit 6, which comes through the pix snapshot on
+pix_clk, the PLL's own clock, and can keep reading 1 when that clock stops.
+pll_lock is now also synchronized into cfg_clk and read directly as STATUS
+bit 10, and its fall sets IRQ_STATUS bit 11, which IRQ_ENABLE bit 11 puts
+onto cfg_irq. The bit and cfg_irq follow a fall within four cfg_clk periods
+(8 ns) whether or not pix_clk still runs, and a low time of 4 ns or more is
+always recorded. No port or pin changes, and every other bit and register
+behaves as in release 2.0.
 
-The change is metal alone on release 2.0's routed and filled layout, rebuilt
-from c576678 with its released final DEF (record Release 2.1 metal-only
-change). 19 spare cells of release 2.0 are used: five SDFHx1 flip-flops (the
-two synchronizer stages, the previous value, IRQ_STATUS bit 11 and
-IRQ_ENABLE bit 11) and fourteen gates, from groups 39, 40, 48, 49 and 50
-(specification, Spare cells; ``doc/spare_cells.rst`` marks each spare used
-or free). No cell was added, removed, moved or resized, fillers included.
-The new flip-flops are on cfg_clk leaves and on the cfg scan chain, which
-holds 672 registers (``doc/scan_chains.rst``).
+The change is made in metal alone on release 2.0's routed and filled
+layout, which ``make release20`` rebuilds from c576678 and checks against
+its released final DEF digest (record Release 2.1 metal-only change). The
+stage ``flow/pll_eco.tcl`` cuts the ties of 19 of the 561 spare cells that
+release 2.0 placed for such a change and joins them to 19 new and 31
+existing nets. They are five SDFHx1 flip-flops (the two synchronizer
+stages, the previous value, IRQ_STATUS bit 11 and IRQ_ENABLE bit 11) and
+fourteen gates, from groups 39, 40, 48, 49 and 50 beside the AXI registers
+(specification, Spare cells, and ``doc/spare_cells.rst``, which marks each
+spare used or free). The flip-flops hang on the cfg_clk leaves of their
+scan neighbours and join the cfg scan chain, which grows to 672 registers
+(``doc/scan_chains.rst``). No cell is added, removed, moved or resized,
+fillers included. 54 nets carry new wires, the 50 whose pins changed (19
+new and 31 existing) and 4 neighbours that the router moved, none of them
+a clock trunk. The sign-off's frozen table holds the base layers, pins, pin
+order and outline against release 2.0's final DEF, and its equivalence
+check proves the whole patched netlist equal to the resynthesized RTL. The
+masks that differ from release 2.0 are V1 to V6 and M2 to M7, and no layer
+below V1 differs (``make check_masks``):
 
 .. list-table::
    :header-rows: 1
 
-   * - masks against release 2.0
-     - layers
-   * - changed
-     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
-   * - unchanged
-     - every front-end layer, V0 and M1 (whose shapes differ in form only,
-       with the same geometry), V7, M8, V8 and M9
+   * - masks
+     - release 2.1 against release 2.0
+   * - every front-end layer, V0, M1
+     - unchanged (M1's shapes differ in form only, with the same geometry)
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - changed
+   * - V7, M8, V8, M9 (grid)
+     - unchanged
 
-Release 2.1 is commit 1c0b0d8. 54 nets carry new wires: 19 new, 31 whose
-pins changed and 4 neighbours that the router moved, none of them a clock
-trunk. Timing, power and the other figures of release 2.0 hold (README,
-target table).
+Release 2.0 gated the register files' clocks and cut the power at the
+workload from 81.60 to 50.79 mW (section Release 2.0, and record Power by
+group). Release 2.1 keeps its layout, so that figure, the timing and the
+other figures of release 2.0 hold (README, Targets and results).
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of 1c0b0d8 with the lock beside it, rebuilt releases 1.0 and 2.0
-from their commits to their released digests, ran the metal-only change and
-ended in ``SIGNOFF PASS`` with 31 checks passed under the release bars, all
-16 items of the record within their bars, and every own check passed, the
-mask comparison among them (exit status 0, 48 minutes; record Sign-off from a
-clean checkout, Release 2.1).
+checkout of 1c0b0d8 with the lock beside it and an empty ``HOME``, rebuilt
+releases 1.0 and 2.0 from their commits to their released digests, ran the
+metal-only change and ended in ``SIGNOFF PASS`` with 31 checks passed under
+the release bars and all 16 items of the record within their bars. Its 31
+checks include the lock comparison and the rebuilt check of the crossing
+entry that the metal-only stage writes. Every own check that followed
+passed, the mask comparison among them (exit status 0 after 48 minutes,
+record Sign-off from a clean checkout, Release 2.1). The run's final DEF is
+byte for byte that of the project's build, on which the whole sign-off with
+``--record`` and the own checks behind the README's figures ran.
 
-Release 2.0 stays buildable from its commit: ``make release20`` in this
+Release 2.0 stays buildable from its commit. ``make release20`` in this
 checkout rebuilds it in ``build/release20`` and checks its final DEF against
 the released digest, and ``make signoff`` in a clean checkout of c576678
-signs it off. Releases 1.1 and 1.0 build from theirs as below.
+signs it off beside the lock of its own time (section Earlier releases).
+Releases 1.1 and 1.0 build from theirs as below.
 
 Release 2.0
 -----------
@@ -244,8 +336,9 @@ comparison; release 1.1's release run had no lock beside it and counted 29.
 
 Release 1.1 and 1.0 stay buildable from their commits. In a clean checkout
 of c89e769, ``make signoff`` rebuilds release 1.0 from its commit, runs the
-video mute ECO and signs release 1.1 off; in a clean checkout of e814921 it
-rebuilds and signs off release 1.0. In a checkout of release 2.0, ``make
+video mute ECO and signs release 1.1 off, and in a clean checkout of e814921
+it rebuilds and signs off release 1.0, each beside the lock of its own time
+(section Earlier releases). In a checkout of release 2.0, ``make
 release10`` rebuilds release 1.0's layout and views in ``build/release10``
 and checks its final DEF against the released digest.
 
@@ -292,15 +385,17 @@ release bars, the record within 2% in all 16 figures, and every own check passed
      - the patched netlist proved against the resynthesized RTL
 
 Every target of release 1.0 still holds on the ECO layout, with the
-figures of the README's table. The worst setup and hold slacks are those of
-release 1.0, and the only listed endpoints that moved by more than 2 ps
-are test-mode setup paths with about 5.9 ns to spare (record Timing margins
-of the signed-off layout, Release 1.1 against release 1.0).
+figures that the README's table gave at release 1.1. The worst setup and
+hold slacks are those of release 1.0, and the only listed endpoints that
+moved by more than 2 ps are test-mode setup paths with about 5.9 ns to
+spare (record Timing margins of the signed-off layout, Release 1.1 against
+release 1.0).
 
 Release 1.0 stays buildable from its commit. In a clean checkout of
 e814921, ``make signoff`` rebuilds and signs off release 1.0 as its release
-run did. In a checkout of release 1.1, ``make release10`` rebuilds release
-1.0's layout and views in ``build/release10`` from that commit's own files.
+run did, beside the lock of its own time (section Earlier releases). In a
+checkout of release 1.1, ``make release10`` rebuilds release 1.0's layout
+and views in ``build/release10`` from that commit's own files.
 
 Release 1.0
 -----------
@@ -309,6 +404,35 @@ Release 1.0 is commit e814921. Its release run, ``make signoff
 SIGNOFF_FLAGS=--release`` on the build of a clean checkout, ended in
 ``SIGNOFF PASS`` with 28 checks passed, and every own check passed (exit
 status 0, 60 minutes; record Sign-off from a clean checkout, Release 1.0).
+
+Earlier releases
+----------------
+
+Earlier releases are reproduced from this checkout by their final DEF
+digests. ``make signoff`` rebuilds release 1.0 from e814921 in
+``build/release10`` (final DEF MD5 4dd13c369015cf978eab24daf5252360, also
+the reference of the LEF pins) and release 2.0 from c576678 in
+``build/release20`` (012536d871fa6a111e5017aea5f08f5e), checks each against
+its released digest, and checks weywot_ftc's own build against release
+2.1's (``make check_release21``, 6d894654b83566d19ed86357a115b0cb).
+``make signoff_rf`` checks the derivative's build against release 3.0's
+(``make check_release30``, 4405d60817167dc3c3e526182bb6564f). Release 1.1
+(891cbdc), release 1.0's layout with the video mute ECO, is not rebuilt
+from this checkout. Its release run on a fresh clone of 891cbdc gave its
+final DEF, MD5 6952d6406db69758e5fc70af4b128443 (record Sign-off from a
+clean checkout, Release 1.1), and its own checkout builds it (``make
+build/flow/final.def``).
+
+An earlier commit builds from its own checkout, but it signs off only
+against the locked files of its own time. The lock comparison of every
+sign-off wants an equal copy of every file in the lock beside the checkout.
+Since release 3.0 that lock holds the derivative's limits, which no commit
+before 2a451bc has, and since release 3.0.1 those limits differ from
+2a451bc's copy. So ``make signoff`` in a clean checkout of 1c0b0d8,
+c576678, c89e769 or e814921, or ``make signoff_rf`` in one of 2a451bc,
+fails its lock comparison beside today's lock (by the lock rule, not run).
+Beside a copy of the lock of its own time it would run as its release run
+did, but none of those runs was repeated for release 3.0.1.
 
 Views
 -----
@@ -446,8 +570,12 @@ The tools that run synthesis, layout, simulation and equivalence are named
 only in ``tools/``, whose README gives their versions and the step that
 each runs.
 
+
 Known limits
 ------------
+
+These are the open items and known weaknesses of both levels, unless a
+level is named. The README (Status) names each one.
 
 .. list-table::
    :header-rows: 1
@@ -455,72 +583,133 @@ Known limits
    * - limit
      - effect
      - recorded in
+   * - survivor mutants
+     - The sign-off's mutant check counts the derivative's mutants 19 and 28
+       and weywot_ftc's mutant 28 as survivors (29 of 30 for weywot_ftc, 28
+       of 30 for the derivative), because its own proofs of them stay
+       undecided. The project's proofs under ``tests/mutants`` show that
+       none changes an output. Mutant 19's is made at the register-file
+       wrapper's boundary, from one common all-zero start state, which
+       reaches every memory content by writes, and mutant 28's in two parts
+       cut at the packet queue. Neither is a proof on the whole block.
+       Mutant 28's proof was stale from release 1.1 to release 3.0 (section
+       Release 3.0.1).
+     - Survivor mutants, Tests
+   * - mutant 21 and the mute copy reset
+     - Mutant 21 of release 2.0's draw (the pix clock multiplexer held on
+       the functional clock) is caught by the capture-mode part of
+       lock_loss in release 2.1. A lost reset of the timing generator's
+       mute copy is caught by no run, and a proof shows that it changes no
+       output (``tests/mutants/mute_reset.sh``, which ``make signoff`` and
+       ``make signoff_rf`` run from release 3.0.2).
+     - Tests
+   * - collision check at gate level
+     - The corrector's assertion on the block buffer's rows exists at RTL
+       only, and at gate level the register file's model stands in for it.
+       The model's check starts once both ports have been seen idle, so a
+       collision before the first reset would pass unseen, and the scan
+       shift test turns it off (``+no_collision_check``), because shifting
+       drives the enables from the chains.
+     - specification, Collision rule, and Derivative weywot_ftc_rf: first
+       layout
+   * - own equivalence run of release 2.1
+     - The project's own equivalence run of release 2.1's patched netlist
+       against this checkout's RTL stopped undecided, on a register that
+       its reference leaves unnamed where the metal-only change used a
+       spare flip-flop. The equivalence check of weywot_ftc's whole
+       sign-off is the proof that the read enable left weywot_ftc's
+       function unchanged.
+     - design review D1, and Sign-off from a clean checkout, Release 3.0
+   * - the derivative's checks against earlier releases
+     - The outline check against release 1.0, the LEF pin comparison and
+       the mask comparison, which ``make signoff`` runs on weywot_ftc, do
+       not apply to the derivative and are not run by ``make signoff_rf``.
+       Its only earlier release, 3.0, has the same layout, which ``make
+       check_release30`` compares by the final DEF's digest.
+     - section Earlier releases
    * - thin timing margins
-     - setup +6.6 ps at frl_lane_lock[1] (func, SS), hold +6.6 ps on scan
+     - Setup +6.6 ps at frl_lane_lock[1] (func, SS), hold +6.6 ps on scan
        paths of the block buffer and +6.9 ps at a register-file write pin
-       (FF), in releases 2.0 and 2.1
+       (FF), in releases 2.0 and 2.1. Lane 0's lane-lock output stage was
+       not resized, and a metal-only change can resize nothing. Lane 1 is
+       the thinnest lane-lock output (+6.6 ps in sign-off), and lane 0 has
+       +13.2 ps.
      - Timing margins of the signed-off layout
    * - power counted by the typical view
-     - the saving of the register-file gates is as the kit's typical view
-       prices a clock edge; a register file that gates its own clock would
-       save less
+     - The saving of the register-file gates of release 2.0 is as the
+       kit's typical view prices a clock edge. A register file that gates
+       its own clock would save less, and every register-file figure is an
+       estimate. The grid was sized for release 1.1's ungated power.
      - Power by group, release 1.1 and release 2.0
    * - typical-only register-file view
-     - timing through the register files, and the power and static drop
-       that take their typical power, are estimates at every corner
+     - Timing through the register files, and the power and static drop
+       that take their typical power, are estimates at every corner. The
+       block buffer's new paths through the register files are timed with
+       the kit's typical view at every corner, as the other register files
+       are.
      - Power grid and register-file abstracts
    * - own register-file abstracts
-     - the pins and obstructions of the real macros must be checked against
-       the project's copies of the kit's fake macros
+     - The register-file abstracts are the project's own copies of the
+       kit's fake macros. The pins and obstructions of the real macros must
+       be checked against them again at integration.
      - Power grid and register-file abstracts
-   * - mutant 28
-     - counts as a survivor in the sign-off's score (29 of 30), because the
-       sign-off's own proof stays undecided; a proof under
-       ``tests/mutants`` shows that it changes no output. Mutant 21 of
-       release 2.0's draw is caught by the capture-mode part of lock_loss
-       in release 2.1
-     - Survivor mutants, Tests
    * - DRC coverage
-     - the deck ran on 66 of the die's 330 windows, and 51,400 markers in
-       16 rules that stock blocks break too are not judged; no run has
-       covered every window
+     - The sign-off's deck ran on 66 of weywot_ftc's 330 windows of 10 um,
+       the fifth that the sign-off draws, and no run has covered every
+       window. In those windows the markers lie in 16 rules that stock
+       blocks break too, which the sign-off counts but does not judge
+       (51,400 in release 2.0's recorded sign-off, section DRC, and 51,423
+       in the figure that the README gave from release 2.1 on, without
+       naming its run). The derivative's freeze build has 30,260 such
+       markers.
      - DRC (above)
    * - lane-lock window check
-     - the clock tree check's timer clocks the lane-lock registers 3.2 to
-       3.3 ps earlier than sign-off; the check keeps 4 ps at the late edge,
-       which a larger difference on another layout would exceed
+     - The clock tree check's timer clocks the lane-lock registers 3.2 to
+       3.3 ps earlier than sign-off. The check keeps 4 ps at the window's
+       late edge, which covers that difference on this layout but not a
+       larger one on another.
      - Timing margins of the signed-off layout
-   * - mute copy reset
-     - a lost reset of the timing generator's mute copy is caught by no
-       run; a proof shows that it changes no output
-       (``tests/mutants/mute_reset.sh``)
-     - Tests
    * - new scan hops without hold buffers
-     - only two cfg hops of release 2.0 carry hold buffers; the
-       synchronizer stages and IRQ_ENABLE bit 11 entered plain hops on
-       their neighbours' leaves (hold +29.1 ps at FF at worst), with a
-       spare buffer or inverter pair named in reserve for each
+     - Only two of the 667 hops of release 2.0's cfg chain carry hold
+       buffers, and both lie on leaves 12 and 14. The previous value and
+       IRQ_STATUS bit 11 entered the chain there, but the synchronizer
+       stages and IRQ_ENABLE bit 11 entered plain hops beside their groups,
+       on their neighbours' leaves. Their hold is +29.1 ps at FF at worst,
+       and a spare buffer or inverter pair is named in reserve for each new
+       hop.
      - Release 2.1 metal-only change
    * - lock-loss latency in silicon
-     - the bench and gate-level simulation see the bit and cfg_irq at the
-       third cfg_clk edge; the fourth edge that a metastable first stage
-       can take is stated but not simulated, and a lost cfg reset of the
-       new synchronizer would be seen by no run
+     - The bench checks that IRQ_STATUS bit 11 and cfg_irq rise at the
+       third cfg_clk edge after pll_lock falls, as the RTL and gate-level
+       simulation do. The fourth edge that a metastable first stage can
+       take in silicon is stated in the specification but not simulated. A
+       lost cfg reset of the new synchronizer itself would be seen only by
+       a read in the first cycles after a cfg reset, which no run makes.
      - Tests
    * - twelve bench runs
-     - the sign-off takes twelve runs at most, so the pacing checks run
-       inside the steering run to make room for lock_loss
+     - The sign-off takes twelve runs at most, so the pacing checks run
+       inside the steering run after a reset of all three domains, to make
+       room for lock_loss. ``+test=pacing`` still runs them alone.
      - Tests
+   * - tree stage lift
+     - The tree stage's fixed lift of one level was kept. Two levels were
+       tried on placement estimates only.
+     - Release 2.0 layout
    * - register files in the GDS
-     - the merge leaves the register files as empty cells, as in every
-       release, because their LEF views are found relative to the DEF's
-       folder; the mask comparison judges merged geometry and lists, but
-       does not judge, layers from V1 up
+     - The GDS merge finds the register files' LEF views by a path that
+       counts from the DEF's folder, so they stay empty cells in every
+       release's GDS, as the sign-off's black boxes expect. A merge with an
+       absolute path would add their pins and outline and differ from
+       release 2.0's masks.
+     - Release 2.1 metal-only change
+   * - mask comparison
+     - The mask comparison judges merged geometry. Shapes that differ only
+       in form pass, and the layers from V1 up are listed, not judged.
      - Release 2.1 metal-only change
    * - view check margin
-     - the timing views are compared with the block without driving cells,
-       as they were written; with a driver on both, one AXI input differed
-       by 20.4 ps at FF in release 1.0
+     - The timing views are compared with the block without driving cells,
+       as they were written. With a driver on both, one AXI input differed
+       by 20.4 ps at FF in release 1.0.
      - interface specification, Hand-off views
 
 The test-mode hold of the lane-lock outputs depends on where the link
