@@ -12,6 +12,60 @@ interface), whose section Integration is written for the chip team. The two
 levels' views describe different outlines under one cell name and cannot
 stand in one library (interface specification, Hand-off views).
 
+Release 3.0.2
+-------------
+
+Release 3.0.2 changes no RTL, constraint, flow setting or layout, so both
+levels keep their released final DEFs, weywot_ftc release 2.1's
+(6d894654b83566d19ed86357a115b0cb) and weywot_ftc_rf release 3.0's
+(4405d60817167dc3c3e526182bb6564f), and every figure of release 3.0.1
+stands. The locked limits are unchanged (MD5
+d16efd728d3e1ff2ffea891ff66eeae3). The release closes three findings of a
+reading of release 3.0.1's documents and scripts. They are not design
+findings, so the design review table is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - R1, the README
+     - The README had 666 lines, and its release narratives (3.0.1 from line
+       56, 3.0 from line 127, 2.1 from line 272) came before its first
+       targets table. Its own checks were listed in two long paragraphs of
+       running text.
+     - The README is the hand-off page, with the design, one picture, one
+       targets table of both levels, the status and the own checks in a
+       table with their fault targets. The release narratives and the
+       section Earlier releases moved to this page, and each open item
+       stands in full in section Known limits.
+     - the README and this page, read beside the README of release 3.0.1
+   * - R2, the tool notes
+     - The survivor and mute proofs run on Yosys and ABC, but the tool notes
+       listed neither the step nor the tools' versions, and the pictures'
+       ImageMagick was missing.
+     - The tool notes list Yosys, ABC and ImageMagick with their versions,
+       a step row for the proofs with their scripts and make targets, and
+       the reason the proofs use the open tools. The equivalence tool
+       proves a netlist equal to its RTL, not one RTL copy against another
+       over a sequence of cycles.
+     - the tool notes (Versions, Steps)
+   * - R3, the mute proof
+     - ``tests/mutants/mute_reset.sh`` had no guard against a signal left
+       undriven inside a miter copy, the fault that had left mutant 28's
+       proof stale, and it ran only by hand, as did its two fault patches.
+     - The script stops on a signal left undriven inside a copy and on a
+       port of a copy that the miter leaves unconnected, with the exit
+       convention of the other proofs (0 proved, 1 not equivalent, 2
+       anything else). ``make signoff`` and ``make signoff_rf`` run
+       ``mute_reset_proof`` and its faults ``mute_reset_status_fault``
+       (frame 11), ``mute_reset_midline_fault`` (frame 15),
+       ``mute_reset_undriven_fault`` and ``mute_reset_port_fault``.
+     - record Survivor mutants, section Mute proof guarded and run by
+       make, and both release runs of this release
+
 Release 3.0.1
 -------------
 
@@ -407,6 +461,9 @@ status 0, 60 minutes; record Sign-off from a clean checkout, Release 1.0).
 
 Earlier releases
 ----------------
+
+This section stood in the README up to release 3.0.1, and records of that
+time cite it there.
 
 Earlier releases are reproduced from this checkout by their final DEF
 digests. ``make signoff`` rebuilds release 1.0 from e814921 in
