@@ -66,6 +66,23 @@ findings, so the design review table is unchanged.
      - record Survivor mutants, section Mute proof guarded and run by
        make, and both release runs of this release
 
+Release 3.0.2 is commit 6c57090, and its records are in the commit that
+follows it. Both release runs were made on one fresh clone of 6c57090
+beside the lock folder, with an empty build folder and an empty ``HOME``
+(record Sign-off from a clean checkout, Release 3.0.2). ``make signoff_rf
+SIGNOFF_FLAGS=--release`` ended in ``SIGNOFF PASS`` with 29 checks under
+the release bars, the lock (3 of 3) and all 16 items of the record among
+them. It gave release 3.0's final DEF, and every own check passed, the
+survivor proofs and the mute proof with its four faults among them (exit
+status 0 after 32 minutes). Beside it, ``make synth release10 release20 gds
+views`` built weywot_ftc's parts with releases 1.0 and 2.0 rebuilt to their
+digests. ``make signoff SIGNOFF_FLAGS=--release`` then gave release 2.1's
+final DEF and ended in ``SIGNOFF PASS`` with 31 checks and record 16 of 16,
+and every own check passed, the mute proof and its faults among them (exit
+status 0 after 37 minutes). The figures equal those of release 3.0.1. CI
+(``.ci/run``) passed from a fresh clone of 6c57090 with an empty ``HOME`` in
+18 minutes.
+
 Release 3.0.1
 -------------
 
@@ -716,9 +733,9 @@ level is named. The README (Status) names each one.
        window. In those windows the markers lie in 16 rules that stock
        blocks break too, which the sign-off counts but does not judge
        (51,400 in release 2.0's recorded sign-off, section DRC, and 51,423
-       in the figure that the README gave from release 2.1 on, without
-       naming its run). The derivative's freeze build has 30,260 such
-       markers.
+       in weywot_ftc's release run of release 3.0.2). The derivative's
+       release run of release 3.0.2 has 30,260 such markers in 14 rules, on
+       38 of its 187 windows.
      - DRC (above)
    * - lane-lock window check
      - The clock tree check's timer clocks the lane-lock registers 3.2 to

@@ -388,3 +388,20 @@ Whole sign-off on the routed layout:
        release 2.1's final DEF, own checks pass, exit 0 in 35 minutes; CI
        passed in 18 minutes
      - Sign-off from a clean checkout
+   * - mute proof and its faults in the project's build folders at f8344f0
+       (``make mute_reset_proof mute_reset_status_fault
+       mute_reset_midline_fault mute_reset_undriven_fault
+       mute_reset_port_fault``, both levels)
+     - proved in 23.65 s; the faults not equivalent in frames 11 and 15,
+       the open mute_en stopped by the undriven guard, the new output by the
+       port check
+     - Survivor mutants
+   * - release runs of release 3.0.2 from one clean checkout of 6c57090
+       beside the lock, ``make signoff_rf`` and ``make signoff`` with
+       ``SIGNOFF_FLAGS=--release``
+     - weywot_ftc_rf: SIGNOFF PASS, 29 passed, record 16 of 16, release
+       3.0's final DEF, survivor and mute proofs and every own check pass,
+       exit 0 in 32 minutes; weywot_ftc: SIGNOFF PASS, 31 passed, record 16
+       of 16, release 2.1's final DEF, mute proof and own checks pass, exit
+       0 in 37 minutes; CI passed in 18 minutes
+     - Sign-off from a clean checkout

@@ -454,3 +454,81 @@ no lock beside it, so its lock check is not applicable.
 Not run for this release: the earlier release commits' own sign-offs,
 which fail their lock comparison beside today's lock by the lock rule
 (README, Earlier releases), and a build on another machine.
+
+Release 3.0.2
+-------------
+
+Release 3.0.2 changes no RTL, constraint, flow setting or layout, and the
+lock is unchanged (limits MD5 d16efd728d3e1ff2ffea891ff66eeae3). Its commit,
+6c57090, carries the hand-off README, the tool notes' rows for the proofs
+and the mute proof with its guards and fault targets in both sign-off
+targets. Both levels were built and signed off from one fresh clone of
+6c57090 beside the lock folder, with an empty build folder and an empty
+``HOME``, in the order of release 3.0.1:
+
+1. ``make signoff_rf SIGNOFF_FLAGS=--release``: exit status 0 after 1,924 s
+   (32 minutes).
+2. Beside it, once the derivative's views were written, ``make synth
+   release10 release20 gds views`` built weywot_ftc's parts, with releases
+   1.0 and 2.0 rebuilt to their released digests, the metal-only change, GDS and views (14 minutes).
+3. Then ``make signoff SIGNOFF_FLAGS=--release``: exit status 0 after
+   2,195 s (37 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - weywot_ftc_rf
+     - weywot_ftc
+   * - verdict
+     - ``SIGNOFF PASS weywot_ftc_rf: 29 passed``; not applicable: frozen,
+       antenna, rebuilt, levels, faults
+     - ``SIGNOFF PASS weywot_ftc: 31 passed``; not applicable: antenna,
+       levels, faults
+   * - lock, record
+     - 3 of 3, 16 of 16
+     - 3 of 3, 16 of 16
+   * - final DEF
+     - 4405d60817167dc3c3e526182bb6564f, release 3.0's (``make
+       check_release30``); the copy changed in one character failed
+     - 6d894654b83566d19ed86357a115b0cb, release 2.1's (``make
+       check_release21``); releases 1.0 and 2.0 rebuilt to their digests
+   * - figures
+     - synthesis 29,272 cells, die 17,496 um2, power 49.666 mW, setup
+       +65.6 ps, hold +8.9 ps, mutants 28 of 30 and 20 of 20, lines 99.18%,
+       branches 98.21%, 30,260 DRC markers in rules not judged
+     - synthesis 53,969 cells, die 30,716 um2, power 50.791 mW, setup
+       +6.6 ps, hold +6.6 ps
+   * - survivor proofs
+     - mutant 28's place check passed and its fault failed; mutant 28's
+       proof: parser equivalent in 25.22 s, pix side in 1.86 s, and with
+       line records varied the pix side fails in frame 2; mutant 19
+       equivalent in 110.25 s, the control not equivalent in frame 2
+     - mutant 28's place check passed; its proof: parser equivalent in
+       25.06 s, pix side in 1.84 s
+   * - mute proof
+     - equivalent in 24.63 s; mute_status not equivalent in frame 11,
+       mute_midline in frame 15; the open mute_en stopped by the undriven
+       guard, the new output by the port check
+     - equivalent in 26.09 s; the same four faults failed as they must
+   * - other own checks
+     - floorplan and scan rules, clock tree, hold share and TT hold, SLVT
+       share, view read-backs, scan shift (16 of 16), four-state reset, the
+       tree stage's gate fault and the collision fault: all passed
+     - floorplan and scan rules with the spares in use, clock tree, hold,
+       SLVT share, outline, view read-backs, LEF pins, scan shift (16 of
+       16), four-state reset, masks (12 layers differing, 0 misses): all
+       passed
+
+The figures equal those of release 3.0.1's release runs, as both runs gave
+the same final DEFs again. The verdict lines and the own checks' result
+lines are in ``runs/signoff_release.txt``.
+
+CI (``.ci/run``) passed from a fresh clone of 6c57090 with an empty
+``HOME`` in 18 minutes (1,058 s), beside the derivative's release run. Its
+clone has no lock beside it, so its lock check is not applicable.
+
+Not run for this release: the earlier release commits' own sign-offs,
+which fail their lock comparison beside today's lock by the lock rule
+(release page, Earlier releases), and a build on another machine.
+

@@ -404,3 +404,8 @@ each copy. Inside a copy the SystemVerilog frontend elaborates the
 hierarchy into one module, so a port left open between two of the design's
 own modules is not its concern.
 
+In release 3.0.2's release runs (record Sign-off from a clean checkout,
+Release 3.0.2) the proof passed on both levels (24.63 s in the derivative's
+run, 26.09 s in weywot_ftc's), both fault patches were found not equivalent
+in frames 11 and 15, and both guards stopped their faults.
+
