@@ -534,6 +534,20 @@ gives how each is made and what it leaves out.
      - ``weywot_ftc_func.sdc``, ``weywot_ftc_shift.sdc``,
        ``weywot_ftc_capture.sdc``
 
+Layout pictures
+---------------
+
+``make layout_picture`` draws four pictures of a level's routed layout into
+``runs/``. weywot_ftc's are of release 2.1. ``runs/layout_spares.png`` shows
+its spare cells, the 19 that release 2.1 uses with their new nets, and the
+18 register-file clock gates with their pin buffers. The derivative's
+(``runs/layout_rf.png``, ``runs/layout_routed_rf.png``,
+``runs/layout_link_clk_rf.png`` and ``runs/layout_spares_rf.png``) are of
+its freeze build, release 3.0's layout, in the same colours. They show the
+block buffer's two register files across the middle of the core beside the
+corrector, and the line buffer and packet queue in two rows along the north
+and south edges.
+
 Rebuilding the views
 --------------------
 
