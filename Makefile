@@ -16,26 +16,23 @@ ifeq ($(LEVEL),weywot_ftc)
 BUILD = build
 DESIGN_JSON = design.json
 FLOW_SETTINGS = flow/settings.tcl
-FINAL_STAGE = 13_pll_eco
 SIGNOFF_CONFIG = signoff/weywot_ftc.toml
-# release 2.1's final DEF, which the build of this checkout must give
-RELEASE21_DEF_MD5 = 6d894654b83566d19ed86357a115b0cb
 LEVEL_SUFFIX =
 else ifeq ($(LEVEL),weywot_ftc_rf)
 BUILD = build/weywot_ftc_rf
 DESIGN_JSON = designs/weywot_ftc_rf.json
 FLOW_SETTINGS = flow/settings_rf.tcl
-FINAL_STAGE = 12_finish
 SIGNOFF_CONFIG = signoff/weywot_ftc_rf.toml
 LEVEL_SUFFIX = _rf
-# release 3.0's final DEF, which the build of this checkout must give
-RELEASE30_DEF_MD5 = 4405d60817167dc3c3e526182bb6564f
-# no metal-only change: no spare in use, and the flow's own chain list
-SPARES_USED :=
-SCAN_CHAINS = $(BUILD)/flow/scan_chains.txt
 else
 $(error LEVEL is weywot_ftc or weywot_ftc_rf, not $(LEVEL))
 endif
+
+# Both levels are laid out from their RTL in one pass. No spare is in use,
+# and the scan chains are the flow's own.
+FINAL_STAGE = 12_finish
+SPARES_USED :=
+SCAN_CHAINS = $(BUILD)/flow/scan_chains.txt
 
 DESIGN_TOP = weywot_ftc
 DESIGN_MACROS = fakeregfile_128x64 fakeregfile_64x64
@@ -79,8 +76,8 @@ $(MACRO_LEF_DIR)/%.lef: $(call digest,flow/macro_lef.py)
 
 STAGES = 1_floorplan 2_power 3_scan 4_place 5_stitch 6_repair
 
-# Release 2.0 keeps release 1.0's pins and outline, which release 1.1 kept
-# too, and is checked against release 1.0's final DEF and abstract. Release
+# weywot_ftc keeps release 1.0's pins and outline, which a top may have
+# placed, and is checked against release 1.0's final DEF and abstract. Release
 # 1.0 is rebuilt from its own commit, in a folder of its own, at that
 # release's pinned thread counts, and must give the released final DEF byte
 # for byte. The variables that this file exports are cleared for that build,
@@ -95,23 +92,12 @@ RELEASE10_EXPORTS = FLOW_HOME DESIGN_TOP DESIGN_MACROS DESIGN_RTL SYNTH_SDC FLOW
 	MACRO_LEF_DIR SYNTH_THREADS SYNTH_EFFORT SYNTH_VTS EQUIV_THREADS EQUIV_WALL EQUIV_RESET_CYCLES FINAL_STAGE \
 	VIEWS_DIR VIEWS_WORK VIEW_THREADS SPARES_USED VIEW_NAME
 
-# Release 2.1 is release 2.0's routed and filled database with a metal-only
-# change on its spare cells. The start is rebuilt from release 2.0's own
-# commit in the same way, and must give its final DEF byte for byte.
-RELEASE20_COMMIT = c5766785fd1c3b8517f908a61d422646bfeca6d1
-RELEASE20_DEF_MD5 = 012536d871fa6a111e5017aea5f08f5e
-RELEASE20_DIR = $(BUILD)/release20
-RELEASE20_FLOW = $(RELEASE20_DIR)/build/flow
-
 export FINAL_STAGE
 
-# the spares that the metal-only change of the final stage uses, against
-# which the own checks and tables read the layout
-SPARES_USED ?= $(FLOW_DIR)/spares_used.tsv
 export SPARES_USED
 FLOW_COMMON = $(call digest,flow/load.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)) $(MACRO_LEFS)
 
-.PHONY: release10 release20 pll_eco final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
+.PHONY: release10 final_netlist check_floorplan_final drop cts hold route eco finish gds signoff_layout check_clock_tree check_hold check_vt check_outline check_layout synth synth_units floorplan power scan place stitch repair timing check_floorplan check_floorplan_fault picture equiv equiv_synth early_def ci_flow clean_flow
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -239,19 +225,8 @@ $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v $(FINAL_NETLIST_DIR)/$(DESIGN_TOP)_function
 final_netlist: $(FINAL_NETLIST_DIR)/$(DESIGN_TOP).v
 
 
-# The final layout is release 2.0's with a metal-only change, so its
-# floorplan is checked at release 2.0's scan stage, before any spare existed.
-check_floorplan_final: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def $(SPARES_USED) scripts/check_floorplan.tcl scripts/spare_list.tcl
-	CHECK_STAGE=start CHECK_DEF=$(RELEASE20_FLOW)/3_scan.def SPARES_USED= $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
-		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
-	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \
-		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_placed.log; exit 1; }
-	grep -h -E '^(ok|MISS|check_)' $(FLOW_DIR)/check_final_start.log $(FLOW_DIR)/check_final_placed.log
-
-# the derivative's floorplan and scan rules on its final layout
-.PHONY: check_floorplan_rf
-
-check_floorplan_rf: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts/spare_list.tcl
+# the floorplan and scan rules on the final layout
+check_floorplan_final: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/final.def scripts/check_floorplan.tcl scripts/spare_list.tcl
 	CHECK_STAGE=start CHECK_DEF=$(FLOW_DIR)/3_scan.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_start.log 2>&1 \
 		|| { grep -E '^(MISS|check_)' $(FLOW_DIR)/check_final_start.log; exit 1; }
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/final.def $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_final_placed.log 2>&1 \
@@ -308,65 +283,8 @@ $(RELEASE10_FLOW)/final.def: $(RELEASE10_DIR)/Makefile
 
 release10: $(RELEASE10_FLOW)/final.def
 
-# release 2.0 from its commit, the start of the metal-only change
-$(RELEASE20_DIR)/Makefile:
-	rm -rf $(RELEASE20_DIR)
-	mkdir -p $(RELEASE20_DIR)
-	git archive $(RELEASE20_COMMIT) | tar -x -C $(RELEASE20_DIR)
-
-$(RELEASE20_FLOW)/final.def: $(RELEASE20_DIR)/Makefile
-	cd $(RELEASE20_DIR) && $(RELEASE10_ENV) $(MAKE) build/flow/final.def build/flow/final.gds > release20.log 2>&1 \
-		|| { tail -20 release20.log; exit 1; }
-	echo "$(RELEASE20_DEF_MD5)  $@" | md5sum -c
-
-$(RELEASE20_FLOW)/final.gds $(RELEASE20_FLOW)/12_finish.odb $(RELEASE20_FLOW)/3_scan.def: $(RELEASE20_FLOW)/final.def
-	test -f $@
-
-release20: $(RELEASE20_FLOW)/final.def
-
-# the start of release 2.1, with its parasitics and scan chain list
-$(FLOW_DIR)/12_release20.odb: $(RELEASE20_FLOW)/final.def
-	mkdir -p $(FLOW_DIR)
-	cp $(RELEASE20_FLOW)/12_finish.spef $(FLOW_DIR)/12_release20.spef
-	cp $(RELEASE20_FLOW)/scan_chains.txt $(FLOW_DIR)/12_release20_scan_chains.txt
-	cp $(RELEASE20_FLOW)/12_finish.odb $@
-
-# release 2.1: the PLL lock-loss interrupt in metal, on release 2.0's spare cells
-$(FLOW_DIR)/13_pll_eco.odb: $(call digest,flow/pll_eco.tcl flow/scenes.tcl) $(FLOW_DIR)/12_release20.odb $(FLOW_COMMON)
-	rm -f $(FLOW_DIR)/pll_eco_paths.txt
-	$(call pnr_run,flow/pll_eco.tcl,$(basename $@).log)
-
-$(FLOW_DIR)/spares_used.tsv $(FLOW_DIR)/pll_eco.toml $(FLOW_DIR)/pll_eco_scan_chains.txt: $(FLOW_DIR)/13_pll_eco.odb
-	test -f $@
-
-pll_eco: $(FLOW_DIR)/13_pll_eco.odb
-
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
-
-.PHONY: check_release21
-
-check_release21: $(FLOW_DIR)/final.def
-	@test "$(LEVEL)" = weywot_ftc || { echo "check_release21 is weywot_ftc's"; exit 1; }
-	echo "$(RELEASE21_DEF_MD5)  $<" | md5sum -c
-
-# the derivative's: its build gives release 3.0's final DEF (make LEVEL=weywot_ftc_rf ...)
-.PHONY: check_release30 check_release30_fault
-RELEASE30_FAULT_DIR = $(BUILD)/release30_fault
-
-check_release30: $(FLOW_DIR)/final.def
-	@test "$(LEVEL)" = weywot_ftc_rf || { echo "check_release30 is the derivative's"; exit 1; }
-	echo "$(RELEASE30_DEF_MD5)  $<" | md5sum -c
-
-# the same comparison on a copy of the final DEF with its first digit changed, where it must fail
-check_release30_fault: $(FLOW_DIR)/final.def
-	@test "$(LEVEL)" = weywot_ftc_rf || { echo "check_release30_fault is the derivative's"; exit 1; }
-	rm -rf $(RELEASE30_FAULT_DIR)
-	mkdir -p $(RELEASE30_FAULT_DIR)
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); at = re.search(r'[0-9]', text).start(); \
-		open(sys.argv[2], 'w').write(text[:at] + str((int(text[at]) + 1) % 10) + text[at + 1:])" $< $(RELEASE30_FAULT_DIR)/final.def
-	test "$$(cmp -l $< $(RELEASE30_FAULT_DIR)/final.def | wc -l)" = 1
-	! echo "$(RELEASE30_DEF_MD5)  $(RELEASE30_FAULT_DIR)/final.def" | md5sum -c
 
 # GDS: the kit's cell layouts merged in, the register files as black boxes
 KLAYOUT = klayout

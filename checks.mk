@@ -5,7 +5,7 @@ CELL_MODEL_FILES = $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 RTL_FILES = $(DESIGN_RTL)
 
-.PHONY: reset_x scan_shift bench_check mutants ci signoff eco_changes eco_changes_fault layout_picture check_clock_tree_fault check_clock_gate_fault check_macro_gate_fault spare_table margins
+.PHONY: reset_x scan_shift bench_check mutants ci signoff layout_picture check_clock_tree_fault check_clock_gate_fault check_macro_gate_fault spare_table margins
 
 # no control output unknown after reset, from X
 RESET_X_DIR = $(BUILD)/reset_x
@@ -19,7 +19,6 @@ reset_x: tests/reset_x/weywot_ftc_reset_x_tb.sv $(RTL_FILES)
 
 # scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
-SCAN_CHAINS ?= $(FLOW_DIR)/pll_eco_scan_chains.txt
 SCAN_DIR ?= $(BUILD)/scan_shift
 
 scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cells.tcl
@@ -61,21 +60,21 @@ signoff_level: synth gds views
 	@test "$(LEVEL)" = weywot_ftc_rf || { echo "signoff_level is the derivative's; weywot_ftc's is make signoff"; exit 1; }
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
-	$(MAKE) -k check_release30 check_release30_fault check_floorplan_rf check_clock_tree check_hold check_vt check_views \
+	$(MAKE) -k check_floorplan_final check_clock_tree check_hold check_vt check_views \
 		scan_shift reset_x check_macro_gate_fault collision_fault \
 		check_mutant28_place mutant_place_fault mutant28_proof mutant28_pix_fault wclk_gate_proof wclk_gate_control \
 		mute_reset_proof mute_reset_status_fault mute_reset_midline_fault mute_reset_undriven_fault mute_reset_port_fault \
 		|| status=1; \
 	exit $$status
 
-# everything from a clean checkout to GDS (release 2.0 rebuilt from its commit and the
-# metal-only change on it), then the whole sign-off and the
-# own checks, each run to its end whatever the others gave; SIGNOFF_FLAGS=--release
+# everything from a clean checkout to GDS (and release 1.0 rebuilt from its
+# commit for the outline and pins), then the whole sign-off and the own
+# checks, each run to its end whatever the others gave; SIGNOFF_FLAGS=--release
 # applies the release bars to the whole run
-signoff: synth release10 release20 gds views
+signoff: synth release10 gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
-	$(MAKE) -k check_release21 check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x check_masks \
+	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x \
 		check_mutant28_place mutant28_proof \
 		mute_reset_proof mute_reset_status_fault mute_reset_midline_fault mute_reset_undriven_fault mute_reset_port_fault \
 		|| status=1; \
@@ -167,73 +166,6 @@ spare_table: $(FLOW_DIR)/final.def scripts/spare_table.tcl scripts/spare_list.tc
 		> $(BUILD)/spare_table.log 2>&1 || { grep -E '^(MISS|spare_table:)' $(BUILD)/spare_table.log || tail -5 $(BUILD)/spare_table.log; exit 1; }
 	mv $(BUILD)/spare_cells.rst doc/spare_cells$(LEVEL_SUFFIX).rst
 	grep '^spare_table:' $(BUILD)/spare_table.log
-
-# Release 2.1 is a metal-only change on release 2.0's layout, so the two GDS
-# files may differ only on V1 and the layers above it. Release 2.0's GDS is
-# the one of its own rebuild.
-RELEASE20_DIR ?= $(BUILD)/release20
-RELEASE20_FLOW ?= $(RELEASE20_DIR)/build/flow
-MASKS_REFERENCE ?= $(RELEASE20_FLOW)/final.gds
-MASKS_REVISED ?= $(FLOW_DIR)/final.gds
-MASKS_DIR ?= $(BUILD)/masks
-MASKS_TIMEOUT = 900
-
-# $(1): reference GDS, $(2): revised GDS, $(3): report
-mask_compare = timeout $(MASKS_TIMEOUT) $(KLAYOUT) -zz -r scripts/mask_compare.py -rd reference=$(1) -rd revised=$(2) -rd report=$(3)
-
-.PHONY: check_masks check_masks_fault check_masks_metal
-
-check_masks: $(MASKS_REFERENCE) $(MASKS_REVISED) scripts/mask_compare.py
-	mkdir -p $(MASKS_DIR)
-	$(call mask_compare,$(MASKS_REFERENCE),$(MASKS_REVISED),$(MASKS_DIR)/report.txt)
-
-# the comparison on a copy of the reference with one standard cell moved east
-# by a placement site, where it must fail on the front-end layers, and on a
-# missing and a cut-off input
-MASKS_FAULT_DIR = $(BUILD)/masks_fault
-MASKS_FAULT_STEP = $(shell sed -n 's/^set site_width //p' $(FLOW_SETTINGS))
-
-check_masks_fault: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/move_cell.py
-	rm -rf $(MASKS_FAULT_DIR)
-	mkdir -p $(MASKS_FAULT_DIR)
-	$(KLAYOUT) -zz -r tests/masks/move_cell.py -rd source=$(MASKS_REFERENCE) -rd out=$(MASKS_FAULT_DIR)/moved.gds -rd step=$(MASKS_FAULT_STEP) \
-		> $(MASKS_FAULT_DIR)/move.log 2>&1 || { tail -5 $(MASKS_FAULT_DIR)/move.log; exit 1; }
-	grep '^moved' $(MASKS_FAULT_DIR)/move.log
-	if $(call mask_compare,$(MASKS_REFERENCE),$(MASKS_FAULT_DIR)/moved.gds,$(MASKS_FAULT_DIR)/report.txt) > $(MASKS_FAULT_DIR)/check.log 2>&1; then \
-		echo "check_masks passed on the fault"; exit 1; fi
-	grep -E '^(instance|MISS|layer|check_masks)' $(MASKS_FAULT_DIR)/check.log
-	grep -qF "instance $$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(MASKS_FAULT_DIR)/move.log) (" $(MASKS_FAULT_DIR)/check.log
-	for layer in 'fin drawing 2/0' 'Gate drawing 7/0' 'Active drawing 11/0' 'BOUNDARY drawing 100/0'; do \
-		grep -q "^MISS layer $$layer: .* below V1$$" $(MASKS_FAULT_DIR)/check.log || { echo "$$layer not listed"; exit 1; }; \
-	done
-	grep -q '^check_masks: FAIL, ' $(MASKS_FAULT_DIR)/check.log
-	head -c 1000000 $(MASKS_REFERENCE) > $(MASKS_FAULT_DIR)/cut.gds
-	for input in $(MASKS_FAULT_DIR)/absent.gds $(MASKS_FAULT_DIR)/cut.gds; do \
-		if $(call mask_compare,$(MASKS_REFERENCE),$$input,$(MASKS_FAULT_DIR)/input.txt) > $(MASKS_FAULT_DIR)/input.log 2>&1; then \
-			echo "check_masks passed on $$input"; exit 1; fi; \
-		grep -E "^MISS revised $$input: (missing|unreadable)" $(MASKS_FAULT_DIR)/input.log || exit 1; \
-	done
-
-# the comparison of the reference with itself, which must list no layer, and
-# with a copy that holds one more M3 wire, which must list M3 alone and pass
-MASKS_METAL_DIR = $(BUILD)/masks_metal
-MASKS_METAL_BOX = 100,70,100.018,70.5
-
-check_masks_metal: $(MASKS_REFERENCE) scripts/mask_compare.py tests/masks/add_shape.py
-	rm -rf $(MASKS_METAL_DIR)
-	mkdir -p $(MASKS_METAL_DIR)
-	$(call mask_compare,$(MASKS_REFERENCE),$(MASKS_REFERENCE),$(MASKS_METAL_DIR)/same.txt) > $(MASKS_METAL_DIR)/same.log 2>&1 \
-		|| { cat $(MASKS_METAL_DIR)/same.log; exit 1; }
-	grep '^check_masks' $(MASKS_METAL_DIR)/same.log
-	grep -q '^check_masks: PASS, 0 layers differing, ' $(MASKS_METAL_DIR)/same.log
-	$(KLAYOUT) -zz -r tests/masks/add_shape.py -rd source=$(MASKS_REFERENCE) -rd out=$(MASKS_METAL_DIR)/m3.gds -rd layer=30/0 -rd box=$(MASKS_METAL_BOX) \
-		> $(MASKS_METAL_DIR)/add.log 2>&1 || { tail -5 $(MASKS_METAL_DIR)/add.log; exit 1; }
-	grep '^added' $(MASKS_METAL_DIR)/add.log
-	$(call mask_compare,$(MASKS_REFERENCE),$(MASKS_METAL_DIR)/m3.gds,$(MASKS_METAL_DIR)/m3.txt) > $(MASKS_METAL_DIR)/m3.log 2>&1 \
-		|| { cat $(MASKS_METAL_DIR)/m3.log; exit 1; }
-	grep -E '^(layer|MISS|check_masks)' $(MASKS_METAL_DIR)/m3.log
-	grep -q '^layer M3 drawing 30/0: 1 polygon of .* um2 and 0 texts differ (V1 and above)$$' $(MASKS_METAL_DIR)/m3.log
-	grep -q '^check_masks: PASS, 1 layer differing, ' $(MASKS_METAL_DIR)/m3.log
 
 # worst endpoints of the whole sign-off, kept in runs/
 MARGINS_RUN ?= $(BUILD)/signoff_full
@@ -406,24 +338,6 @@ check_spare_clock_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl s
 	done
 	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK on [^ ]* is not a cfg_clk sink$$' $(SPARE_CLOCK_FAULT_DIR)/link/check.log
 	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK is on [^ ]*, not on a leaf net of the cfg_clk tree$$' $(SPARE_CLOCK_FAULT_DIR)/trunk/check.log
-
-# nets whose wires the metal-only change altered, and its cells against
-# release 2.0's, which must all be equal
-eco_changes: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def scripts/def_changes.py
-	python3 scripts/def_changes.py $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def $(FLOW_DIR)/pll_eco_changes.txt
-
-# the comparison on a copy of the final DEF with one filler moved by a site,
-# where it must fail
-ECO_CHANGES_FAULT_DIR = $(BUILD)/eco_changes_fault
-
-eco_changes_fault: $(RELEASE20_FLOW)/final.def $(FLOW_DIR)/final.def scripts/def_changes.py
-	mkdir -p $(ECO_CHANGES_FAULT_DIR)
-	awk '!done && /^ *- FILLER/ && match($$0, /\( [0-9]+ /) { x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x + 54 " "); done = 1 } { print }' \
-		$(FLOW_DIR)/final.def > $(ECO_CHANGES_FAULT_DIR)/moved.def
-	! cmp -s $(FLOW_DIR)/final.def $(ECO_CHANGES_FAULT_DIR)/moved.def
-	if python3 scripts/def_changes.py $(RELEASE20_FLOW)/final.def $(ECO_CHANGES_FAULT_DIR)/moved.def $(ECO_CHANGES_FAULT_DIR)/changes.txt \
-		> $(ECO_CHANGES_FAULT_DIR)/run.log; then echo "eco_changes passed on a moved filler"; exit 1; fi
-	grep '^MISS def_changes: 1 components' $(ECO_CHANGES_FAULT_DIR)/run.log
 
 # The survivor mutants' proofs. Mutant 28 is the same mutant in both levels'
 # lists (the same parser file, line and change): check_mutant28_place

@@ -1,4 +1,4 @@
-include = ["signoff/weywot_ftc.limits.toml", "signoff/pll_eco.toml"]
+include = ["signoff/weywot_ftc.limits.toml"]
 design = "design.json"
 patience = 3
 
@@ -31,19 +31,6 @@ name = "fakeregfile_64x64"
 lef = "build/macros/fakeregfile_64x64.lef"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# Release 2.1 is release 2.0's routed layout with a metal-only change on its
-# spare cells; release 2.0 is rebuilt from its commit (make release20).
-[frozen]
-start = "build/release20/build/flow/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the lock-loss interrupt is made in metal alone, so every cell of release 2.0 keeps its place, fillers included, and the block keeps its pins, their order and shapes and its outline"
-
-# The crossing of pll_lock into the spare flip-flop that became the cfg-side
-# synchronizer's first stage is written by the metal-only change.
-[[rebuilt]]
-committed = "signoff/pll_eco.toml"
-built = "build/flow/pll_eco.toml"
-
 # scan, added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
@@ -72,8 +59,8 @@ reason = "in scan mode the reset synchronizers are bypassed and the ports drive 
 [[crossing]]
 scheme = "synchroniser"
 from = ["pll_lock"]
-to = ["u_pll_lock_sync.sync_stage1"]
-reason = "the PLL raises lock at any time; two flops in the pix domain"
+to = ["u_pll_lock_sync.sync_stage1", "u_pll_lock_cfg_sync.sync_stage1"]
+reason = "the PLL raises and drops lock at any time; two flops in the pix domain, and two in the cfg domain for the lock-loss interrupt"
 
 [[crossing]]
 scheme = "synchroniser"
