@@ -121,7 +121,8 @@ A reset of one domain alone has these effects.
        block, write pointers of both queues held at zero, link counters
        cleared
      - the pix side sees the reset through a synchronizer, empties both
-       queues (read pointers to zero) and returns to its start-up wait
+       queues (read pointers to zero) and returns to its start-up wait. The
+       register file sends its configuration again once the reset has ended
    * - pix_rst_n
      - raster stops, read pointers held at zero, pix counters and the pix
        copy of the configuration return to their reset values, PLL word to
@@ -134,9 +135,10 @@ A reset of one domain alone has these effects.
      - registers return to their reset values, AXI ports accept nothing
      - once the reset has ended the register file sends its (reset)
        configuration to the pix side, so that what runs always equals what
-       reads back
+       reads back. The raster runs on and takes that configuration at its
+       next pixel 0, as after a configuration write, or at once in Wait
 
-After its own reset, and after any reset of a peer, the pix side stays in its
+After its own reset, and after a link reset, the pix side stays in its
 start-up wait until it has received a configuration from the register file.
 No port accepts a transfer while the logic behind it is in reset. The
 behaviour of each port during reset is in the interface specification.
@@ -751,7 +753,7 @@ The generator has three states.
   the raster's line. Island records ahead of it are discarded as late. A
   missing record or another line number counts a realignment and returns to
   Wait, which then starts from the next active line record behind it. Loss
-  of the configuration, a peer reset and video_en cleared (acted on at the
+  of the configuration, a link reset and video_en cleared (acted on at the
   end of the line) also return to Wait, without counting. In Run the
   raster's line number, not the record's active flag, decides whether a line
   carries video. During the blanking of an
