@@ -276,9 +276,10 @@ characters, header included, in bits 11:0.
 
 A header with another type, a length under 4, a length past the end of the
 super block, an island length other than 19 or a line length other than 4 is
-a packet error. The parser then discards the rest of the super
-block, from the start of the group that holds the bad header, counts the
-error and resynchronizes at the next super block.
+a packet error. The parser then discards the rest of the super block from
+the bad header on, together with the video bytes of the group that holds it,
+counts the error and resynchronizes at the next super block. An island or
+line packet that ends before the bad header is kept.
 
 Video bytes follow each other in pixel order, three bytes a pixel, in the
 order blue, green, red. A line's video may be split over any number of video
