@@ -560,9 +560,13 @@ added and 4 is subtracted, otherwise 4 is subtracted.
 Video bytes are packed into 64-bit words, byte 0 in bits 7:0, and written to
 the line buffer at most once a cycle. A line record closes the previous
 line's last word (padded with zeros) so that each line starts on a new word,
-and it carries that word's write address. After a resynchronization, a packet
-error, an uncorrectable block, an overflow or a peer reset, the parser writes
-no video until it has written a line record. A block flagged out_bad is
+and it carries that word's write address. A line record is written once its
+first payload character has arrived, and the two zero characters are not
+checked. After a resynchronization, a packet error, an uncorrectable block,
+an overflow or a peer reset, the parser writes no video until it has written
+a line record. A word being packed when a resynchronization, a packet error
+or an uncorrectable block cuts the stream is dropped, unless a line header
+that arrived before the cut closes it. A block flagged out_bad is
 discarded with the rest of its super block and counted.
 
 Queue records are 64 bits, with the kind in bits 63:62.
@@ -598,9 +602,12 @@ A line record that finds
 the queue full is dropped and counted as an overflow, and the parser then
 writes no video until a later line record is written.
 
-The parser also measures the line length (video bytes between two line
-records) and the lines per frame (line records from one frame start to the
-next) and reports both as status.
+The parser also measures the line length (video bytes of the last line that
+carried video and lost none, saturating at 65,535) and the lines per frame
+(line records from one frame start to the next, of the last frame that lost
+none, saturating at 4,095) and reports both as status. A loss here is a cut
+of the stream by a resynchronization, a packet error or an uncorrectable
+block. Bytes and line records that an overflow discards are still counted.
 
 .. list-table::
    :header-rows: 1
