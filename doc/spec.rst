@@ -745,7 +745,14 @@ The generator has three states.
   a cycle. An active line record whose first word the pointer has already
   passed (because the line before it read on into its words) is discarded
   as well, and the pointer stays where it is. The generator then starts
-  the raster at pixel 0 of the held record's line and enters Run.
+  the raster at pixel 0 of the held record's line and enters Run. A held
+  record whose line number lies beyond the frame starts the raster at that
+  number as an active line, and line 0 follows it. Pixel 0 reaches
+  tmds_data at most 11 pix cycles after the cycle in which the last start
+  condition holds. Up to seven of them pass before the raster's pixel 0,
+  because the held line's first island is staged first, one record a cycle,
+  and the output pipeline takes four (measured with a probe in testbench run
+  test=islands).
   The set point must be reachable with the video of the lines whose records
   fit in the queue behind the held record. A larger set point waits for
   ever, because later line records are dropped and the parser then writes
@@ -762,21 +769,28 @@ The generator has three states.
   missing record or another line number counts a realignment and returns to
   Wait, which then starts from the next active line record behind it. Loss
   of the configuration, a link reset and video_en cleared (acted on at the
-  end of the line) also return to Wait, without counting. In Run the
-  raster's line number, not the record's active flag, decides whether a line
-  carries video. During the blanking of an
+  end of the line) also return to Wait, without counting. When the
+  generator returns to Wait, the next line's record, already taken from the
+  queue, is dropped. The pixel 0 at which it returns to Wait still leaves as
+  the raster's control character of that line, but its sync polarities are
+  free. In Run the raster's line number, not the record's active flag,
+  decides whether a line carries video. During the blanking of an
   active line, the read pointer is moved to the record's first word. If it
   lies d words ahead (as a signed 11-bit distance), d words are skipped, one a
-  cycle. If the pointer is already d words past it, it stays, and the pixel
-  pairs that start in the first d words of the line are sent black and
-  counted in UNDERRUN, so that a lost word costs at most that line and the
-  first pixels of the next. During active video two pixels are read per
-  cycle from the byte stream, which holds ceil(3 h_active / 8) words a line.
+  cycle. A skip that is not over at the end of its line goes on from pixel 0
+  of the next active line. If the pointer is already d words past it, it
+  stays, and the pixel pairs that start in the first d words of the line are
+  sent black and counted in UNDERRUN, so that a lost word costs at most that
+  line and the first pixels of the next. During active video two pixels are
+  read per cycle from the byte stream, which holds ceil(3 h_active / 8) words
+  a line. The reads run at most three words ahead of the pixel pairs sent.
   Reads stop at the first word of the next line when its record is already
   held. When it is not, a line that lost words reads on into the next line's
-  words, up to its own count of words. A pixel pair whose six bytes have not
-  arrived is sent black, UNDERRUN rises by two, and the stream does not
-  advance. Words that the line leaves unread are skipped at the next line.
+  words, up to its own count of words. A next record that arrives while the
+  line reads stops the reads if the pointer has not passed its first word. A
+  pixel pair whose six bytes have not arrived is sent black, UNDERRUN rises
+  by two, and the stream does not advance. Words that the line leaves unread
+  are skipped at the next line.
 - Islands. After a line record, the island records behind it belong to that
   line. Each is sent when the raster reaches its pixel position, if island_en
   is set. An island occupies 44 characters (22 cycles): an 8-character
