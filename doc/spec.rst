@@ -861,6 +861,9 @@ The scrambler, when scramble_en is set, XORs the eight data bits of every
 video character, and the four data bits of every island data character (with
 the low four key bits), with a key from a 16-bit Fibonacci LFSR of x^16 + x^5 + x^4 + x^3 + 1 per
 channel, seeded with 16'hFFFF minus the channel number at pixel 0 of line 0.
+Each LFSR shifts as the lane descrambler's does,
+s = {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}. A pix reset sets each LFSR to its
+seed.
 The key of a character is the LFSR's s[15] over eight steps, first step in
 bit 0, and the LFSR advances eight steps for each video or island data
 character, whether scramble_en is set or not, and holds otherwise. Control and guard-band characters are not
