@@ -886,9 +886,10 @@ The fill saturates at 8,191 bytes. The new word leaves with a one-cycle
 pll_freq_load pulse, also when it is unchanged. When steering is turned off
 the nominal word is sent once with its own pulse. The unit holds its
 state and its word through vertical blanking, when no sample is taken, and
-while Wait lasts. Until the synchronized pll_lock is high and steer_en is
-set, the word stays at nominal and the integral at zero. The word is in units
-of 1/16,384 MHz, so 297 MHz is 0x4A4000.
+while Wait lasts. The pixel 0 at which a realignment returns the generator
+to Wait still takes its sample. Until the synchronized pll_lock is high and
+steer_en is set, the word stays at nominal and the integral at zero. The
+word is in units of 1/16,384 MHz, so 297 MHz is 0x4A4000.
 
 Registers
 ~~~~~~~~~
