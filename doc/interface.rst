@@ -164,11 +164,12 @@ Ports in reset
      - ignored; no bits are taken until the reset has ended
    * - link_rst_n
      - frl_lane_lock
-     - 0
+     - 0 from the first link_clk edge after the reset is asserted
    * - pix_rst_n
      - tmds_data
      - the control character for C1 = C0 = 0 on every channel
-       (1101010100, bit 0 first sent on the right)
+       (1101010100, bit 0 first sent on the right), from the first pix_clk
+       edge after the reset is asserted
    * - pix_rst_n
      - pll_freq_word, pll_freq_load
      - 0x4A4000 and 0, asynchronously
