@@ -311,17 +311,20 @@ Registers
      - LINE_LENGTH
      - RO
      -
-     - 15:0, video bytes of the last complete line
+     - 15:0, video bytes of the last line that carried video and lost none,
+       saturating at 65,535
    * - 0x05C
      - FRAME_LINES
      - RO
      -
-     - 11:0, lines of the last complete frame
+     - 11:0, line records from one frame start to the next, of the last
+       frame in which nothing was lost, saturating at 4,095
    * - 0x080
      - CORRECTED
      - RO
      -
-     - 15:0, symbols corrected
+     - 15:0, symbols corrected. The corrections of every codeword count,
+       those of the other codewords of a block flagged uncorrectable included
    * - 0x084
      - UNCORRECTABLE
      - RO
@@ -336,7 +339,10 @@ Registers
      - PKT_ERROR
      - RO
      -
-     - 15:0, one per packet error and one per discarded block
+     - 15:0, one per packet error and one per discarded block. Every block
+       flagged uncorrectable counts, also one inside a super block already
+       being discarded, but not a block that a super block ending early
+       drops as incomplete
    * - 0x090
      - ISLAND_DROP
      - RO
@@ -361,19 +367,23 @@ Registers
      - SKIPPED
      - RO
      -
-     - 15:0, line-buffer words skipped
+     - 15:0, line-buffer words skipped. The words that the pointer passes
+       in Wait count too
    * - 0x0A4
      - LATE_ISLAND
      - RO
      -
-     - 15:0, islands discarded as late
+     - 15:0, islands discarded as late. Islands discarded in Wait do not
+       count, and an island cut to fewer than four subpacket records counts
+       once
    * - 0x0A8
      - HDR_ERROR
      - RO
      -
      - 15:0, header errors of all lanes
 
-Bit 0 of the horizontal timing registers is not stored and reads 0.
+Bits outside the fields read 0, and writes to them are ignored. Bit 0 of
+the horizontal timing registers is not stored and reads 0.
 UNDERRUN counts in steps of two, because an underrun sends a whole pixel
 pair black. Any accepted write to CONTROL or to 0x020 to 0x048 sends the
 configuration again, even when the value is unchanged.
