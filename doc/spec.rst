@@ -121,7 +121,8 @@ A reset of one domain alone has these effects.
        block, write pointers of both queues held at zero, link counters
        cleared
      - the pix side sees the reset through a synchronizer, empties both
-       queues (read pointers to zero) and returns to its start-up wait
+       queues (read pointers to zero) and returns to its start-up wait. The
+       register file sends its configuration again once the reset has ended
    * - pix_rst_n
      - raster stops, read pointers held at zero, pix counters and the pix
        copy of the configuration return to their reset values, PLL word to
@@ -134,9 +135,10 @@ A reset of one domain alone has these effects.
      - registers return to their reset values, AXI ports accept nothing
      - once the reset has ended the register file sends its (reset)
        configuration to the pix side, so that what runs always equals what
-       reads back
+       reads back. The raster runs on and takes that configuration at its
+       next pixel 0, as after a configuration write, or at once in Wait
 
-After its own reset, and after any reset of a peer, the pix side stays in its
+After its own reset, and after a link reset, the pix side stays in its
 start-up wait until it has received a configuration from the register file.
 No port accepts a transfer while the logic behind it is in reset. The
 behaviour of each port during reset is in the interface specification.
@@ -274,9 +276,10 @@ characters, header included, in bits 11:0.
 
 A header with another type, a length under 4, a length past the end of the
 super block, an island length other than 19 or a line length other than 4 is
-a packet error. The parser then discards the rest of the super
-block, from the start of the group that holds the bad header, counts the
-error and resynchronizes at the next super block.
+a packet error. The parser then discards the rest of the super block from
+the bad header on, together with the video bytes of the group that holds it,
+counts the error and resynchronizes at the next super block. An island or
+line packet that ends before the bad header is kept.
 
 Video bytes follow each other in pixel order, three bytes a pixel, in the
 order blue, green, red. A line's video may be split over any number of video
@@ -557,9 +560,13 @@ added and 4 is subtracted, otherwise 4 is subtracted.
 Video bytes are packed into 64-bit words, byte 0 in bits 7:0, and written to
 the line buffer at most once a cycle. A line record closes the previous
 line's last word (padded with zeros) so that each line starts on a new word,
-and it carries that word's write address. After a resynchronization, a packet
-error, an uncorrectable block, an overflow or a peer reset, the parser writes
-no video until it has written a line record. A block flagged out_bad is
+and it carries that word's write address. A line record is written once its
+first payload character has arrived, and the two zero characters are not
+checked. After a resynchronization, a packet error, an uncorrectable block,
+an overflow or a peer reset, the parser writes no video until it has written
+a line record. A word being packed when a resynchronization, a packet error
+or an uncorrectable block cuts the stream is dropped, unless a line header
+that arrived before the cut closes it. A block flagged out_bad is
 discarded with the rest of its super block and counted.
 
 Queue records are 64 bits, with the kind in bits 63:62.
@@ -595,9 +602,12 @@ A line record that finds
 the queue full is dropped and counted as an overflow, and the parser then
 writes no video until a later line record is written.
 
-The parser also measures the line length (video bytes between two line
-records) and the lines per frame (line records from one frame start to the
-next) and reports both as status.
+The parser also measures the line length (video bytes of the last line that
+carried video and lost none, saturating at 65,535) and the lines per frame
+(line records from one frame start to the next, of the last frame that lost
+none, saturating at 4,095) and reports both as status. A loss here is a cut
+of the stream by a resynchronization, a packet error or an uncorrectable
+block. Bytes and line records that an overflow discards are still counted.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +745,14 @@ The generator has three states.
   a cycle. An active line record whose first word the pointer has already
   passed (because the line before it read on into its words) is discarded
   as well, and the pointer stays where it is. The generator then starts
-  the raster at pixel 0 of the held record's line and enters Run.
+  the raster at pixel 0 of the held record's line and enters Run. A held
+  record whose line number lies beyond the frame starts the raster at that
+  number as an active line, and line 0 follows it. Pixel 0 reaches
+  tmds_data at most 11 pix cycles after the cycle in which the last start
+  condition holds. Up to seven of them pass before the raster's pixel 0,
+  because the held line's first island is staged first, one record a cycle,
+  and the output pipeline takes four (measured with a probe in testbench run
+  test=islands).
   The set point must be reachable with the video of the lines whose records
   fit in the queue behind the held record. A larger set point waits for
   ever, because later line records are dropped and the parser then writes
@@ -751,22 +768,29 @@ The generator has three states.
   the raster's line. Island records ahead of it are discarded as late. A
   missing record or another line number counts a realignment and returns to
   Wait, which then starts from the next active line record behind it. Loss
-  of the configuration, a peer reset and video_en cleared (acted on at the
-  end of the line) also return to Wait, without counting. In Run the
-  raster's line number, not the record's active flag, decides whether a line
-  carries video. During the blanking of an
+  of the configuration, a link reset and video_en cleared (acted on at the
+  end of the line) also return to Wait, without counting. When the
+  generator returns to Wait, the next line's record, already taken from the
+  queue, is dropped. The pixel 0 at which it returns to Wait still leaves as
+  the raster's control character of that line, but its sync polarities are
+  free. In Run the raster's line number, not the record's active flag,
+  decides whether a line carries video. During the blanking of an
   active line, the read pointer is moved to the record's first word. If it
   lies d words ahead (as a signed 11-bit distance), d words are skipped, one a
-  cycle. If the pointer is already d words past it, it stays, and the pixel
-  pairs that start in the first d words of the line are sent black and
-  counted in UNDERRUN, so that a lost word costs at most that line and the
-  first pixels of the next. During active video two pixels are read per
-  cycle from the byte stream, which holds ceil(3 h_active / 8) words a line.
+  cycle. A skip that is not over at the end of its line goes on from pixel 0
+  of the next active line. If the pointer is already d words past it, it
+  stays, and the pixel pairs that start in the first d words of the line are
+  sent black and counted in UNDERRUN, so that a lost word costs at most that
+  line and the first pixels of the next. During active video two pixels are
+  read per cycle from the byte stream, which holds ceil(3 h_active / 8) words
+  a line. The reads run at most three words ahead of the pixel pairs sent.
   Reads stop at the first word of the next line when its record is already
   held. When it is not, a line that lost words reads on into the next line's
-  words, up to its own count of words. A pixel pair whose six bytes have not
-  arrived is sent black, UNDERRUN rises by two, and the stream does not
-  advance. Words that the line leaves unread are skipped at the next line.
+  words, up to its own count of words. A next record that arrives while the
+  line reads stops the reads if the pointer has not passed its first word. A
+  pixel pair whose six bytes have not arrived is sent black, UNDERRUN rises
+  by two, and the stream does not advance. Words that the line leaves unread
+  are skipped at the next line.
 - Islands. After a line record, the island records behind it belong to that
   line. Each is sent when the raster reaches its pixel position, if island_en
   is set. An island occupies 44 characters (22 cycles): an 8-character
@@ -837,6 +861,9 @@ The scrambler, when scramble_en is set, XORs the eight data bits of every
 video character, and the four data bits of every island data character (with
 the low four key bits), with a key from a 16-bit Fibonacci LFSR of x^16 + x^5 + x^4 + x^3 + 1 per
 channel, seeded with 16'hFFFF minus the channel number at pixel 0 of line 0.
+Each LFSR shifts as the lane descrambler's does,
+s = {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}. A pix reset sets each LFSR to its
+seed.
 The key of a character is the LFSR's s[15] over eight steps, first step in
 bit 0, and the LFSR advances eight steps for each video or island data
 character, whether scramble_en is set or not, and holds otherwise. Control and guard-band characters are not
@@ -859,9 +886,10 @@ The fill saturates at 8,191 bytes. The new word leaves with a one-cycle
 pll_freq_load pulse, also when it is unchanged. When steering is turned off
 the nominal word is sent once with its own pulse. The unit holds its
 state and its word through vertical blanking, when no sample is taken, and
-while Wait lasts. Until the synchronized pll_lock is high and steer_en is
-set, the word stays at nominal and the integral at zero. The word is in units
-of 1/16,384 MHz, so 297 MHz is 0x4A4000.
+while Wait lasts. The pixel 0 at which a realignment returns the generator
+to Wait still takes its sample. Until the synchronized pll_lock is high and
+steer_en is set, the word stays at nominal and the integral at zero. The
+word is in units of 1/16,384 MHz, so 297 MHz is 0x4A4000.
 
 Registers
 ~~~~~~~~~
