@@ -125,6 +125,7 @@ module pix_timing (
     logic        head_is_sub;
     logic [11:0] head_line;
     logic [11:0] head_position;
+    logic [10:0] head_first;
 
     assign head_kind = pq_rd_data[63:62];
     assign head_is_line = pq_rd_valid && (head_kind == 2'b00);
@@ -132,6 +133,7 @@ module pix_timing (
     assign head_is_sub = pq_rd_valid && (head_kind == 2'b10);
     assign head_line = pq_rd_data[11:0];
     assign head_position = pq_rd_data[24:13];
+    assign head_first = pq_rd_data[50:40];
 
     // the next line record is taken ahead into this register, so that the islands behind it can be staged
     // before its pixel 0
@@ -144,7 +146,7 @@ module pix_timing (
     logic [10:0] distance;
     logic        words_ready;
 
-    assign distance = (pend_valid ? pend_first : pq_rd_data[50:40]) - lb_rd_addr;
+    assign distance = (pend_valid ? pend_first : head_first) - lb_rd_addr;
     assign words_ready = lb_rd_avail != 11'd0;
 
     // wait: find an active line record, step the read pointer to its first word, wait for the start
@@ -286,11 +288,13 @@ module pix_timing (
     assign do_skip = running && !take_active && (skip_left != 11'd0) && words_ready;
     assign do_phantom = running && !take_active && (skip_left == 11'd0) && (words_left != 12'd0)
                         && (phantom_left != 11'd0) && room;
-    // a next record taken ahead marks where this line's words end, so that a line that lost a word
-    // does not read the next line's first word
+    // The next line record marks where this line's words end, so that a line that lost words does not read
+    // the next line's first word. It is also looked for on the queue head, because after pixel 0 it is taken
+    // ahead a cycle late and a read may go out in between.
     logic line_bounded;
 
-    assign line_bounded = pend_valid && !record_due && (lb_rd_addr == pend_first);
+    assign line_bounded = !record_due && (pend_valid ? (lb_rd_addr == pend_first)
+                                                     : (head_is_line && (lb_rd_addr == head_first)));
     assign do_read = running && !take_active && (skip_left == 11'd0) && (words_left != 12'd0)
                      && (phantom_left == 11'd0) && room && words_ready && !line_bounded;
 
@@ -406,7 +410,7 @@ module pix_timing (
     always_ff @(posedge clk) begin
         if (arm || pretake) begin
             pend_line <= head_line;
-            pend_first <= pq_rd_data[50:40];
+            pend_first <= head_first;
             pend_hsync_pol <= pq_rd_data[14];
             pend_vsync_pol <= pq_rd_data[15];
         end

@@ -60,7 +60,7 @@ module pix_timing_tb #(
         .clk(clk), .rst_n(rst_n),
         .h_active(13'(H_ACTIVE)), .h_front(12'(H_FRONT)), .h_sync(12'(H_SYNC)), .h_back(12'(H_BACK)),
         .v_active(12'(V_ACTIVE)), .v_front(12'(V_FRONT)), .v_sync(12'(V_SYNC)), .v_back(12'(V_BACK)),
-        .video_en(video_en), .scramble_en(1'b1), .island_en(island_en), .set_point(13'(SET_POINT)),
+        .video_en(video_en), .scramble_en(1'b1), .island_en(island_en), .mute_en(1'b0), .set_point(13'(SET_POINT)),
         .cfg_valid(cfg_valid), .tmds_ready(tmds_ready),
         .lb_rd_req(lb_rd_req), .lb_rd_skip(lb_rd_skip), .lb_rd_addr(lb_rd_addr), .lb_rd_avail(lb_rd_avail),
         .lb_rd_data(lb_rd_data), .lb_rd_data_valid(lb_rd_data_valid), .lb_discard(discard),
@@ -227,6 +227,7 @@ module pix_timing_tb #(
     localparam int ISLAND_FLOOD = FIRST + 115;
     localparam int POLARITY = FIRST + 125;
     localparam int BOUNDED = FIRST + 136;
+    localparam int EMPTY_LINE = FIRST + 145;
     localparam int SPAN = 9;
 
     // words of the line being sent, paced over one source line
@@ -261,7 +262,7 @@ module pix_timing_tb #(
         if (active) begin
             p.position[0] = 0;
             p.position[1] = 64;
-            p.islands = 2;
+            p.islands = (count == EMPTY_LINE) ? 1 : 2;
             if (count == LATE_ISLANDS) begin
                 // too close to the first, past the last position before the video preamble, and past the line
                 p.position[1] = 20;
@@ -306,6 +307,10 @@ module pix_timing_tb #(
             if (count == BOUNDED) begin
                 job_words = LINE_WORDS - 1;
                 p.black_from = H_ACTIVE / 2 - 1;
+            end
+            if (count == EMPTY_LINE) begin
+                job_words = 0;
+                p.black_from = 0;
             end
             job_limit = job_words;
             if (count == LATE_DATA) begin
@@ -426,6 +431,12 @@ module pix_timing_tb #(
                 end
             end
             if (want_check_data && (want_kind == KIND_VIDEO)) pairs_checked++;
+        end
+
+        // no source byte pair is all zero, so a black video pair is one sent for want of data
+        if (rst_n && (underrun != ((sym_kind == KIND_VIDEO) && (sym_data == 48'd0)))) begin
+            errors++;
+            $display("%0d: underrun %b with kind %0d data %h", now, underrun, sym_kind, sym_data);
         end
 
         if (isl_header_write) staged_header <= isl_rec[48:25];
@@ -669,7 +680,7 @@ module pix_timing_tb #(
         if (running) errors++;
         tmds_ready = 1'b1;
 
-        wait (source_count == (SCENARIOS ? BOUNDED + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
+        wait (source_count == (SCENARIOS ? EMPTY_LINE + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
         $display("lines %0d, video pairs checked %0d, islands %0d", lines_started, pairs_checked, islands_sent);
         $display("starts %0d, underrun %0d, realign %0d, skipped %0d, late %0d", starts, underruns, realigns, skips,
                  lates);
