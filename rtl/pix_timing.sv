@@ -543,7 +543,8 @@ module pix_timing (
             sym_frame <= running && (hp == 14'd0) && (line == 12'd0);
             sym_scramble <= scramble_on;
             isl_load <= running && island_start;
-            underrun <= enable && video_pair && pair_black;
+            // not gated by enable, because the pair of the cycle in which a peer reset is seen still leaves
+            underrun <= video_pair && pair_black;
             realign <= enable && due_fail;
             skipped <= lb_rd_skip;
             late_island <= enable && running && island_on && (stage_drop || (due_discard && head_is_position));

@@ -228,6 +228,7 @@ module pix_timing_tb #(
     localparam int POLARITY = FIRST + 125;
     localparam int BOUNDED = FIRST + 136;
     localparam int EMPTY_LINE = FIRST + 145;
+    localparam int HALF_LINE = FIRST + 154;
     localparam int SPAN = 9;
 
     // words of the line being sent, paced over one source line
@@ -238,6 +239,12 @@ module pix_timing_tb #(
     int held_line = 0;
     int held_from = 0;
     logic stale_next = 1'b0;
+    int half_line = -1;
+    int discard_pairs = 0;
+
+    // position of the reference raster
+    int check_line = 0;
+    int check_pair = 0;
 
     task automatic send_line(input int count, input int line);
         line_plan_t p;
@@ -319,6 +326,12 @@ module pix_timing_tb #(
                 held_from = LINE_WORDS / 2;
                 p.checked_pairs = 0;
             end
+            // half the words and never the rest, with a peer reset in the black run
+            if (count == HALF_LINE) begin
+                job_limit = LINE_WORDS / 2;
+                p.black_from = 8 * (LINE_WORDS / 2) / 6;
+                half_line = line;
+            end
             if (count == SHORT_LINE + 1) p.black_pairs = 2;
         end else begin
             job_words = 0;
@@ -354,12 +367,18 @@ module pix_timing_tb #(
             if ((source_count == DISCARD) && (source_pair == 30)) begin
                 discard = 1'b1;
             end
+            if ((half_line >= 0) && running && (check_line == half_line) && (check_pair == H_BLANK / 2 + 25)) begin
+                discard = 1'b1;
+                discard_pairs = 30;
+                half_line = -1;
+            end
+            if (discard_pairs > 0) discard_pairs--;
             if ((source_count == RESET) && (source_pair == 30)) begin
                 rst_n = 1'b0;
                 cfg_valid = 1'b0;
             end
             if (((source_count == DISCARD) && (source_pair == 60))
-                || ((source_count == RESET) && (source_pair == 40))) begin
+                || ((source_count == RESET) && (source_pair == 40)) || (discard && (discard_pairs == 1))) begin
                 stale_next = discard;
                 discard = 1'b0;
                 rst_n = 1'b1;
@@ -389,8 +408,6 @@ module pix_timing_tb #(
     logic [55:0] staged_sub [4];
 
     // reference raster, started where the design starts
-    int  check_line = 0;
-    int  check_pair = 0;
     int  islands_sent = 0;
     int  pairs_checked = 0;
     int  lines_started = 0;
@@ -680,14 +697,14 @@ module pix_timing_tb #(
         if (running) errors++;
         tmds_ready = 1'b1;
 
-        wait (source_count == (SCENARIOS ? EMPTY_LINE + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
+        wait (source_count == (SCENARIOS ? HALF_LINE + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
         $display("lines %0d, video pairs checked %0d, islands %0d", lines_started, pairs_checked, islands_sent);
         $display("starts %0d, underrun %0d, realign %0d, skipped %0d, late %0d", starts, underruns, realigns, skips,
                  lates);
         $display("tmds_data: %0d pixel characters and %0d islands decoded, %0d cut short", pixels_decoded,
                  packets_decoded, packets_cut);
         if (SCENARIOS) begin
-            if ((realigns != 2) || (lates != 26) || (starts != 7) || (skips < 1) || (underruns < 3)
+            if ((realigns != 2) || (lates != 26) || (starts != 8) || (skips < 1) || (underruns < 3)
                 || (islands_sent < 100) || (pairs_checked < 1000)) begin
                 errors++;
             end
