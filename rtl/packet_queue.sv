@@ -10,6 +10,7 @@ module packet_queue (
   output logic        rd_valid,
   output logic [63:0] rd_data,
   input  logic        rd_pop,
+  output logic        rd_full,
   output logic        pix_discard,
   input  logic        scan_en
 );
@@ -164,6 +165,7 @@ module packet_queue (
   assign fetch_ptr   = pop_ptr + 7'(head_valid);
   assign pop         = rd_pop & rd_valid;
   assign fetch       = ~pix_discard & (wr_ptr_rd != fetch_ptr) & (~head_valid | pop);
+  assign rd_full     = ~pix_discard & (wr_ptr_rd[6] != pop_ptr[6]) & (wr_ptr_rd[5:0] == pop_ptr[5:0]);
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || pix_discard) begin

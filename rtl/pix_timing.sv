@@ -34,6 +34,7 @@ module pix_timing (
     input  logic [63:0] pq_rd_data,
     // verilator lint_on UNUSEDSIGNAL
     output logic        pq_rd_pop,
+    input  logic        pq_full,
     input  logic        pq_discard,
 
     output logic [2:0]  sym_kind,
@@ -158,7 +159,9 @@ module pix_timing (
     logic armed;
 
     assign wait_candidate = !running && !pend_valid && head_is_line && pq_rd_data[13];
-    assign wait_pop = !running && !pend_valid && pq_rd_valid && (!wait_candidate || distance[10]);
+    // A held record is given up when the queue is full. The parser then drops every line record and
+    // writes no video, so the fill would stop short of the set point and the queue would never drain.
+    assign wait_pop = !running && !pend_valid && pq_rd_valid && (!wait_candidate || distance[10] || pq_full);
     assign wait_skip = wait_candidate && (distance != 11'd0) && !distance[10] && words_ready;
     assign arm = enable && wait_candidate && (distance == 11'd0) && cfg_valid && video_en && tmds_ready
                  && words_ready && ({lb_rd_avail, 3'b000} >= {1'b0, set_point});

@@ -261,6 +261,7 @@ module weywot_ftc #(
   logic        pq_rd_valid;
   logic [63:0] pq_rd_data;
   logic        pq_rd_pop;
+  logic        pq_rd_full;
   logic        pkt_error;
   logic        block_drop;
   logic        island_drop;
@@ -324,6 +325,7 @@ module weywot_ftc #(
     .rd_valid     (pq_rd_valid),
     .rd_data      (pq_rd_data),
     .rd_pop       (pq_rd_pop),
+    .rd_full      (pq_rd_full),
     .pix_discard  (pq_pix_discard),
     .scan_en      (scan_en)
   );
@@ -414,6 +416,7 @@ module weywot_ftc #(
     .pq_rd_valid      (pq_rd_valid),
     .pq_rd_data       (pq_rd_data),
     .pq_rd_pop        (pq_rd_pop),
+    .pq_full          (pq_rd_full),
     .pq_discard       (pq_pix_discard),
     .sym_kind         (sym_kind),
     .sym_hsync        (sym_hsync),

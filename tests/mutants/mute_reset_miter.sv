@@ -29,6 +29,7 @@ module mute_side #(
   input  logic        lb_discard,
   input  logic        pq_rd_valid,
   input  logic [63:0] pq_rd_data,
+  input  logic        pq_full,
   input  logic        pq_discard,
   output logic [8:0]  events,
   output logic [54:0] out,
@@ -55,12 +56,12 @@ module mute_side #(
       .set_point (set_point), .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_req (events[0]),
       .lb_rd_skip (events[1]), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
       .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
-      .pq_rd_data (pq_rd_data), .pq_rd_pop (events[2]), .pq_discard (pq_discard), .sym_kind (sym_kind),
-      .sym_hsync (sym_hsync), .sym_vsync (sym_vsync), .sym_data (sym_data), .sym_frame (sym_frame),
-      .sym_scramble (sym_scramble), .isl_load (isl_load), .isl_header_write (isl_header_write),
-      .isl_sub_write (isl_sub_write), .isl_rec (isl_rec), .sample (events[3]), .running (events[4]),
-      .muted (muted), .underrun (events[5]), .realign (events[6]), .skipped (events[7]),
-      .late_island (events[8])
+      .pq_rd_data (pq_rd_data), .pq_rd_pop (events[2]), .pq_full (pq_full), .pq_discard (pq_discard),
+      .sym_kind (sym_kind), .sym_hsync (sym_hsync), .sym_vsync (sym_vsync), .sym_data (sym_data),
+      .sym_frame (sym_frame), .sym_scramble (sym_scramble), .isl_load (isl_load),
+      .isl_header_write (isl_header_write), .isl_sub_write (isl_sub_write), .isl_rec (isl_rec),
+      .sample (events[3]), .running (events[4]), .muted (muted), .underrun (events[5]), .realign (events[6]),
+      .skipped (events[7]), .late_island (events[8])
     );
   end else begin : g_frozen
     pix_timing_frozen u_timing (
@@ -70,12 +71,12 @@ module mute_side #(
       .set_point (set_point), .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_req (events[0]),
       .lb_rd_skip (events[1]), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
       .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
-      .pq_rd_data (pq_rd_data), .pq_rd_pop (events[2]), .pq_discard (pq_discard), .sym_kind (sym_kind),
-      .sym_hsync (sym_hsync), .sym_vsync (sym_vsync), .sym_data (sym_data), .sym_frame (sym_frame),
-      .sym_scramble (sym_scramble), .isl_load (isl_load), .isl_header_write (isl_header_write),
-      .isl_sub_write (isl_sub_write), .isl_rec (isl_rec), .sample (events[3]), .running (events[4]),
-      .muted (muted), .underrun (events[5]), .realign (events[6]), .skipped (events[7]),
-      .late_island (events[8])
+      .pq_rd_data (pq_rd_data), .pq_rd_pop (events[2]), .pq_full (pq_full), .pq_discard (pq_discard),
+      .sym_kind (sym_kind), .sym_hsync (sym_hsync), .sym_vsync (sym_vsync), .sym_data (sym_data),
+      .sym_frame (sym_frame), .sym_scramble (sym_scramble), .isl_load (isl_load),
+      .isl_header_write (isl_header_write), .isl_sub_write (isl_sub_write), .isl_rec (isl_rec),
+      .sample (events[3]), .running (events[4]), .muted (muted), .underrun (events[5]), .realign (events[6]),
+      .skipped (events[7]), .late_island (events[8])
     );
   end
 
@@ -125,6 +126,7 @@ module mute_reset_miter (
   input logic        lb_discard,
   input logic        pq_rd_valid,
   input logic [63:0] pq_rd_data,
+  input logic        pq_full,
   input logic        pq_discard
 );
 
@@ -139,7 +141,7 @@ module mute_reset_miter (
     .island_en (island_en), .mute_en (mute_en), .set_point (set_point), .cfg_valid (cfg_valid),
     .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
     .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
-    .pq_rd_data (pq_rd_data), .pq_discard (pq_discard), .events (frozen_events), .out (frozen_out),
+    .pq_rd_data (pq_rd_data), .pq_full (pq_full), .pq_discard (pq_discard), .events (frozen_events), .out (frozen_out),
     .snapshot (frozen_snapshot)
   );
 
@@ -150,7 +152,7 @@ module mute_reset_miter (
     .island_en (island_en), .mute_en (mute_en), .set_point (set_point), .cfg_valid (cfg_valid),
     .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
     .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
-    .pq_rd_data (pq_rd_data), .pq_discard (pq_discard), .events (mutant_events), .out (mutant_out),
+    .pq_rd_data (pq_rd_data), .pq_full (pq_full), .pq_discard (pq_discard), .events (mutant_events), .out (mutant_out),
     .snapshot (mutant_snapshot)
   );
 

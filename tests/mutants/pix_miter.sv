@@ -24,6 +24,7 @@ module pix_side (
   input  logic        lb_discard,
   input  logic        pq_rd_valid,
   input  logic [63:0] pq_rd_data,
+  input  logic        pq_full,
   input  logic        pq_discard,
   output logic [9:0]  events,
   output logic [2:0]  out_kind,
@@ -46,18 +47,18 @@ module pix_side (
   logic [57:0] isl_rec;
 
   pix_timing u_timing (
-    .clk (clk), .rst_n (rst_n), .h_active (h_active), .h_front (h_front), .h_sync (h_sync),
-    .h_back (h_back), .v_active (v_active), .v_front (v_front), .v_sync (v_sync), .v_back (v_back),
-    .video_en (video_en), .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en),
-    .set_point (set_point), .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_req (events[0]), .lb_rd_skip (events[1]),
+    .clk (clk), .rst_n (rst_n), .h_active (h_active), .h_front (h_front), .h_sync (h_sync), .h_back (h_back),
+    .v_active (v_active), .v_front (v_front), .v_sync (v_sync), .v_back (v_back), .video_en (video_en),
+    .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en), .set_point (set_point),
+    .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_req (events[0]), .lb_rd_skip (events[1]),
     .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
     .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
-    .pq_rd_data (pq_rd_data), .pq_rd_pop (events[2]), .pq_discard (pq_discard), .sym_kind (sym_kind),
-    .sym_hsync (sym_hsync), .sym_vsync (sym_vsync), .sym_data (sym_data), .sym_frame (sym_frame),
-    .sym_scramble (sym_scramble), .isl_load (isl_load), .isl_header_write (isl_header_write),
-    .isl_sub_write (isl_sub_write), .isl_rec (isl_rec), .sample (events[3]), .running (events[4]),
-    .underrun (events[5]), .realign (events[6]), .skipped (events[7]), .late_island (events[8]),
-    .muted (events[9])
+    .pq_rd_data (pq_rd_data), .pq_rd_pop (events[2]), .pq_full (pq_full), .pq_discard (pq_discard),
+    .sym_kind (sym_kind), .sym_hsync (sym_hsync), .sym_vsync (sym_vsync), .sym_data (sym_data),
+    .sym_frame (sym_frame), .sym_scramble (sym_scramble), .isl_load (isl_load),
+    .isl_header_write (isl_header_write), .isl_sub_write (isl_sub_write), .isl_rec (isl_rec),
+    .sample (events[3]), .running (events[4]), .underrun (events[5]), .realign (events[6]),
+    .skipped (events[7]), .late_island (events[8]), .muted (events[9])
   );
 
   island_encoder u_island (
@@ -100,6 +101,7 @@ module pix_miter #(
   input logic        lb_discard,
   input logic        pq_rd_valid,
   input logic [63:0] pq_rd_data,
+  input logic        pq_full,
   input logic        pq_discard,
   input logic [11:0] other_line
 );
@@ -113,23 +115,23 @@ module pix_miter #(
   pix_side left (
     .clk (clk), .rst_n (rst_n), .h_active (h_active), .h_front (h_front), .h_sync (h_sync), .h_back (h_back),
     .v_active (v_active), .v_front (v_front), .v_sync (v_sync), .v_back (v_back), .video_en (video_en),
-    .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en), .set_point (set_point), .cfg_valid (cfg_valid),
-    .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
-    .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
-    .pq_rd_data (pq_rd_data), .pq_discard (pq_discard), .events (left_events), .out_kind (left_out[2:0]),
-    .out_hsync (left_out[3]), .out_vsync (left_out[4]), .out_data (left_out[52:5]), .out_frame (left_out[53]),
-    .out_scramble (left_out[54])
+    .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en), .set_point (set_point),
+    .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail),
+    .lb_rd_data (lb_rd_data), .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard),
+    .pq_rd_valid (pq_rd_valid), .pq_rd_data (pq_rd_data), .pq_full (pq_full), .pq_discard (pq_discard),
+    .events (left_events), .out_kind (left_out[2:0]), .out_hsync (left_out[3]), .out_vsync (left_out[4]),
+    .out_data (left_out[52:5]), .out_frame (left_out[53]), .out_scramble (left_out[54])
   );
 
   pix_side right (
     .clk (clk), .rst_n (rst_n), .h_active (h_active), .h_front (h_front), .h_sync (h_sync), .h_back (h_back),
     .v_active (v_active), .v_front (v_front), .v_sync (v_sync), .v_back (v_back), .video_en (video_en),
-    .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en), .set_point (set_point), .cfg_valid (cfg_valid),
-    .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail), .lb_rd_data (lb_rd_data),
-    .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard), .pq_rd_valid (pq_rd_valid),
-    .pq_rd_data (right_data), .pq_discard (pq_discard), .events (right_events), .out_kind (right_out[2:0]),
-    .out_hsync (right_out[3]), .out_vsync (right_out[4]), .out_data (right_out[52:5]), .out_frame (right_out[53]),
-    .out_scramble (right_out[54])
+    .scramble_en (scramble_en), .island_en (island_en), .mute_en (mute_en), .set_point (set_point),
+    .cfg_valid (cfg_valid), .tmds_ready (tmds_ready), .lb_rd_addr (lb_rd_addr), .lb_rd_avail (lb_rd_avail),
+    .lb_rd_data (lb_rd_data), .lb_rd_data_valid (lb_rd_data_valid), .lb_discard (lb_discard),
+    .pq_rd_valid (pq_rd_valid), .pq_rd_data (right_data), .pq_full (pq_full), .pq_discard (pq_discard),
+    .events (right_events), .out_kind (right_out[2:0]), .out_hsync (right_out[3]), .out_vsync (right_out[4]),
+    .out_data (right_out[52:5]), .out_frame (right_out[53]), .out_scramble (right_out[54])
   );
 
   always @* begin

@@ -13,6 +13,7 @@ module packet_queue_tb;
   logic        rd_valid;
   logic [63:0] rd_data;
   logic        rd_pop = 1'b0;
+  logic        rd_full;
   logic        pix_discard;
   logic        scan_en = 1'b0;
 
@@ -70,6 +71,10 @@ module packet_queue_tb;
   always @(posedge rd_clk) begin
     #0.1;
     rd_pop = pop_on && rd_rst_n && ($urandom_range(99) < pop_rate);
+    // the pix side sees writes late, so it may never see more records than are held
+    if (rd_full && (model.size() != 64)) begin
+      fail($sformatf("rd_full with %0d records held", model.size()));
+    end
     if (rd_valid) begin
       if (model.size() == 0) begin
         fail("head offered with an empty model");
@@ -100,6 +105,9 @@ module packet_queue_tb;
     end
     if (rd_valid != (model.size() != 0)) begin
       fail("rd_valid does not follow the held records");
+    end
+    if (rd_full != (model.size() == 64)) begin
+      fail("rd_full does not follow the held records");
     end
   endtask
 
@@ -153,7 +161,7 @@ module packet_queue_tb;
     @(posedge wr_clk);
     #0.1 wr_rst_n = 1'b0;
     pix_cycles(8);
-    if (!pix_discard || rd_valid) fail("pix side not discarding in link reset");
+    if (!pix_discard || rd_valid || rd_full) fail("pix side not discarding in link reset");
     pix_cycles(56);
     @(posedge wr_clk);
     #0.1 wr_rst_n = 1'b1;

@@ -39,6 +39,7 @@ module pix_timing_tb #(
     logic        pq_rd_valid;
     logic [63:0] pq_rd_data;
     logic        pq_rd_pop;
+    logic        pq_full;
     logic [2:0]  sym_kind;
     logic        sym_hsync;
     logic        sym_vsync;
@@ -64,7 +65,8 @@ module pix_timing_tb #(
         .cfg_valid(cfg_valid), .tmds_ready(tmds_ready),
         .lb_rd_req(lb_rd_req), .lb_rd_skip(lb_rd_skip), .lb_rd_addr(lb_rd_addr), .lb_rd_avail(lb_rd_avail),
         .lb_rd_data(lb_rd_data), .lb_rd_data_valid(lb_rd_data_valid), .lb_discard(discard),
-        .pq_rd_valid(pq_rd_valid), .pq_rd_data(pq_rd_data), .pq_rd_pop(pq_rd_pop), .pq_discard(discard),
+        .pq_rd_valid(pq_rd_valid), .pq_rd_data(pq_rd_data), .pq_rd_pop(pq_rd_pop), .pq_full(pq_full),
+        .pq_discard(discard),
         .sym_kind(sym_kind), .sym_hsync(sym_hsync), .sym_vsync(sym_vsync), .sym_data(sym_data),
         .sym_frame(sym_frame), .sym_scramble(sym_scramble), .isl_load(isl_load),
         .isl_header_write(isl_header_write), .isl_sub_write(isl_sub_write), .isl_rec(isl_rec),
@@ -155,6 +157,20 @@ module pix_timing_tb #(
     assign pq_rd_valid = !discard && (pq_head != pq_tail) && (pq_time[pq_head] + LAG <= now);
     assign pq_rd_data = pq[pq_head];
 
+    // Around the held short line the stand-in keeps to the queue's 64 records and to the parser's rules: an
+    // island needs nine free records and a line record one, and after a dropped line record no video is
+    // written until a later line record is. The floods of the other scenarios need a deeper queue.
+    logic queue_limited = 1'b0;
+    logic video_blocked = 1'b0;
+    int   records_dropped = 0;
+
+    assign pq_full = queue_limited && !discard && (8'(pq_tail - pq_head) >= 8'd64)
+                     && (pq_time[8'(pq_head + 8'd63)] + LAG <= now);
+
+    function automatic int records_free();
+        return 64 - int'(8'(pq_tail - pq_head));
+    endfunction
+
     // the last line record taken in Wait is where the raster starts
     int start_line = 0;
 
@@ -197,6 +213,7 @@ module pix_timing_tb #(
     endtask
 
     task automatic push_word(input logic [63:0] word);
+        if (video_blocked) return;
         lb_mem[wr_ptr[9:0]] = word;
         wr_ptr = wr_ptr + 11'd1;
     endtask
@@ -228,7 +245,8 @@ module pix_timing_tb #(
     localparam int POLARITY = FIRST + 125;
     localparam int BOUNDED = FIRST + 136;
     localparam int EMPTY_LINE = FIRST + 145;
-    localparam int HALF_LINE = FIRST + 154;
+    localparam int HELD_SHORT = FIRST + 149;
+    localparam int HALF_LINE = FIRST + 172;
     localparam int SPAN = 9;
 
     // words of the line being sent, paced over one source line
@@ -249,7 +267,13 @@ module pix_timing_tb #(
     task automatic send_line(input int count, input int line);
         line_plan_t p;
         logic active;
-        active = line >= V_BLANK;
+        logic long_blanking;
+        logic wrong_number;
+        int   extra_islands;
+        // the frame after the held short line looks like one long vertical blanking, with six islands a line
+        long_blanking = (count > HELD_SHORT) && (count <= HELD_SHORT + SPAN);
+        active = (line >= V_BLANK) && !long_blanking;
+        queue_limited = (count >= HELD_SHORT - 1) && (count <= HELD_SHORT + 2 * SPAN);
         p.islands = 0;
         p.black_pairs = 0;
         p.black_from = H_ACTIVE / 2;
@@ -261,10 +285,18 @@ module pix_timing_tb #(
             plan[line] = p;
             return;
         end
-        // a record with the number of the line after it, taken ahead with its islands, realigns at pixel 0
+        // a record with the number of the line after it, taken ahead with its islands, realigns at pixel 0, and
+        // before the short line Wait then holds the short line's record
         // the first active record after the discard points behind the read pointer, and Wait drops it
-        push_record({2'b00, 11'd0, (stale_next && active) ? wr_ptr - 11'd8 : wr_ptr, 24'd0, p.vsync_pol, p.hsync_pol,
-                     active, line == 0, 12'((count == WRONG_LINE) ? (line + 1) % V_TOTAL : line)});
+        wrong_number = (count == WRONG_LINE) || (count == HELD_SHORT - 1);
+        if (!queue_limited || (records_free() >= 1)) begin
+            push_record({2'b00, 11'd0, (stale_next && active) ? wr_ptr - 11'd8 : wr_ptr, 24'd0, p.vsync_pol,
+                         p.hsync_pol, active, line == 0, 12'(wrong_number ? (line + 1) % V_TOTAL : line)});
+            video_blocked = 1'b0;
+        end else begin
+            video_blocked = 1'b1;
+            records_dropped++;
+        end
         if (active) stale_next = 1'b0;
         if (active) begin
             p.position[0] = 0;
@@ -287,20 +319,28 @@ module pix_timing_tb #(
             p.islands = 2;
         end
         for (int i = 0; i < p.islands; i++) begin
-            p.send[i] = ((count != LATE_ISLANDS) || (i == 0)) && (count != WRONG_LINE)
+            p.send[i] = ((count != LATE_ISLANDS) || (i == 0)) && !wrong_number
                         && ((count != ISLAND_FLOOD) || (i < 3))
                         && (((count != ISLAND_FLOOD + 1) && (count != SHORT_LINE + 1)) || (i > 0));
             p.header[i] = 24'($urandom);
-            push_record({2'b01, 13'd0, p.header[i], 13'(p.position[i]), 12'(line)});
-            for (int k = 0; k < 4; k++) begin
-                p.sub[i][k] = {24'($urandom), 32'($urandom)};
-                push_record({2'b10, 4'd0, 2'(k), p.sub[i][k]});
+            for (int k = 0; k < 4; k++) p.sub[i][k] = {24'($urandom), 32'($urandom)};
+            if (!queue_limited || (records_free() >= 9)) begin
+                push_record({2'b01, 13'd0, p.header[i], 13'(p.position[i]), 12'(line)});
+                for (int k = 0; k < 4; k++) push_record({2'b10, 4'd0, 2'(k), p.sub[i][k]});
+            end else begin
+                p.send[i] = 1'b0;
+                records_dropped += 5;
             end
         end
         // on the short line the flood keeps the queue head busy, so its read pointer runs into the next line
-        for (int i = 0; i < ((count == ISLAND_FLOOD) ? 6 : (count == SHORT_LINE) ? 14 : 0); i++) begin
-            push_record({2'b01, 13'd0, 24'($urandom), 13'd136, 12'(line)});
-            for (int k = 0; k < 4; k++) push_record({2'b10, 4'd0, 2'(k), 56'd0});
+        extra_islands = ((count == ISLAND_FLOOD) || long_blanking) ? 6 : (count == SHORT_LINE) ? 14 : 0;
+        for (int i = 0; i < extra_islands; i++) begin
+            if (!queue_limited || (records_free() >= 9)) begin
+                push_record({2'b01, 13'd0, 24'($urandom), 13'd136, 12'(line)});
+                for (int k = 0; k < 4; k++) push_record({2'b10, 4'd0, 2'(k), 56'd0});
+            end else begin
+                records_dropped += 5;
+            end
         end
         if (active) begin
             job_line = line;
@@ -318,6 +358,10 @@ module pix_timing_tb #(
             if (count == EMPTY_LINE) begin
                 job_words = 0;
                 p.black_from = 0;
+            end
+            if (count == HELD_SHORT) begin
+                job_words = 3;
+                p.black_from = 4;
             end
             job_limit = job_words;
             if (count == LATE_DATA) begin
@@ -386,6 +430,10 @@ module pix_timing_tb #(
                 wr_ptr = 11'd0;
                 job_limit = 0;
                 for (int i = 0; i < LAG; i++) wr_seen[i] = 11'd0;
+            end
+            if ((source_count == HELD_SHORT + 2 * SPAN) && (source_pair == 0) && !running) begin
+                errors++;
+                $display("%0d: no output a frame after the long blanking", now);
             end
             if ((source_count == CONFIG_LOST) && (source_pair == 50)) begin
                 cfg_valid = 1'b0;
@@ -703,8 +751,10 @@ module pix_timing_tb #(
                  lates);
         $display("tmds_data: %0d pixel characters and %0d islands decoded, %0d cut short", pixels_decoded,
                  packets_decoded, packets_cut);
+        $display("records dropped on a full queue %0d, running at the end %b", records_dropped, running);
         if (SCENARIOS) begin
-            if ((realigns != 2) || (lates != 26) || (starts != 8) || (skips < 1) || (underruns < 3)
+            if ((realigns != 3) || (lates != 26) || (starts != 9) || !running || (records_dropped == 0)
+                || (skips < 1) || (underruns < 3)
                 || (islands_sent < 100) || (pairs_checked < 1000)) begin
                 errors++;
             end
