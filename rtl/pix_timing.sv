@@ -291,15 +291,17 @@ module pix_timing (
     assign do_skip = running && !take_active && (skip_left != 11'd0) && words_ready;
     assign do_phantom = running && !take_active && (skip_left == 11'd0) && (words_left != 12'd0)
                         && (phantom_left != 11'd0) && room;
-    // The next line record marks where this line's words end, so that a line that lost words does not read
-    // the next line's first word. It is also looked for on the queue head, because after pixel 0 it is taken
-    // ahead a cycle late and a read may go out in between.
+    // The next line record bounds the reads at its first word from the cycle in which it reaches the queue
+    // head. Reads start only with the video preamble, because the records of this line's islands can stand
+    // ahead of that record until the last island is sent, and a line without words would read the next line's.
     logic line_bounded;
+    logic read_window;
 
     assign line_bounded = !record_due && (pend_valid ? (lb_rd_addr == pend_first)
                                                      : (head_is_line && (lb_rd_addr == head_first)));
+    assign read_window = hp + 14'd5 >= {1'b0, active_begin};
     assign do_read = running && !take_active && (skip_left == 11'd0) && (words_left != 12'd0)
-                     && (phantom_left == 11'd0) && room && words_ready && !line_bounded;
+                     && (phantom_left == 11'd0) && room && words_ready && !line_bounded && read_window;
 
     logic [47:0] pixels;
 

@@ -206,7 +206,15 @@ module pix_timing_tb #(
 
     line_plan_t plan [V_TOTAL];
 
+    // records that the source holds back and releases together later
+    logic        holding = 1'b0;
+    logic [63:0] held_records [$];
+
     task automatic push_record(input logic [63:0] record);
+        if (holding) begin
+            held_records.push_back(record);
+            return;
+        end
         pq[pq_tail] = record;
         pq_time[pq_tail] = now;
         pq_tail = pq_tail + 8'd1;
@@ -247,6 +255,7 @@ module pix_timing_tb #(
     localparam int EMPTY_LINE = FIRST + 145;
     localparam int HELD_SHORT = FIRST + 149;
     localparam int HALF_LINE = FIRST + 172;
+    localparam int EMPTY_LATE = FIRST + 190;
     localparam int SPAN = 9;
 
     // words of the line being sent, paced over one source line
@@ -259,6 +268,8 @@ module pix_timing_tb #(
     logic stale_next = 1'b0;
     int half_line = -1;
     int discard_pairs = 0;
+    int empty_pending [$];
+    int late_line = -1;
 
     // position of the reference raster
     int check_line = 0;
@@ -298,10 +309,20 @@ module pix_timing_tb #(
             records_dropped++;
         end
         if (active) stale_next = 1'b0;
+        // an empty line whose island records come with the next line's record, just before its pixel 0
+        if (count == EMPTY_LATE) begin
+            holding = 1'b1;
+            late_line = line;
+        end
         if (active) begin
+            // the second island at the last position allowed on an active line
             p.position[0] = 0;
-            p.position[1] = 64;
-            p.islands = (count == EMPTY_LINE) ? 1 : 2;
+            p.position[1] = H_BLANK - 56;
+            p.islands = 2;
+            if (count == EMPTY_LATE) begin
+                p.position[0] = H_BLANK - 56;
+                p.islands = 1;
+            end
             if (count == LATE_ISLANDS) begin
                 // too close to the first, past the last position before the video preamble, and past the line
                 p.position[1] = 20;
@@ -355,9 +376,10 @@ module pix_timing_tb #(
                 job_words = LINE_WORDS - 1;
                 p.black_from = H_ACTIVE / 2 - 1;
             end
-            if (count == EMPTY_LINE) begin
+            if ((count == EMPTY_LINE) || (count == EMPTY_LATE)) begin
                 job_words = 0;
                 p.black_from = 0;
+                empty_pending.push_back(line);
             end
             if (count == HELD_SHORT) begin
                 job_words = 3;
@@ -417,6 +439,18 @@ module pix_timing_tb #(
                 half_line = -1;
             end
             if (discard_pairs > 0) discard_pairs--;
+            // released to be seen two pairs before the empty line's pixel 0
+            if (holding && running && (check_line == (late_line + V_TOTAL - 1) % V_TOTAL)
+                && (check_pair == H_PAIRS - 5)) begin
+                // the island's five records and then the next line's record
+                if (held_records.size() < 6) begin
+                    errors++;
+                    $display("%0d: next line record not sent before the empty line's release", now);
+                end
+                holding = 1'b0;
+                late_line = -1;
+                while (held_records.size() > 0) push_record(held_records.pop_front());
+            end
             if ((source_count == RESET) && (source_pair == 30)) begin
                 rst_n = 1'b0;
                 cfg_valid = 1'b0;
@@ -469,6 +503,18 @@ module pix_timing_tb #(
     logic        was_running = 1'b0;
     logic        islands_on = 1'b1;
     logic        want_frame = 1'b0;
+
+    int empty_tested = 0;
+
+    // the next line's record is in the queue and can be seen
+    function automatic logic next_record_seen(input int line);
+        for (logic [7:0] i = pq_head; i != pq_tail; i++) begin
+            if ((pq[i][63:62] == 2'b00) && (int'(pq[i][11:0]) == (line + 1) % V_TOTAL)) begin
+                return pq_time[i] + LAG <= now;
+            end
+        end
+        return 1'b0;
+    endfunction
 
     int starts = 0;
     int underruns = 0;
@@ -530,6 +576,16 @@ module pix_timing_tb #(
             if (check_pair == 0) begin
                 lines_started++;
                 islands_on = island_en;
+            end
+            // an empty line is only a test when its island records still stand ahead of the next line's record
+            if ((check_pair == 1) && (empty_pending.size() > 0) && (check_line == empty_pending[0])) begin
+                void'(empty_pending.pop_front());
+                if (pq_rd_valid && (pq_rd_data[63:62] != 2'b00) && next_record_seen(check_line)) begin
+                    empty_tested++;
+                end else begin
+                    errors++;
+                    $display("%0d: line %0d: no island record ahead of the next line's record", now, check_line);
+                end
             end
             if (sample != (active && (check_pair == 0))) begin
                 errors++;
@@ -745,15 +801,17 @@ module pix_timing_tb #(
         if (running) errors++;
         tmds_ready = 1'b1;
 
-        wait (source_count == (SCENARIOS ? HALF_LINE + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
+        wait (source_count == (SCENARIOS ? EMPTY_LATE + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
         $display("lines %0d, video pairs checked %0d, islands %0d", lines_started, pairs_checked, islands_sent);
         $display("starts %0d, underrun %0d, realign %0d, skipped %0d, late %0d", starts, underruns, realigns, skips,
                  lates);
         $display("tmds_data: %0d pixel characters and %0d islands decoded, %0d cut short", pixels_decoded,
                  packets_decoded, packets_cut);
-        $display("records dropped on a full queue %0d, running at the end %b", records_dropped, running);
+        $display("records dropped on a full queue %0d, running at the end %b, empty lines tested %0d", records_dropped,
+                 running, empty_tested);
         if (SCENARIOS) begin
             if ((realigns != 3) || (lates != 26) || (starts != 9) || !running || (records_dropped == 0)
+                || (empty_tested != 2)
                 || (skips < 1) || (underruns < 3)
                 || (islands_sent < 100) || (pairs_checked < 1000)) begin
                 errors++;
