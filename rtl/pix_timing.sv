@@ -34,6 +34,7 @@ module pix_timing (
     input  logic [63:0] pq_rd_data,
     // verilator lint_on UNUSEDSIGNAL
     output logic        pq_rd_pop,
+    input  logic        pq_full,
     input  logic        pq_discard,
 
     output logic [2:0]  sym_kind,
@@ -125,6 +126,7 @@ module pix_timing (
     logic        head_is_sub;
     logic [11:0] head_line;
     logic [11:0] head_position;
+    logic [10:0] head_first;
 
     assign head_kind = pq_rd_data[63:62];
     assign head_is_line = pq_rd_valid && (head_kind == 2'b00);
@@ -132,6 +134,7 @@ module pix_timing (
     assign head_is_sub = pq_rd_valid && (head_kind == 2'b10);
     assign head_line = pq_rd_data[11:0];
     assign head_position = pq_rd_data[24:13];
+    assign head_first = pq_rd_data[50:40];
 
     // the next line record is taken ahead into this register, so that the islands behind it can be staged
     // before its pixel 0
@@ -144,7 +147,7 @@ module pix_timing (
     logic [10:0] distance;
     logic        words_ready;
 
-    assign distance = (pend_valid ? pend_first : pq_rd_data[50:40]) - lb_rd_addr;
+    assign distance = (pend_valid ? pend_first : head_first) - lb_rd_addr;
     assign words_ready = lb_rd_avail != 11'd0;
 
     // wait: find an active line record, step the read pointer to its first word, wait for the start
@@ -156,7 +159,9 @@ module pix_timing (
     logic armed;
 
     assign wait_candidate = !running && !pend_valid && head_is_line && pq_rd_data[13];
-    assign wait_pop = !running && !pend_valid && pq_rd_valid && (!wait_candidate || distance[10]);
+    // A held record is given up when the queue is full. The parser then drops every line record and
+    // writes no video, so the fill would stop short of the set point and the queue would never drain.
+    assign wait_pop = !running && !pend_valid && pq_rd_valid && (!wait_candidate || distance[10] || pq_full);
     assign wait_skip = wait_candidate && (distance != 11'd0) && !distance[10] && words_ready;
     assign arm = enable && wait_candidate && (distance == 11'd0) && cfg_valid && video_en && tmds_ready
                  && words_ready && ({lb_rd_avail, 3'b000} >= {1'b0, set_point});
@@ -286,13 +291,17 @@ module pix_timing (
     assign do_skip = running && !take_active && (skip_left != 11'd0) && words_ready;
     assign do_phantom = running && !take_active && (skip_left == 11'd0) && (words_left != 12'd0)
                         && (phantom_left != 11'd0) && room;
-    // a next record taken ahead marks where this line's words end, so that a line that lost a word
-    // does not read the next line's first word
+    // The next line record bounds the reads at its first word from the cycle in which it reaches the queue
+    // head. Reads start only with the video preamble, because the records of this line's islands can stand
+    // ahead of that record until the last island is sent, and a line without words would read the next line's.
     logic line_bounded;
+    logic read_window;
 
-    assign line_bounded = pend_valid && !record_due && (lb_rd_addr == pend_first);
+    assign line_bounded = !record_due && (pend_valid ? (lb_rd_addr == pend_first)
+                                                     : (head_is_line && (lb_rd_addr == head_first)));
+    assign read_window = hp + 14'd5 >= {1'b0, active_begin};
     assign do_read = running && !take_active && (skip_left == 11'd0) && (words_left != 12'd0)
-                     && (phantom_left == 11'd0) && room && words_ready && !line_bounded;
+                     && (phantom_left == 11'd0) && room && words_ready && !line_bounded && read_window;
 
     logic [47:0] pixels;
 
@@ -406,7 +415,7 @@ module pix_timing (
     always_ff @(posedge clk) begin
         if (arm || pretake) begin
             pend_line <= head_line;
-            pend_first <= pq_rd_data[50:40];
+            pend_first <= head_first;
             pend_hsync_pol <= pq_rd_data[14];
             pend_vsync_pol <= pq_rd_data[15];
         end
@@ -539,7 +548,8 @@ module pix_timing (
             sym_frame <= running && (hp == 14'd0) && (line == 12'd0);
             sym_scramble <= scramble_on;
             isl_load <= running && island_start;
-            underrun <= enable && video_pair && pair_black;
+            // not gated by enable, because the pair of the cycle in which a peer reset is seen still leaves
+            underrun <= video_pair && pair_black;
             realign <= enable && due_fail;
             skipped <= lb_rd_skip;
             late_island <= enable && running && island_on && (stage_drop || (due_discard && head_is_position));

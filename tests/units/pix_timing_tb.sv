@@ -39,6 +39,7 @@ module pix_timing_tb #(
     logic        pq_rd_valid;
     logic [63:0] pq_rd_data;
     logic        pq_rd_pop;
+    logic        pq_full;
     logic [2:0]  sym_kind;
     logic        sym_hsync;
     logic        sym_vsync;
@@ -60,11 +61,12 @@ module pix_timing_tb #(
         .clk(clk), .rst_n(rst_n),
         .h_active(13'(H_ACTIVE)), .h_front(12'(H_FRONT)), .h_sync(12'(H_SYNC)), .h_back(12'(H_BACK)),
         .v_active(12'(V_ACTIVE)), .v_front(12'(V_FRONT)), .v_sync(12'(V_SYNC)), .v_back(12'(V_BACK)),
-        .video_en(video_en), .scramble_en(1'b1), .island_en(island_en), .set_point(13'(SET_POINT)),
+        .video_en(video_en), .scramble_en(1'b1), .island_en(island_en), .mute_en(1'b0), .set_point(13'(SET_POINT)),
         .cfg_valid(cfg_valid), .tmds_ready(tmds_ready),
         .lb_rd_req(lb_rd_req), .lb_rd_skip(lb_rd_skip), .lb_rd_addr(lb_rd_addr), .lb_rd_avail(lb_rd_avail),
         .lb_rd_data(lb_rd_data), .lb_rd_data_valid(lb_rd_data_valid), .lb_discard(discard),
-        .pq_rd_valid(pq_rd_valid), .pq_rd_data(pq_rd_data), .pq_rd_pop(pq_rd_pop), .pq_discard(discard),
+        .pq_rd_valid(pq_rd_valid), .pq_rd_data(pq_rd_data), .pq_rd_pop(pq_rd_pop), .pq_full(pq_full),
+        .pq_discard(discard),
         .sym_kind(sym_kind), .sym_hsync(sym_hsync), .sym_vsync(sym_vsync), .sym_data(sym_data),
         .sym_frame(sym_frame), .sym_scramble(sym_scramble), .isl_load(isl_load),
         .isl_header_write(isl_header_write), .isl_sub_write(isl_sub_write), .isl_rec(isl_rec),
@@ -155,6 +157,20 @@ module pix_timing_tb #(
     assign pq_rd_valid = !discard && (pq_head != pq_tail) && (pq_time[pq_head] + LAG <= now);
     assign pq_rd_data = pq[pq_head];
 
+    // Around the held short line the stand-in keeps to the queue's 64 records and to the parser's rules: an
+    // island needs nine free records and a line record one, and after a dropped line record no video is
+    // written until a later line record is. The floods of the other scenarios need a deeper queue.
+    logic queue_limited = 1'b0;
+    logic video_blocked = 1'b0;
+    int   records_dropped = 0;
+
+    assign pq_full = queue_limited && !discard && (8'(pq_tail - pq_head) >= 8'd64)
+                     && (pq_time[8'(pq_head + 8'd63)] + LAG <= now);
+
+    function automatic int records_free();
+        return 64 - int'(8'(pq_tail - pq_head));
+    endfunction
+
     // the last line record taken in Wait is where the raster starts
     int start_line = 0;
 
@@ -190,13 +206,22 @@ module pix_timing_tb #(
 
     line_plan_t plan [V_TOTAL];
 
+    // records that the source holds back and releases together later
+    logic        holding = 1'b0;
+    logic [63:0] held_records [$];
+
     task automatic push_record(input logic [63:0] record);
+        if (holding) begin
+            held_records.push_back(record);
+            return;
+        end
         pq[pq_tail] = record;
         pq_time[pq_tail] = now;
         pq_tail = pq_tail + 8'd1;
     endtask
 
     task automatic push_word(input logic [63:0] word);
+        if (video_blocked) return;
         lb_mem[wr_ptr[9:0]] = word;
         wr_ptr = wr_ptr + 11'd1;
     endtask
@@ -227,6 +252,10 @@ module pix_timing_tb #(
     localparam int ISLAND_FLOOD = FIRST + 115;
     localparam int POLARITY = FIRST + 125;
     localparam int BOUNDED = FIRST + 136;
+    localparam int EMPTY_LINE = FIRST + 145;
+    localparam int HELD_SHORT = FIRST + 149;
+    localparam int HALF_LINE = FIRST + 172;
+    localparam int EMPTY_LATE = FIRST + 190;
     localparam int SPAN = 9;
 
     // words of the line being sent, paced over one source line
@@ -237,11 +266,25 @@ module pix_timing_tb #(
     int held_line = 0;
     int held_from = 0;
     logic stale_next = 1'b0;
+    int half_line = -1;
+    int discard_pairs = 0;
+    int empty_pending [$];
+    int late_line = -1;
+
+    // position of the reference raster
+    int check_line = 0;
+    int check_pair = 0;
 
     task automatic send_line(input int count, input int line);
         line_plan_t p;
         logic active;
-        active = line >= V_BLANK;
+        logic long_blanking;
+        logic wrong_number;
+        int   extra_islands;
+        // the frame after the held short line looks like one long vertical blanking, with six islands a line
+        long_blanking = (count > HELD_SHORT) && (count <= HELD_SHORT + SPAN);
+        active = (line >= V_BLANK) && !long_blanking;
+        queue_limited = (count >= HELD_SHORT - 1) && (count <= HELD_SHORT + 2 * SPAN);
         p.islands = 0;
         p.black_pairs = 0;
         p.black_from = H_ACTIVE / 2;
@@ -253,15 +296,33 @@ module pix_timing_tb #(
             plan[line] = p;
             return;
         end
-        // a record with the number of the line after it, taken ahead with its islands, realigns at pixel 0
+        // a record with the number of the line after it, taken ahead with its islands, realigns at pixel 0, and
+        // before the short line Wait then holds the short line's record
         // the first active record after the discard points behind the read pointer, and Wait drops it
-        push_record({2'b00, 11'd0, (stale_next && active) ? wr_ptr - 11'd8 : wr_ptr, 24'd0, p.vsync_pol, p.hsync_pol,
-                     active, line == 0, 12'((count == WRONG_LINE) ? (line + 1) % V_TOTAL : line)});
+        wrong_number = (count == WRONG_LINE) || (count == HELD_SHORT - 1);
+        if (!queue_limited || (records_free() >= 1)) begin
+            push_record({2'b00, 11'd0, (stale_next && active) ? wr_ptr - 11'd8 : wr_ptr, 24'd0, p.vsync_pol,
+                         p.hsync_pol, active, line == 0, 12'(wrong_number ? (line + 1) % V_TOTAL : line)});
+            video_blocked = 1'b0;
+        end else begin
+            video_blocked = 1'b1;
+            records_dropped++;
+        end
         if (active) stale_next = 1'b0;
+        // an empty line whose island records come with the next line's record, just before its pixel 0
+        if (count == EMPTY_LATE) begin
+            holding = 1'b1;
+            late_line = line;
+        end
         if (active) begin
+            // the second island at the last position allowed on an active line
             p.position[0] = 0;
-            p.position[1] = 64;
+            p.position[1] = H_BLANK - 56;
             p.islands = 2;
+            if (count == EMPTY_LATE) begin
+                p.position[0] = H_BLANK - 56;
+                p.islands = 1;
+            end
             if (count == LATE_ISLANDS) begin
                 // too close to the first, past the last position before the video preamble, and past the line
                 p.position[1] = 20;
@@ -279,20 +340,28 @@ module pix_timing_tb #(
             p.islands = 2;
         end
         for (int i = 0; i < p.islands; i++) begin
-            p.send[i] = ((count != LATE_ISLANDS) || (i == 0)) && (count != WRONG_LINE)
+            p.send[i] = ((count != LATE_ISLANDS) || (i == 0)) && !wrong_number
                         && ((count != ISLAND_FLOOD) || (i < 3))
                         && (((count != ISLAND_FLOOD + 1) && (count != SHORT_LINE + 1)) || (i > 0));
             p.header[i] = 24'($urandom);
-            push_record({2'b01, 13'd0, p.header[i], 13'(p.position[i]), 12'(line)});
-            for (int k = 0; k < 4; k++) begin
-                p.sub[i][k] = {24'($urandom), 32'($urandom)};
-                push_record({2'b10, 4'd0, 2'(k), p.sub[i][k]});
+            for (int k = 0; k < 4; k++) p.sub[i][k] = {24'($urandom), 32'($urandom)};
+            if (!queue_limited || (records_free() >= 9)) begin
+                push_record({2'b01, 13'd0, p.header[i], 13'(p.position[i]), 12'(line)});
+                for (int k = 0; k < 4; k++) push_record({2'b10, 4'd0, 2'(k), p.sub[i][k]});
+            end else begin
+                p.send[i] = 1'b0;
+                records_dropped += 5;
             end
         end
         // on the short line the flood keeps the queue head busy, so its read pointer runs into the next line
-        for (int i = 0; i < ((count == ISLAND_FLOOD) ? 6 : (count == SHORT_LINE) ? 14 : 0); i++) begin
-            push_record({2'b01, 13'd0, 24'($urandom), 13'd136, 12'(line)});
-            for (int k = 0; k < 4; k++) push_record({2'b10, 4'd0, 2'(k), 56'd0});
+        extra_islands = ((count == ISLAND_FLOOD) || long_blanking) ? 6 : (count == SHORT_LINE) ? 14 : 0;
+        for (int i = 0; i < extra_islands; i++) begin
+            if (!queue_limited || (records_free() >= 9)) begin
+                push_record({2'b01, 13'd0, 24'($urandom), 13'd136, 12'(line)});
+                for (int k = 0; k < 4; k++) push_record({2'b10, 4'd0, 2'(k), 56'd0});
+            end else begin
+                records_dropped += 5;
+            end
         end
         if (active) begin
             job_line = line;
@@ -307,12 +376,27 @@ module pix_timing_tb #(
                 job_words = LINE_WORDS - 1;
                 p.black_from = H_ACTIVE / 2 - 1;
             end
+            if ((count == EMPTY_LINE) || (count == EMPTY_LATE)) begin
+                job_words = 0;
+                p.black_from = 0;
+                empty_pending.push_back(line);
+            end
+            if (count == HELD_SHORT) begin
+                job_words = 3;
+                p.black_from = 4;
+            end
             job_limit = job_words;
             if (count == LATE_DATA) begin
                 job_limit = LINE_WORDS / 2;
                 held_line = line;
                 held_from = LINE_WORDS / 2;
                 p.checked_pairs = 0;
+            end
+            // half the words and never the rest, with a peer reset in the black run
+            if (count == HALF_LINE) begin
+                job_limit = LINE_WORDS / 2;
+                p.black_from = 8 * (LINE_WORDS / 2) / 6;
+                half_line = line;
             end
             if (count == SHORT_LINE + 1) p.black_pairs = 2;
         end else begin
@@ -349,12 +433,30 @@ module pix_timing_tb #(
             if ((source_count == DISCARD) && (source_pair == 30)) begin
                 discard = 1'b1;
             end
+            if ((half_line >= 0) && running && (check_line == half_line) && (check_pair == H_BLANK / 2 + 25)) begin
+                discard = 1'b1;
+                discard_pairs = 30;
+                half_line = -1;
+            end
+            if (discard_pairs > 0) discard_pairs--;
+            // released to be seen two pairs before the empty line's pixel 0
+            if (holding && running && (check_line == (late_line + V_TOTAL - 1) % V_TOTAL)
+                && (check_pair == H_PAIRS - 5)) begin
+                // the island's five records and then the next line's record
+                if (held_records.size() < 6) begin
+                    errors++;
+                    $display("%0d: next line record not sent before the empty line's release", now);
+                end
+                holding = 1'b0;
+                late_line = -1;
+                while (held_records.size() > 0) push_record(held_records.pop_front());
+            end
             if ((source_count == RESET) && (source_pair == 30)) begin
                 rst_n = 1'b0;
                 cfg_valid = 1'b0;
             end
             if (((source_count == DISCARD) && (source_pair == 60))
-                || ((source_count == RESET) && (source_pair == 40))) begin
+                || ((source_count == RESET) && (source_pair == 40)) || (discard && (discard_pairs == 1))) begin
                 stale_next = discard;
                 discard = 1'b0;
                 rst_n = 1'b1;
@@ -362,6 +464,10 @@ module pix_timing_tb #(
                 wr_ptr = 11'd0;
                 job_limit = 0;
                 for (int i = 0; i < LAG; i++) wr_seen[i] = 11'd0;
+            end
+            if ((source_count == HELD_SHORT + 2 * SPAN) && (source_pair == 0) && !running) begin
+                errors++;
+                $display("%0d: no output a frame after the long blanking", now);
             end
             if ((source_count == CONFIG_LOST) && (source_pair == 50)) begin
                 cfg_valid = 1'b0;
@@ -384,8 +490,6 @@ module pix_timing_tb #(
     logic [55:0] staged_sub [4];
 
     // reference raster, started where the design starts
-    int  check_line = 0;
-    int  check_pair = 0;
     int  islands_sent = 0;
     int  pairs_checked = 0;
     int  lines_started = 0;
@@ -399,6 +503,18 @@ module pix_timing_tb #(
     logic        was_running = 1'b0;
     logic        islands_on = 1'b1;
     logic        want_frame = 1'b0;
+
+    int empty_tested = 0;
+
+    // the next line's record is in the queue and can be seen
+    function automatic logic next_record_seen(input int line);
+        for (logic [7:0] i = pq_head; i != pq_tail; i++) begin
+            if ((pq[i][63:62] == 2'b00) && (int'(pq[i][11:0]) == (line + 1) % V_TOTAL)) begin
+                return pq_time[i] + LAG <= now;
+            end
+        end
+        return 1'b0;
+    endfunction
 
     int starts = 0;
     int underruns = 0;
@@ -428,6 +544,12 @@ module pix_timing_tb #(
             if (want_check_data && (want_kind == KIND_VIDEO)) pairs_checked++;
         end
 
+        // no source byte pair is all zero, so a black video pair is one sent for want of data
+        if (rst_n && (underrun != ((sym_kind == KIND_VIDEO) && (sym_data == 48'd0)))) begin
+            errors++;
+            $display("%0d: underrun %b with kind %0d data %h", now, underrun, sym_kind, sym_data);
+        end
+
         if (isl_header_write) staged_header <= isl_rec[48:25];
         if (isl_sub_write) staged_sub[isl_rec[57:56]] <= isl_rec[55:0];
 
@@ -454,6 +576,16 @@ module pix_timing_tb #(
             if (check_pair == 0) begin
                 lines_started++;
                 islands_on = island_en;
+            end
+            // an empty line is only a test when its island records still stand ahead of the next line's record
+            if ((check_pair == 1) && (empty_pending.size() > 0) && (check_line == empty_pending[0])) begin
+                void'(empty_pending.pop_front());
+                if (pq_rd_valid && (pq_rd_data[63:62] != 2'b00) && next_record_seen(check_line)) begin
+                    empty_tested++;
+                end else begin
+                    errors++;
+                    $display("%0d: line %0d: no island record ahead of the next line's record", now, check_line);
+                end
             end
             if (sample != (active && (check_pair == 0))) begin
                 errors++;
@@ -669,14 +801,18 @@ module pix_timing_tb #(
         if (running) errors++;
         tmds_ready = 1'b1;
 
-        wait (source_count == (SCENARIOS ? BOUNDED + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
+        wait (source_count == (SCENARIOS ? EMPTY_LATE + 2 * SPAN : 2 * V_TOTAL + V_BLANK + 2));
         $display("lines %0d, video pairs checked %0d, islands %0d", lines_started, pairs_checked, islands_sent);
         $display("starts %0d, underrun %0d, realign %0d, skipped %0d, late %0d", starts, underruns, realigns, skips,
                  lates);
         $display("tmds_data: %0d pixel characters and %0d islands decoded, %0d cut short", pixels_decoded,
                  packets_decoded, packets_cut);
+        $display("records dropped on a full queue %0d, running at the end %b, empty lines tested %0d", records_dropped,
+                 running, empty_tested);
         if (SCENARIOS) begin
-            if ((realigns != 2) || (lates != 26) || (starts != 7) || (skips < 1) || (underruns < 3)
+            if ((realigns != 3) || (lates != 26) || (starts != 9) || !running || (records_dropped == 0)
+                || (empty_tested != 2)
+                || (skips < 1) || (underruns < 3)
                 || (islands_sent < 100) || (pairs_checked < 1000)) begin
                 errors++;
             end
