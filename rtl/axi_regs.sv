@@ -192,6 +192,7 @@ module axi_regs (
   logic        lock_loss_clear;
   logic        lock_loss_status_next;
   logic        lock_loss_enable_next;
+  logic        irq_q;
 
   // write channel
   assign aw_fire    = s_axi_awvalid & aw_ready_q;
@@ -242,9 +243,12 @@ module axi_regs (
     end
   end
 
-  assign s_axi_awready = aw_ready_q;
-  assign s_axi_wready  = w_ready_q;
-  assign s_axi_bvalid  = b_valid_q;
+  // The reset synchronizer output falls as soon as cfg_rst_n does, while
+  // the registers clear only at the next edge, so the outputs that must read
+  // 0 in reset are also gated with it. A request offered then is not taken.
+  assign s_axi_awready = aw_ready_q & rst_n;
+  assign s_axi_wready  = w_ready_q & rst_n;
+  assign s_axi_bvalid  = b_valid_q & rst_n;
   assign s_axi_bresp   = b_decerr_q ? RESP_DECERR : RESP_OKAY;
 
   response_held_b: assert property (@(posedge clk) disable iff (!rst_n)
@@ -289,8 +293,8 @@ module axi_regs (
     end
   end
 
-  assign s_axi_arready = ar_ready_q;
-  assign s_axi_rvalid  = r_valid_q;
+  assign s_axi_arready = ar_ready_q & rst_n;
+  assign s_axi_rvalid  = r_valid_q & rst_n;
   assign s_axi_rdata   = {r_id_q ? BLOCK_ID[31:24] : 8'h00, r_data_q};
   assign s_axi_rresp   = r_decerr_q ? RESP_DECERR : RESP_OKAY;
 
@@ -465,17 +469,19 @@ module axi_regs (
       pll_lock_prev_q    <= 1'b0;
       lock_loss_status_q <= 1'b0;
       lock_loss_enable_q <= 1'b0;
-      cfg_irq            <= 1'b0;
+      irq_q              <= 1'b0;
     end else begin
       irq_status_q       <= irq_status_next;
       irq_enable_q       <= irq_enable_next;
       pll_lock_prev_q    <= pll_lock_now;
       lock_loss_status_q <= lock_loss_status_next;
       lock_loss_enable_q <= lock_loss_enable_next;
-      cfg_irq            <= |(irq_status_next & irq_enable_next)
+      irq_q              <= |(irq_status_next & irq_enable_next)
                           | (lock_loss_status_next & lock_loss_enable_next);
     end
   end
+
+  assign cfg_irq = irq_q & rst_n;
 
   // configuration transfer
   always_ff @(posedge clk) begin

@@ -28,6 +28,7 @@ module axi_regs_tb;
   logic        scramble_en;
   logic        steer_en;
   logic        island_en;
+  logic        mute_en;
   logic [12:1] h_active;
   logic [11:1] h_front;
   logic [11:1] h_sync;
@@ -49,6 +50,7 @@ module axi_regs_tb;
   logic [6:0]  link_changed = '0;
   logic        pix_update = 1'b0;
   logic [3:0]  pix_changed = '0;
+  logic        pll_lock_now = 1'b0;
 
   int          errors = 0;
   int          sends;
@@ -88,6 +90,7 @@ module axi_regs_tb;
     .scramble_en         (scramble_en),
     .steer_en            (steer_en),
     .island_en           (island_en),
+    .mute_en             (mute_en),
     .h_active            (h_active),
     .h_front             (h_front),
     .h_sync              (h_sync),
@@ -119,8 +122,10 @@ module axi_regs_tb;
     .link_changed        (link_changed),
     .pix_update          (pix_update),
     .pix_changed         (pix_changed),
+    .muted               (1'b0),
     .raster_running      (1'b0),
     .pll_locked          (1'b1),
+    .pll_lock_now        (pll_lock_now),
     .tmds_ready          (1'b0),
     .pll_word            (24'h4A4123),
     .fill                (13'd4100),
@@ -452,6 +457,115 @@ module axi_regs_tb;
     bready = 1'b0;
     read_check(12'h010, 32'h0000_0001, 2'b00);
     read_check(12'h024, 32'd176, 2'b00);
+
+    // reset asserted between edges while a read and a write are offered
+    wait_cycles(2);
+    check("idle before reset", {29'h0, awready, wready, arready}, 32'h7);
+    araddr  = 12'h020;
+    awaddr  = 12'h024;
+    wdata   = 32'd48;
+    wstrb   = 4'b1111;
+    arvalid = 1'b1;
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    rready  = 1'b1;
+    bready  = 1'b1;
+    #0.6;
+    rst_n = 1'b0;
+    #0.1;
+    check("ready at reset", {29'h0, awready, wready, arready}, 32'h0);
+
+    // a master completes whatever handshake it sees at the next edge
+    begin : first_reset_edge
+      logic [2:0] ready_seen;
+      ready_seen = {awready, wready, arready};
+      @(posedge clk);
+      #0.1;
+      if (ready_seen[2]) awvalid = 1'b0;
+      if (ready_seen[1]) wvalid = 1'b0;
+      if (ready_seen[0]) arvalid = 1'b0;
+    end
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge clk);
+      if ({awready, wready, arready, bvalid, rvalid, irq} !== 6'b0) begin
+        $display("FAIL port not held at 0 in reset cycle %0d", cycle);
+        errors++;
+      end
+    end
+    rst_n = 1'b1;
+    begin : taken_after_reset
+      int          cycles;
+      bit          read_done;
+      bit          write_done;
+      logic [31:0] read_data;
+      cycles     = 0;
+      read_done  = 1'b0;
+      write_done = 1'b0;
+      while ((arvalid || awvalid || wvalid) && cycles < 8) begin
+        logic read_now;
+        logic address_now;
+        logic data_now;
+        read_now    = arvalid && arready;
+        address_now = awvalid && awready;
+        data_now    = wvalid && wready;
+        @(negedge clk);
+        cycles++;
+        if (read_now) arvalid = 1'b0;
+        if (address_now) awvalid = 1'b0;
+        if (data_now) wvalid = 1'b0;
+      end
+      if (arvalid || awvalid || wvalid || cycles > 2) begin
+        $display("FAIL requests offered in reset taken %0d cycles after it", cycles);
+        errors++;
+      end
+      cycles = 0;
+      while (!(read_done && write_done) && cycles < 8) begin
+        if (rvalid && !read_done) read_data = rdata;
+        read_done  |= rvalid;
+        write_done |= bvalid;
+        @(negedge clk);
+        cycles++;
+      end
+      if (!read_done || !write_done) begin
+        $display("FAIL requests offered in reset not answered (read %0d, write %0d)", read_done, write_done);
+        errors++;
+      end
+      check("read offered in reset", read_data, 32'd3840);
+      rready = 1'b0;
+      bready = 1'b0;
+    end
+    read_check(12'h024, 32'd48, 2'b00);
+
+    // a pending response and the lock-loss interrupt drop at once with the reset
+    pll_lock_now = 1'b1;
+    write_check(12'h010, 32'h0000_0800, 4'b1111, 0, 2'b00);
+    pll_lock_now = 1'b0;
+    wait_cycles(2);
+    check("lock-loss irq", {31'h0, irq}, 32'h1);
+    fork
+      offer_address(12'h02C);
+      offer_data(32'd64, 4'b0001);
+      begin
+        araddr  = 12'h000;
+        arvalid = 1'b1;
+        while (!arready) @(negedge clk);
+        @(negedge clk);
+        arvalid = 1'b0;
+      end
+    join
+    wait_cycles(4);
+    check("responses held", {30'h0, bvalid, rvalid}, 32'h3);
+    #0.8;
+    rst_n = 1'b0;
+    #0.1;
+    check("responses at reset", {30'h0, bvalid, rvalid}, 32'h0);
+    check("irq at reset", {31'h0, irq}, 32'h0);
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    check("nothing answered after reset", {30'h0, bvalid, rvalid}, 32'h0);
+    check("irq after reset", {31'h0, irq}, 32'h0);
+    read_check(12'h02C, 32'd296, 2'b00);
 
     if (errors == 0) begin
       $display("PASS axi_regs_tb");
