@@ -4,6 +4,7 @@ module frl_parser (
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic        in_first,
+  input  logic        in_dropped,
   input  logic        in_bad,
   output logic        lb_wr_en,
   output logic [63:0] lb_wr_data,
@@ -55,18 +56,21 @@ module frl_parser (
 
   logic        a_valid;
   logic        a_first;
+  logic        a_dropped;
   logic        a_bad;
   logic [63:0] a_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
-      a_first <= 1'b0;
-      a_bad   <= 1'b0;
+      a_valid   <= 1'b0;
+      a_first   <= 1'b0;
+      a_dropped <= 1'b0;
+      a_bad     <= 1'b0;
     end else begin
-      a_valid <= in_valid;
-      a_first <= in_valid & in_first;
-      a_bad   <= in_valid & in_bad;
+      a_valid   <= in_valid;
+      a_first   <= in_valid & in_first;
+      a_dropped <= in_valid & in_first & in_dropped;
+      a_bad     <= in_valid & in_bad;
     end
   end
 
@@ -114,6 +118,7 @@ module frl_parser (
 
   logic        b_valid;
   logic        b_first;
+  logic        b_dropped;
   logic        b_bad;
   logic        b_header;
   logic [1:0]  b_lane;
@@ -122,13 +127,15 @@ module frl_parser (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_valid <= 1'b0;
-      b_first <= 1'b0;
-      b_bad   <= 1'b0;
+      b_valid   <= 1'b0;
+      b_first   <= 1'b0;
+      b_dropped <= 1'b0;
+      b_bad     <= 1'b0;
     end else begin
-      b_valid <= a_valid;
-      b_first <= a_first;
-      b_bad   <= a_bad;
+      b_valid   <= a_valid;
+      b_first   <= a_first;
+      b_dropped <= a_dropped;
+      b_bad     <= a_bad;
     end
   end
 
@@ -178,7 +185,7 @@ module frl_parser (
   assign header_seen  = group_ok & b_header;
   assign header_error = header_seen & ((b_type > 4'd3) | (b_length < 12'd4) | (b_end > 13'd2000) | ((b_type == 4'(TYPE_ISLAND)) & (b_length != 12'd19)) | ((b_type == 4'(TYPE_LINE)) & (b_length != 12'd4)));
   assign header_ok    = header_seen & ~header_error;
-  assign resync       = b_valid & b_first & ~super_block_end;
+  assign resync       = b_valid & b_first & (~super_block_end | b_dropped);
   assign lose         = (b_valid & (b_bad | (beyond & sync))) | header_error | resync;
   assign block_start  = (b_group == 9'd0) | (b_group == 9'd125) | (b_group == 9'd250) | (b_group == 9'd375);
 

@@ -11,6 +11,7 @@ module rs_corrector #(
   output logic        out_valid,
   output logic [63:0] out_data,
   output logic        out_first,
+  output logic        out_dropped,
   output logic        out_bad,
   output logic [2:0]  corrected,
   output logic        uncorrectable
@@ -76,6 +77,25 @@ module rs_corrector #(
     end
   end
 
+  logic gap;
+  logic frame_gap;
+
+  // A super block that ends early, a loss of alignment and groups past the
+  // fourth block drop data that the parser has no other way to notice, so
+  // the next super block is marked by out_dropped. The first one after reset
+  // is marked too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap <= 1'b1;
+      frame_gap <= 1'b0;
+    end else if (grp_valid && grp_start) begin
+      gap <= 1'b0;
+      frame_gap <= gap || in_frame;
+    end else if (!aligned || (grp_valid && !in_frame)) begin
+      gap <= 1'b1;
+    end
+  end
+
   logic        buffer_write;
   logic [7:0]  buffer_row;
   logic [63:0] group_data;
@@ -83,6 +103,7 @@ module rs_corrector #(
   logic        syndrome_first;
   logic        syndrome_last;
   logic        block_first;
+  logic        block_dropped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,6 +118,7 @@ module rs_corrector #(
     syndrome_first <= group == '0;
     syndrome_last <= group == LAST_GROUP;
     block_first <= block == '0;
+    block_dropped <= frame_gap;
   end
 
   // syndromes, two symbols of each codeword per group
@@ -126,7 +148,9 @@ module rs_corrector #(
   logic        pending_valid;
   logic [1:0]  pending_index;
   logic        pending_first;
+  logic        pending_dropped;
   logic        dispatch_first;
+  logic        dispatch_dropped;
   logic        block_done;
 
   logic [RS_ENGINES-1:0] engine_idle;
@@ -172,9 +196,11 @@ module rs_corrector #(
         pending[word] <= {accumulator_next[word][3], accumulator_next[word][2], accumulator_next[word][1], accumulator_next[word][0]};
       end
       pending_first <= block_first;
+      pending_dropped <= block_dropped;
     end
     if (engine_start != '0 && pending_index == '0) begin
       dispatch_first <= pending_first;
+      dispatch_dropped <= pending_dropped;
     end
   end
 
@@ -257,6 +283,7 @@ module rs_corrector #(
   logic [7:0] collect_value1 [4];
   logic       collect_bad;
   logic       collect_first;
+  logic       collect_dropped;
   logic       collect_ready;
   logic       read_begin;
   logic       reading;
@@ -288,6 +315,7 @@ module rs_corrector #(
       // dispatched, so dispatch_first still belongs to it.
       if (result_index == '0) begin
         collect_first <= dispatch_first;
+        collect_dropped <= dispatch_dropped;
       end
     end
   end
@@ -302,6 +330,7 @@ module rs_corrector #(
   logic [7:0] apply_value1 [4];
   logic       apply_bad;
   logic       apply_first;
+  logic       apply_dropped;
   logic [6:0] read_group;
   logic [7:0] read_row;
 
@@ -328,6 +357,7 @@ module rs_corrector #(
       apply_value1 <= collect_value1;
       apply_bad <= collect_bad;
       apply_first <= collect_first;
+      apply_dropped <= collect_dropped;
     end
   end
 
@@ -357,9 +387,11 @@ module rs_corrector #(
   logic       fetch_valid;
   logic [6:0] fetch_group;
   logic       fetch_start;
+  logic       fetch_dropped;
   logic       fetch_bad;
   logic       merge_valid;
   logic       merge_start;
+  logic       merge_dropped;
   logic       merge_bad;
   logic [63:0] mask;
   logic [63:0] mask_next;
@@ -388,12 +420,15 @@ module rs_corrector #(
     end
     fetch_group <= read_group;
     fetch_start <= apply_first && read_group == '0;
+    fetch_dropped <= apply_dropped;
     fetch_bad <= apply_bad;
     merge_start <= fetch_start;
+    merge_dropped <= fetch_dropped;
     merge_bad <= fetch_bad;
     mask <= mask_next;
     out_data <= buffer_data ^ mask;
     out_first <= merge_valid && merge_start;
+    out_dropped <= merge_valid && merge_start && merge_dropped;
     out_bad <= merge_valid && merge_bad;
   end
 

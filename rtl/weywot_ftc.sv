@@ -204,6 +204,7 @@ module weywot_ftc #(
   logic        rs_valid;
   logic [63:0] rs_data;
   logic        rs_first;
+  logic        rs_dropped;
   logic        rs_bad;
   logic [2:0]  rs_corrected;
   logic        rs_uncorrectable;
@@ -235,6 +236,7 @@ module weywot_ftc #(
     .out_valid     (rs_valid),
     .out_data      (rs_data),
     .out_first     (rs_first),
+    .out_dropped   (rs_dropped),
     .out_bad       (rs_bad),
     .corrected     (rs_corrected),
     .uncorrectable (rs_uncorrectable)
@@ -274,6 +276,7 @@ module weywot_ftc #(
     .in_valid    (rs_valid),
     .in_data     (rs_data),
     .in_first    (rs_first),
+    .in_dropped  (rs_dropped),
     .in_bad      (rs_bad),
     .lb_wr_en    (lb_wr_en),
     .lb_wr_data  (lb_wr_data),

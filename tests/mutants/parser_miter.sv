@@ -4,6 +4,7 @@ module parser_miter (
   input logic        in_valid,
   input logic [63:0] in_data,
   input logic        in_first,
+  input logic        in_dropped,
   input logic        in_bad,
   input logic [10:0] lb_wr_addr,
   input logic        lb_full,
@@ -19,6 +20,7 @@ module parser_miter (
 
   parser_frozen frozen (
     .clk (clk), .rst_n (rst_n), .in_valid (in_valid), .in_data (in_data), .in_first (in_first),
+    .in_dropped (in_dropped),
     .in_bad (in_bad), .lb_wr_en (frozen_flags[0]), .lb_wr_data (frozen_lb_data), .lb_wr_addr (lb_wr_addr),
     .lb_full (lb_full), .lb_discard (lb_discard), .pq_wr_en (frozen_flags[1]), .pq_wr_data (frozen_pq_data),
     .pq_used (pq_used), .pq_discard (pq_discard), .pkt_error (frozen_flags[2]), .block_drop (frozen_flags[3]),
@@ -28,6 +30,7 @@ module parser_miter (
 
   parser_mutant mutant (
     .clk (clk), .rst_n (rst_n), .in_valid (in_valid), .in_data (in_data), .in_first (in_first),
+    .in_dropped (in_dropped),
     .in_bad (in_bad), .lb_wr_en (mutant_flags[0]), .lb_wr_data (mutant_lb_data), .lb_wr_addr (lb_wr_addr),
     .lb_full (lb_full), .lb_discard (lb_discard), .pq_wr_en (mutant_flags[1]), .pq_wr_data (mutant_pq_data),
     .pq_used (pq_used), .pq_discard (pq_discard), .pkt_error (mutant_flags[2]), .block_drop (mutant_flags[3]),

@@ -12,6 +12,7 @@ module frl_parser_tb;
   logic        in_valid = 1'b0;
   logic [63:0] in_data = '0;
   logic        in_first = 1'b0;
+  logic        in_dropped = 1'b0;
   logic        in_bad = 1'b0;
   logic        lb_wr_en;
   logic [63:0] lb_wr_data;
@@ -220,6 +221,10 @@ module frl_parser_tb;
   localparam int MODE_PKT_ERROR = 1;
   localparam int MODE_BAD_BLOCK = 2;
   localparam int MODE_TRUNCATED = 3;
+  localparam int MODE_LOST = 4;
+
+  // the corrector marks the first super block after one that it cut or lost
+  bit dropped_next = 1'b1;
 
   task automatic put(input logic [15:0] value);
     sb[fill] = value;
@@ -232,17 +237,19 @@ module frl_parser_tb;
     put({4'(kind), 12'(length)});
   endtask
 
-  task automatic send_group(input logic [63:0] data, input bit first, input bit bad);
+  task automatic send_group(input logic [63:0] data, input bit first, input bit dropped, input bit bad);
     while ($urandom_range(99) >= rate) begin
       @(posedge clk);
       in_valid <= 1'b0;
       in_first <= 1'b0;
+      in_dropped <= 1'b0;
       in_bad <= 1'b0;
     end
     @(posedge clk);
     in_valid <= 1'b1;
     in_data <= data;
     in_first <= first;
+    in_dropped <= dropped;
     in_bad <= bad;
   endtask
 
@@ -251,6 +258,7 @@ module frl_parser_tb;
       @(posedge clk);
       in_valid <= 1'b0;
       in_first <= 1'b0;
+      in_dropped <= 1'b0;
       in_bad <= 1'b0;
     end
   endtask
@@ -281,11 +289,16 @@ module frl_parser_tb;
       groups = bad ? 500 : cut / 4;
       exp_block_drop += bad ? (2000 - cut) / 500 : 0;
       mode = MODE_NORMAL;
+    end else if (mode == MODE_LOST) begin
+      cut = 0;
+      groups = 0;
+      mode = MODE_NORMAL;
     end
     model_super_block(cut);
     for (int g = 0; g < groups; g++) begin
-      send_group({sb[4*g+3], sb[4*g+2], sb[4*g+1], sb[4*g]}, g == 0, bad && 4 * g >= cut);
+      send_group({sb[4*g+3], sb[4*g+2], sb[4*g+1], sb[4*g]}, g == 0, g == 0 && dropped_next, bad && 4 * g >= cut);
     end
+    dropped_next = groups < 500;
     idle($urandom_range(3));
     fill = 0;
     pk_pos.delete();
@@ -463,6 +476,20 @@ module frl_parser_tb;
     add_frame(60, 300);
     send_super_block();
     if (mode != MODE_NORMAL) fail("short super block not placed");
+
+    // a super block of which no block arrives, in mid line, after a whole one
+    send_super_block();
+    add_line(30, 4'b1110);
+    add_video(1200, 0, 30);
+    send_super_block();
+    mode = MODE_LOST;
+    add_video(1200, 0, 30);
+    send_super_block();
+    if (mode != MODE_NORMAL) fail("lost super block not placed");
+    add_video(600, 0, 30);
+    add_line(31, 4'b1110);
+    add_video(300, 0, 31);
+    send_super_block();
 
     // sixteen islands back to back at full rate, with the queue not read
     rate = 100;

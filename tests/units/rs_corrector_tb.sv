@@ -8,6 +8,7 @@ module rs_corrector_tb #(
   typedef struct {
     logic [63:0] data;
     bit          first;
+    bit          dropped;
     bit          bad;
   } group_t;
 
@@ -21,6 +22,7 @@ module rs_corrector_tb #(
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_first;
+  logic        out_dropped;
   logic        out_bad;
   logic [2:0]  corrected;
   logic        uncorrectable;
@@ -38,6 +40,7 @@ module rs_corrector_tb #(
   int     peak_occupancy = 0;
   int     share = 2;
   int     slot = 0;
+  bit     dropped_next = 1;
 
   function automatic int row_number(logic [7:0] address);
     return 15 * int'(address[7:4]) + int'(address[3:0]);
@@ -72,7 +75,8 @@ module rs_corrector_tb #(
     bit      bad = 0;
     int      base = expected.size();
     if (length == 127) begin
-      for (int g = 0; g < 125; g++) expected.push_back('{data: '0, first: first && g == 0, bad: 0});
+      for (int g = 0; g < 125; g++) expected.push_back('{data: '0, first: first && g == 0, dropped: first && g == 0 && dropped_next, bad: 0});
+      if (first) dropped_next = 0;
     end
     for (int word = 0; word < 4; word++) begin
       symbol_t codeword [254];
@@ -133,10 +137,11 @@ module rs_corrector_tb #(
           $display("unexpected group at %0t", $time);
         end else begin
           want = expected.pop_front();
-          if (out_data !== want.data || out_first !== want.first || out_bad !== want.bad) begin
+          if (out_data !== want.data || out_first !== want.first || out_dropped !== want.dropped || out_bad !== want.bad) begin
             mismatches++;
-            if (mismatches < 8) $display("group %0d: got %h first %0d bad %0d, want %h first %0d bad %0d",
-                                         groups_checked, out_data, out_first, out_bad, want.data, want.first, want.bad);
+            if (mismatches < 8) $display("group %0d: got %h first %0d dropped %0d bad %0d, want %h first %0d dropped %0d bad %0d",
+                                         groups_checked, out_data, out_first, out_dropped, out_bad,
+                                         want.data, want.first, want.dropped, want.bad);
           end
         end
         groups_checked++;
@@ -184,14 +189,16 @@ module rs_corrector_tb #(
     drain("random errors at 6 Gbps");
     share = 2;
 
-    // a super block cut short drops its incomplete block
+    // a super block cut short drops its incomplete block, and the next one is marked
     send(64'h0, 1);
     send_block(1, 1, 127);
     send_block(1, 0, 60);
+    dropped_next = 1;
     send_super_block(0);
 
     // groups past the fourth block are dropped until a start group
     for (int g = 0; g < 20; g++) send(64'($urandom), 0);
+    dropped_next = 1;
     send_super_block(1);
 
     // loss of alignment drops the open block
@@ -203,8 +210,34 @@ module rs_corrector_tb #(
     aligned = 1'b0;
     pause(10);
     aligned = 1'b1;
+    dropped_next = 1;
     send_super_block(2);
     drain("framing");
+
+    // super blocks that deliver no block: a start group after 2 and after
+    // 121 groups, one straight after another, and a loss of alignment
+    send(64'h0, 1);
+    send_block(1, 1, 2);
+    dropped_next = 1;
+    send_super_block(1);
+    send(64'h0, 1);
+    send_block(1, 1, 121);
+    dropped_next = 1;
+    send_super_block(1);
+    send(64'h0, 1);
+    dropped_next = 1;
+    send_super_block(0);
+    send(64'h0, 1);
+    send_block(2, 1, 40);
+    @(negedge clk);
+    grp_valid = 1'b0;
+    aligned = 1'b0;
+    pause(10);
+    aligned = 1'b1;
+    dropped_next = 1;
+    send_super_block(2);
+    send_super_block(1);
+    drain("super blocks without a block");
 
     if (seen_corrected != expected_corrected || seen_uncorrectable != expected_uncorrectable) begin
       mismatches++;
