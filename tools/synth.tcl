@@ -35,8 +35,12 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # gatesyn does not carry the case analysis of scan_mode through the reset
 # bypass of each reset synchronizer, and would time the reset ports to every
-# synchronously reset flop. Only the synchronizers' own reset pins are ends.
+# synchronously reset flop and, through the cfg reset that gates the AXI
+# readies, responses and cfg_irq, to those outputs. Only the synchronizers'
+# own reset pins are ends; sign-off times the gated outputs from the
+# synchronizer in func and from the ports in capture.
 set_false_path -from [get_ports {link_rst_n pix_rst_n cfg_rst_n}] -to [all_registers -data_pins]
+set_false_path -from [get_ports {link_rst_n pix_rst_n cfg_rst_n}] -to [all_outputs]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
