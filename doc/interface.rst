@@ -176,8 +176,10 @@ Ports in reset
    * - cfg_rst_n
      - s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
        s_axi_rvalid, cfg_irq
-     - 0; a transfer offered during reset waits and is accepted within four
-       cycles after the reset ends
+     - 0 from the assertion on, before the next cfg_clk edge, so that a
+       transfer offered as the reset falls is not taken; a transfer offered
+       during reset waits and is accepted within four cycles after the reset
+       ends
 
 Each reset must last at least 64 cycles of the slowest functional clock.
 A transfer in the first cycle after a reset ends is legal. On AXI it is

@@ -140,7 +140,9 @@ A reset of one domain alone has these effects.
 
 After its own reset, and after a link reset, the pix side stays in its
 start-up wait until it has received a configuration from the register file.
-No port accepts a transfer while the logic behind it is in reset. The
+No port accepts a transfer while the logic behind it is in reset. The AXI
+readies and responses and cfg_irq are gated by the output of the cfg reset
+synchronizer, so they fall with cfg_rst_n. The
 behaviour of each port during reset is in the interface specification.
 
 Every reset must be held low for at least 64 cycles of the slowest of the
@@ -517,7 +519,8 @@ The read side emits the 125 data groups of each block in order with the
 corrections applied, at most one a cycle, and strips the start and parity
 groups. A super block that ends early (a start group before 508 groups)
 drops its incomplete block. Groups beyond 508 without a start group are
-dropped until the next start group.
+dropped until the next start group. After any such drop, a loss of
+alignment or a reset, the next super block is marked by out_dropped.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +537,10 @@ dropped until the next start group.
    * - out_first
      - out
      - with the first data group of a super block
+   * - out_dropped
+     - out
+     - with out_first, when groups were dropped since the last whole super
+       block
    * - out_bad
      - out
      - with every group of a block that holds an uncorrectable codeword
@@ -552,7 +559,8 @@ Parser
 ~~~~~~
 
 The parser follows the packet structure of each super block from out_first
-on. Its next-packet-boundary pointer closes in one link cycle. It holds the
+on. It resynchronizes when out_first arrives before the previous super block
+reached its group 499, or with out_dropped. Its next-packet-boundary pointer closes in one link cycle. It holds the
 character offset of the next header from the start of the current group.
 When that offset is below four, a 4:1 select picks the header, its length is
 added and 4 is subtracted, otherwise 4 is subtracted.
@@ -685,8 +693,9 @@ registered output is multiplexed and registered once more.
 
 The packet queue works the same way with 64 records in one
 fakeregfile_64x64, with 7-bit pointers, and offers the head record ahead of
-the pop on its pix side (rd_valid, rd_data[63:0], rd_pop), and the records in
-use to the link side (wr_used[6:0]).
+the pop on its pix side (rd_valid, rd_data[63:0], rd_pop), with rd_full when
+all 64 records are in use as that side sees them, and the records in use to
+the link side (wr_used[6:0]).
 
 Register-file clocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -753,10 +762,13 @@ The generator has three states.
   because the held line's first island is staged first, one record a cycle,
   and the output pipeline takes four (measured with a probe in testbench run
   test=islands).
-  The set point must be reachable with the video of the lines whose records
-  fit in the queue behind the held record. A larger set point waits for
-  ever, because later line records are dropped and the parser then writes
-  no video. The set point must also cover the spread in the delay of line
+  When the packet queue fills behind the held record (64 records in use as
+  the pix side sees them, the held record included), the held record is
+  discarded and Wait goes on to the next active line record. A held line
+  therefore starts only if the fill reaches the set point before the queue
+  fills, and a set point that the stream never reaches keeps the output in
+  control characters, holding and discarding records in turn, until a later
+  held line reaches it. The set point must also cover the spread in the delay of line
   records, because the raster keeps the phase at which it started and every
   later record must be at the queue head by its pixel 0. The corrector's
   block release alone spreads that delay over about 20 pix cycles at
@@ -783,13 +795,17 @@ The generator has three states.
   sent black and counted in UNDERRUN, so that a lost word costs at most that
   line and the first pixels of the next. During active video two pixels are
   read per cycle from the byte stream, which holds ceil(3 h_active / 8) words
-  a line. The reads run at most three words ahead of the pixel pairs sent.
-  Reads stop at the first word of the next line when its record is already
-  held. When it is not, a line that lost words reads on into the next line's
-  words, up to its own count of words. A next record that arrives while the
-  line reads stops the reads if the pointer has not passed its first word. A
-  pixel pair whose six bytes have not arrived is sent black, UNDERRUN rises
-  by two, and the stream does not advance. Words that the line leaves unread
+  a line. A line's reads start with its video preamble, five cycles before
+  its first active pair, and run at most three words ahead of the pixel
+  pairs sent. They stop at the first word of the next line when that line's
+  record is held or waits at the queue head. A record that comes later, or
+  that late or stray island records still hold back at the preamble, does
+  not bound them, and a line that lost words then reads on into the next
+  line's words, up to its own count of words. A pixel pair whose six bytes
+  have not arrived is sent black, UNDERRUN rises by two, and the stream does
+  not advance. This includes the pair of the cycle in which a link reset is
+  seen, which still leaves as video because the raster stops at the next
+  edge. Words that the line leaves unread
   are skipped at the next line.
 - Islands. After a line record, the island records behind it belong to that
   line. Each is sent when the raster reaches its pixel position, if island_en
