@@ -41,10 +41,10 @@ mutants:
 early: $(FLOW_DIR)/early.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/early.def
 
-# the test command of the README: weywot_ftc's function checks, its flow
-# through placement with the early sign-off, and the same flow for the
-# derivative
-ci: bench_check ci_flow reset_x early ci_rf
+# the test command of the README: weywot_ftc's function checks and the
+# repairs' fault runs, its flow through placement with the early sign-off,
+# and the same flow for the derivative
+ci: bench_check repair_faults ci_flow reset_x early ci_rf
 
 .PHONY: ci_rf signoff_rf signoff_level
 
@@ -61,7 +61,7 @@ signoff_level: synth gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) -k check_floorplan_final check_clock_tree check_hold check_vt check_views \
-		scan_shift reset_x check_macro_gate_fault collision_fault \
+		scan_shift reset_x repair_faults check_macro_gate_fault collision_fault \
 		check_mutant28_place mutant_place_fault mutant28_proof mutant28_pix_fault wclk_gate_proof wclk_gate_control \
 		mute_reset_proof mute_reset_status_fault mute_reset_midline_fault mute_reset_undriven_fault mute_reset_port_fault \
 		|| status=1; \
@@ -74,7 +74,7 @@ signoff_level: synth gds views
 signoff: synth release10 gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
-	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x \
+	$(MAKE) -k check_floorplan_final check_layout check_views check_lef_pins scan_shift reset_x repair_faults \
 		check_mutant28_place mutant28_proof \
 		mute_reset_proof mute_reset_status_fault mute_reset_midline_fault mute_reset_undriven_fault mute_reset_port_fault \
 		|| status=1; \
@@ -213,6 +213,37 @@ pix_clock_mux_fault:
 		grep -q '^BENCH FAIL lock_loss' $(PIX_MUX_FAULT_DIR)/run.log || { echo "the lock_loss run did not fail"; exit 1; }
 	grep '^BENCH FAIL at' $(PIX_MUX_FAULT_DIR)/run.log
 	! grep '^BENCH FAIL at' $(PIX_MUX_FAULT_DIR)/run.log | grep -v ' in capture mode$$'
+
+# Each repair of the function undone in a copy of the RTL
+# (tests/faults/NAME.patch), where the bench run that covers it must fail
+# with its own check's message: make repair_faults, or repair_fault_NAME.
+REPAIR_FAULT_DIR = $(BUILD)/repair_fault
+REPAIR_FAULTS = empty_line wait_dead_end axi_reset reset_underrun dropped_super_block
+repair_run_empty_line = pointer
+repair_says_empty_line = line [0-9]+ sent without video, with 2 islands .*pixels black, expected all
+repair_run_wait_dead_end = islands
+repair_says_wait_dead_end = output not back two frames .* after the stream became clean
+repair_run_axi_reset = lock_loss
+repair_says_axi_reset = after cfg_rst_n fell: .*, expected all 0
+repair_run_reset_underrun = resets
+repair_says_reset_underrun = link reset [0-9]+ pix cycles into a run of black pairs: UNDERRUN rose by
+repair_run_dropped_super_block = uncorrectable
+repair_says_dropped_super_block = super block of [0-9]+ groups in line [0-9]+ .*and then black, seen
+
+.PHONY: repair_faults $(addprefix repair_fault_,$(REPAIR_FAULTS))
+
+repair_faults: $(addprefix repair_fault_,$(REPAIR_FAULTS))
+
+$(addprefix repair_fault_,$(REPAIR_FAULTS)): repair_fault_%: tests/faults/%.patch
+	rm -rf $(REPAIR_FAULT_DIR)/$*
+	mkdir -p $(REPAIR_FAULT_DIR)/$*
+	cp --parents $(RTL_FILES) $(MACRO_MODELS) $(REPAIR_FAULT_DIR)/$*/
+	patch -s -p1 -d $(REPAIR_FAULT_DIR)/$* < $<
+	printf '%s\n' $(addprefix $(REPAIR_FAULT_DIR)/$*/,$(RTL_FILES) $(MACRO_MODELS)) $(CELL_MODEL_FILES) $(BENCH_FILES) \
+		> $(REPAIR_FAULT_DIR)/$*/files.f
+	$(call sim_four_state,weywot_ftc_tb,$(REPAIR_FAULT_DIR)/$*/files.f,--timescale 1ns/1ps +test=$(repair_run_$*),$(REPAIR_FAULT_DIR)/$*/run.log); \
+		grep -q '^BENCH FAIL $(repair_run_$*)' $(REPAIR_FAULT_DIR)/$*/run.log || { echo "$*: the $(repair_run_$*) run did not fail"; exit 1; }
+	grep -m 1 -E '$(repair_says_$*)' $(REPAIR_FAULT_DIR)/$*/run.log || { echo "$*: the $(repair_run_$*) run failed without the expected message"; exit 1; }
 
 # the workload on a copy of the RTL whose corrector starts each block's read
 # on the writer's row, where the corrector's assertion and the register
