@@ -161,10 +161,12 @@ build instructions.
        the queue, later line records are dropped, and the parser then writes
        no video, so a set point that needs more than about 60 lines of short
        video never arrives and the output waits for ever.
-     - Not fixed. With the 4K reset timing the set point is 512 words, less
-       than one line. The limit is stated in the specification.
-     - none; the testbench avoids it by sending no blanking-line islands with
-       short lines
+     - Fixed. Wait discards the held record once the packet queue is full
+       and goes on to the next active line record, so that a set point that
+       the stream does not reach costs lines, not the output (specification,
+       Timing generator, Wait).
+     - bench run ``test=islands`` (a held short line ahead of ten blanking
+       lines of islands) and ``make repair_fault_wait_dead_end``
    * - W3
      - medium
      - The plan clocks the FRL port registers at no more than 200 ps at SS.
