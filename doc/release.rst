@@ -12,6 +12,36 @@ interface), whose section Integration is written for the chip team. The two
 levels' views describe different outlines under one cell name and cannot
 stand in one library (interface specification, Hand-off views).
 
+Since release 3.0.2
+-------------------
+
+Five function faults of the released RTL are repaired at both levels, and
+both are laid out anew from the repaired RTL. No release has been made of
+this state. The behaviour that changes at the ports:
+
+- A line whose video words are missing goes out black and counts in
+  UNDERRUN when the next line's record is held or at the queue head by the
+  line's video preamble, and the next line is shown whole. Before, the
+  missing line could show the next line's video and the next line go black.
+- Wait gives up its held record once the packet queue is full and goes on
+  to the next active line record, so the output comes back once the stream
+  is clean. Before, a held short line ahead of a long vertical blanking
+  stopped the output until a reset.
+- The AXI readies, responses and cfg_irq are 0 from the assertion of
+  cfg_rst_n. Before, a transfer offered as the reset fell could be taken at
+  its first cfg_clk edge and never answered.
+- The black pair that leaves in the cycle in which a link reset is seen
+  counts in UNDERRUN.
+- A super block that delivers no complete block, or loses its alignment in
+  its first block, makes the parser resynchronize, so the rest of the line
+  goes out black. Before, the parser spliced the line's video across it.
+
+weywot_ftc keeps release 1.0's outline and pins (``make check_outline``,
+``make check_lef_pins``), and the derivative its outline. Every other view
+is new. The final DEF digests of this checkout's builds are d4f2536828b20d1d0787c7063fc54c92
+(weywot_ftc) and 47564fc7b3ac28a730952a935ab2cd1f (weywot_ftc_rf), from the whole sign-offs with
+``--record`` of record Function repair, both ``SIGNOFF PASS``.
+
 Release 3.0.2
 -------------
 
@@ -482,15 +512,16 @@ Earlier releases
 This section stood in the README up to release 3.0.1, and records of that
 time cite it there.
 
-Earlier releases are reproduced from this checkout by their final DEF
-digests. ``make signoff`` rebuilds release 1.0 from e814921 in
-``build/release10`` (final DEF MD5 4dd13c369015cf978eab24daf5252360, also
-the reference of the LEF pins) and release 2.0 from c576678 in
-``build/release20`` (012536d871fa6a111e5017aea5f08f5e), checks each against
-its released digest, and checks weywot_ftc's own build against release
-2.1's (``make check_release21``, 6d894654b83566d19ed86357a115b0cb).
-``make signoff_rf`` checks the derivative's build against release 3.0's
-(``make check_release30``, 4405d60817167dc3c3e526182bb6564f). Release 1.1
+Release 1.0 is reproduced from this checkout by its final DEF digest:
+``make signoff`` rebuilds it from e814921 in ``build/release10`` (final DEF
+MD5 4dd13c369015cf978eab24daf5252360), as the reference of the outline and
+the LEF pins. The later releases are not rebuilt from this checkout, whose
+layouts are new: each is reproduced at its own commit or at 6c57090
+(release 3.0.2), where ``make release20`` rebuilds release 2.0 from c576678
+(012536d871fa6a111e5017aea5f08f5e), ``make signoff`` gives release 2.1's
+final DEF (``make check_release21``, 6d894654b83566d19ed86357a115b0cb) and
+``make signoff_rf`` release 3.0's (``make check_release30``,
+4405d60817167dc3c3e526182bb6564f). Release 1.1
 (891cbdc), release 1.0's layout with the video mute ECO, is not rebuilt
 from this checkout. Its release run on a fresh clone of 891cbdc gave its
 final DEF, MD5 6952d6406db69758e5fc70af4b128443 (record Sign-off from a
@@ -538,21 +569,20 @@ Layout pictures
 ---------------
 
 ``make layout_picture`` draws four pictures of a level's routed layout into
-``runs/``. weywot_ftc's are of release 2.1. ``runs/layout_spares.png`` shows
-its spare cells, the 19 that release 2.1 uses with their new nets, and the
-18 register-file clock gates with their pin buffers. The derivative's
-(``runs/layout_rf.png``, ``runs/layout_routed_rf.png``,
-``runs/layout_link_clk_rf.png`` and ``runs/layout_spares_rf.png``) are of
-its freeze build, release 3.0's layout, in the same colours. They show the
-block buffer's two register files across the middle of the core beside the
-corrector, and the line buffer and packet queue in two rows along the north
-and south edges.
+``runs/``, here of both levels' new layouts of the repaired RTL.
+``runs/layout_spares.png`` shows weywot_ftc's spare cells, none of them in
+use, and the 18 register-file clock gates with their pin buffers. The
+derivative's (``runs/layout_rf.png``, ``runs/layout_routed_rf.png``,
+``runs/layout_link_clk_rf.png`` and ``runs/layout_spares_rf.png``) are in the
+same colours. They show the block buffer's two register files across the
+middle of the core beside the corrector, and the line buffer and packet
+queue in two rows along the north and south edges.
 
 Rebuilding the views
 --------------------
 
 From a clean checkout, ``make signoff`` synthesizes the RTL, rebuilds
-release 1.0 as the reference of the frozen pins and outline, runs the flow
+release 1.0 as the reference of the pins and outline, runs the flow
 and the GDS merge, writes the views, runs the whole sign-off and then the own
 checks, among them ``make check_views``. In a build folder that already
 holds the routed database, ``make views`` writes the views alone and ``make
@@ -672,21 +702,21 @@ level is named. The README (Status) names each one.
      - effect
      - recorded in
    * - survivor mutants
-     - The sign-off's mutant check counts the derivative's mutants 19 and 28
-       and weywot_ftc's mutant 28 as survivors (29 of 30 for weywot_ftc, 28
-       of 30 for the derivative), because its own proofs of them stay
-       undecided. The project's proofs under ``tests/mutants`` show that
+     - The sign-off's mutant check counts the island_char mutant (29 in both
+       levels' present draws, 28 up to release 3.0.2) and the derivative's
+       mutant 19 as survivors (29 of 30 for weywot_ftc, 28 of 30 for the
+       derivative), because its own proofs of them stay undecided. The project's proofs under ``tests/mutants`` show that
        none changes an output. Mutant 19's is made at the register-file
        wrapper's boundary, from one common all-zero start state, which
        reaches every memory content by writes, and mutant 28's in two parts
        cut at the packet queue. Neither is a proof on the whole block.
-       Mutant 28's proof was stale from release 1.1 to release 3.0 (section
-       Release 3.0.1).
+       The island_char mutant's proof was stale from release 1.1 to release
+       3.0 (section Release 3.0.1).
      - Survivor mutants, Tests
    * - mutant 21 and the mute copy reset
      - Mutant 21 of release 2.0's draw (the pix clock multiplexer held on
        the functional clock) is caught by the capture-mode part of
-       lock_loss in release 2.1. A lost reset of the timing generator's
+       lock_loss (``make pix_clock_mux_fault``). A lost reset of the timing generator's
        mute copy is caught by no run, and a proof shows that it changes no
        output (``tests/mutants/mute_reset.sh``, which ``make signoff`` and
        ``make signoff_rf`` run from release 3.0.2).
@@ -700,29 +730,16 @@ level is named. The README (Status) names each one.
        drives the enables from the chains.
      - specification, Collision rule, and Derivative weywot_ftc_rf: first
        layout
-   * - own equivalence run of release 2.1
-     - The project's own equivalence run of release 2.1's patched netlist
-       against this checkout's RTL stopped undecided, on a register that
-       its reference leaves unnamed where the metal-only change used a
-       spare flip-flop. The equivalence check of weywot_ftc's whole
-       sign-off is the proof that the read enable left weywot_ftc's
-       function unchanged.
-     - design review D1, and Sign-off from a clean checkout, Release 3.0
    * - the derivative's checks against earlier releases
-     - The outline check against release 1.0, the LEF pin comparison and
-       the mask comparison, which ``make signoff`` runs on weywot_ftc, do
-       not apply to the derivative and are not run by ``make signoff_rf``.
-       Its only earlier release, 3.0, has the same layout, which ``make
-       check_release30`` compares by the final DEF's digest.
+     - The outline check against release 1.0 and the LEF pin comparison,
+       which ``make signoff`` runs on weywot_ftc, do not apply to the
+       derivative and are not run by ``make signoff_rf``.
      - section Earlier releases
    * - thin timing margins
-     - Setup +6.6 ps at frl_lane_lock[1] (func, SS), hold +6.6 ps on scan
-       paths of the block buffer and +6.9 ps at a register-file write pin
-       (FF), in releases 2.0 and 2.1. Lane 0's lane-lock output stage was
-       not resized, and a metal-only change can resize nothing. Lane 1 is
-       the thinnest lane-lock output (+6.6 ps in sign-off), and lane 0 has
-       +13.2 ps.
-     - Timing margins of the signed-off layout
+     - On weywot_ftc's new layout, setup +15.1 ps at frl_lane_lock[2] and
+       +15.4 to +18.0 ps at the other lane-lock outputs (func, SS), hold
+       +6.2 ps on scan hops and +8.2 ps at a register-file write pin (FF).
+     - Function repair, ``runs/margins.txt``
    * - power counted by the typical view
      - The saving of the register-file gates of release 2.0 is as the
        kit's typical view prices a clock edge. A register file that gates
@@ -744,28 +761,17 @@ level is named. The README (Status) names each one.
    * - DRC coverage
      - The sign-off's deck ran on 66 of weywot_ftc's 330 windows of 10 um,
        the fifth that the sign-off draws, and no run has covered every
-       window. In those windows the markers lie in 16 rules that stock
-       blocks break too, which the sign-off counts but does not judge
-       (51,400 in release 2.0's recorded sign-off, section DRC, and 51,423
-       in weywot_ftc's release run of release 3.0.2). The derivative's
-       release run of release 3.0.2 has 30,260 such markers in 14 rules, on
-       38 of its 187 windows.
+       window. In those windows the markers lie in rules that stock blocks
+       break too, which the sign-off counts but does not judge (51,238 in
+       weywot_ftc's whole sign-off of the new layout). The derivative's has
+       31,308 such markers on 38 of its 187 windows.
      - DRC (above)
    * - lane-lock window check
-     - The clock tree check's timer clocks the lane-lock registers 3.2 to
-       3.3 ps earlier than sign-off. The check keeps 4 ps at the window's
-       late edge, which covers that difference on this layout but not a
-       larger one on another.
-     - Timing margins of the signed-off layout
-   * - new scan hops without hold buffers
-     - Only two of the 667 hops of release 2.0's cfg chain carry hold
-       buffers, and both lie on leaves 12 and 14. The previous value and
-       IRQ_STATUS bit 11 entered the chain there, but the synchronizer
-       stages and IRQ_ENABLE bit 11 entered plain hops beside their groups,
-       on their neighbours' leaves. Their hold is +29.1 ps at FF at worst,
-       and a spare buffer or inverter pair is named in reserve for each new
-       hop.
-     - Release 2.1 metal-only change
+     - The clock tree check's timer gives the lane-lock outputs 2.1 to
+       2.6 ps more setup slack than sign-off on weywot_ftc's new layout. The
+       check keeps 4 ps at the window's late edge, which covers that
+       difference on this layout but not a larger one on another.
+     - Function repair
    * - lock-loss latency in silicon
      - The bench checks that IRQ_STATUS bit 11 and cfg_irq rise at the
        third cfg_clk edge after pll_lock falls, as the RTL and gate-level
@@ -777,22 +783,35 @@ level is named. The README (Status) names each one.
    * - twelve bench runs
      - The sign-off takes twelve runs at most, so the pacing checks run
        inside the steering run after a reset of all three domains, to make
-       room for lock_loss. ``+test=pacing`` still runs them alone.
+       room for lock_loss, and the checks of the five function repairs join
+       five existing runs. ``+test=pacing`` still runs the pacing checks
+       alone. The twelve runs took 32.3 s of the design file's 40 s in
+       weywot_ftc's sign-off.
      - Tests
+   * - line bound of the reads
+     - A line's reads are bounded only by a next line record that has
+       reached the queue head by the video preamble. Late or stray island
+       records still ahead of it there (islands past the allowed
+       positions) let a line that lost words read on into the next line's
+       words.
+     - specification, Timing generator, Run
+   * - weak bench checks
+     - The uncorrectable run reads REALIGN and UNCORRECTABLE after its lost
+       video word before that word has reached the output, because its wait
+       for lines returns at once. Black pairs are counted only on
+       unscrambled output. Wait holding a short line is run with a small
+       format and one position, not with the 4K timing. Four correction
+       engines were simulated only in scratch copies, since the bench may
+       not override parameters.
+     - Function repair
    * - tree stage lift
      - The tree stage's fixed lift of one level was kept. Two levels were
        tried on placement estimates only.
      - Release 2.0 layout
    * - register files in the GDS
      - The GDS merge finds the register files' LEF views by a path that
-       counts from the DEF's folder, so they stay empty cells in every
-       release's GDS, as the sign-off's black boxes expect. A merge with an
-       absolute path would add their pins and outline and differ from
-       release 2.0's masks.
-     - Release 2.1 metal-only change
-   * - mask comparison
-     - The mask comparison judges merged geometry. Shapes that differ only
-       in form pass, and the layers from V1 up are listed, not judged.
+       counts from the DEF's folder, so they stay empty cells in the GDS, as
+       the sign-off's black boxes expect.
      - Release 2.1 metal-only change
    * - view check margin
      - The timing views are compared with the block without driving cells,

@@ -953,11 +953,10 @@ same way. The synchronizer samples on edges 2.0 ns apart, so a low time of
 two periods (4 ns) or more is always recorded, and a shorter one may fall
 between two edges and be missed.
 
-The four new registers and their logic were added in release 2.1 as a
-metal-only change on the spare cells of release 2.0 (Spare cells). For that
-reason they stand apart from the eleven-bit interrupt registers, and the new
-read data enters on the read multiplexer's outputs, ahead of the read_go
-hold of r_data_q, so that a response held for s_axi_rready never changes.
+The four registers of the lock-loss interrupt and their logic stand apart
+from the eleven-bit interrupt registers, and their read data enters on the
+read multiplexer's outputs, ahead of the read_go hold of r_data_q, so that a
+response held for s_axi_rready never changes.
 
 Crossings
 ---------
@@ -1020,8 +1019,8 @@ the outputs tied low. The flow swaps flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after global placement. Clock
 gates, those of the register files included, take scan_en as their test
 enable. Macros, the reset synchronizers, the PLL output registers and the
-free spare flip-flops are not scanned. The spare flip-flops that release 2.1
-put to use are on the cfg chain (Spare cells).
+free spare flip-flops are not scanned. A spare flip-flop that a metal-only
+change puts to use joins the chain of its domain (Spare cells).
 
 Power
 -----
@@ -1424,8 +1423,8 @@ The stage that makes a metal-only change writes ``spares_used.tsv`` beside
 its layout. The file is tab-separated. Its first line is the header
 ``spare cell role function tie_cut pins``, and each further line describes
 one spare that the change uses or holds in reserve. A file with the header
-alone means that no spare is in use. The sign-off configuration's crossing
-entry for the new synchronizer is written from it too.
+alone means that no spare is in use. A crossing into a spare flip-flop is
+written from it into the sign-off configuration too.
 
 .. list-table::
    :header-rows: 1
@@ -1452,7 +1451,8 @@ entry for the new synchronizer is written from it too.
 An input counts as tied while a TIELO cell drives its net. The floorplan
 and scan check, the scan chain table, the spare cell table, the hold-cell
 share and the clock tree check read the list that the make variable
-``SPARES_USED`` names (``build/flow/spares_used.tsv`` by default). Each of
+``SPARES_USED`` names, which is empty for a layout with no spare in use, as
+both levels' layouts are now. Each of
 them fails when the list is missing or has a line that cannot be read, when
 it names a spare that the layout lacks or gives the spare another cell,
 when a spare in use is still tied or its cut pins and nets differ from the
@@ -1466,57 +1466,6 @@ configuration registers, so each must hang on a leaf net of the cfg_clk
 tree, and it counts among the cfg_clk sinks for insertion delay and skew.
 A spare buffer with the role hold counts as a hold cell in the hold-cell
 share. Free spares and spares in reserve stay apart as before.
-
-Release 2.1
-~~~~~~~~~~~
-
-Release 2.1 builds the PLL lock-loss interrupt (Registers) on release 2.0's
-layout with five spare flip-flops and fourteen spare gates from the three
-groups beside the AXI registers (48, 49 and 50) and the two nearest grid
-groups of the cfg region (39 and 40). The two synchronizer stages sit in
-the adjacent groups 39 and 50, 2.3 um apart, and the first drives only the
-second. Every flip-flop holds the inverse of its register on QN where that
-saves a gate, as the table says.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - function
-   * - spare_39_nand2, spare_39_flop
-     - first synchronizer stage, D = NAND(pll_lock, reset), QN = stage 1
-   * - spare_50_nand2, spare_50_flop
-     - second synchronizer stage, QN = stage 2 (STATUS bit 10)
-   * - spare_40_and2, spare_40_flop
-     - previous value, QN = its inverse
-   * - spare_40_nor2
-     - fall of the synchronized value
-   * - spare_48_and2, spare_48_nor2, spare_48_mux2, spare_48_flop
-     - IRQ_STATUS bit 11: clear (IRQ_STATUS write decode with write data bit
-       11 of lane 1), kept value, next state with the set and the reset; QN
-       = its inverse
-   * - spare_49_aoi22, spare_49_and2, spare_49_flop
-     - IRQ_ENABLE bit 11: multiplexer under the lane 1 write of IRQ_ENABLE,
-       next state with the reset; QN = its inverse
-   * - spare_49_inv1, spare_49_mux2
-     - read data bit 10: the STATUS read decode, ORed with the multiplexer's
-       bit 10 ahead of the read_go hold
-   * - spare_48_oai22, spare_48_or2
-     - read data bit 11 of IRQ_STATUS and IRQ_ENABLE, ORed with the
-       multiplexer's bit 11 ahead of the read_go hold
-   * - spare_40_mux2
-     - cfg_irq next state, the old term ORed with the product of the two
-       next-state values, in front of the D pin of cfg_irq
-
-Synthesis kept every strobe, decode and reset that the change needs except
-the positive STATUS read decode, which spare_49_inv1 builds from the
-inverted one. The flip-flops hang on the cfg_clk leaves 8 (both synchronizer
-stages), 14, 12 and 7. Only two of the 667 hops of the cfg chain carry hold
-buffers, r_id_q into src_hold[133] on leaf 14 and r_decerr_q into
-h_active_q[5] on leaf 12, and the previous value and IRQ_STATUS bit 11 enter
-the chain there. The synchronizer stages and IRQ_ENABLE bit 11 enter hops
-without hold buffers beside their groups, on their own leaves. The cfg chain
-grows from 667 to 672 flip-flops.
 
 Derivative weywot_ftc_rf
 ------------------------

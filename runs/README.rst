@@ -229,6 +229,25 @@ sign-off ran, without taps.
      - 0
      - 5,100
      - Derivative weywot_ftc_rf: first layout
+   * - weywot_ftc, new layout of the repaired RTL, one pass to the final
+       stage
+     - signed off
+     - 15.1
+     - 0
+     - 6.2
+     - 3 edges over the adjusted capacity, within free tracks
+     - 0
+     - 13,418
+     - Function repair
+   * - derivative weywot_ftc_rf, new layout of the repaired RTL
+     - signed off
+     - 80.6
+     - 0
+     - 10.0
+     - 10 edges over the adjusted capacity, within free tracks
+     - 0
+     - 5,127
+     - Function repair
 
 Function runs of the sign-off command, on the RTL:
 
@@ -405,3 +424,11 @@ Whole sign-off on the routed layout:
        of 16, release 2.1's final DEF, mute proof and own checks pass, exit
        0 in 37 minutes; CI passed in 18 minutes
      - Sign-off from a clean checkout
+   * - whole sign-offs with ``--record`` of both new layouts of the repaired
+       RTL, ``make signoff`` and ``make signoff_rf`` with
+       ``SIGNOFF_FLAGS=--record``, in the project's build folder
+     - weywot_ftc: SIGNOFF PASS, 28 passed, own checks pass but the
+       island_char mutant's place check, which then passed on its renewed
+       reference; weywot_ftc_rf: SIGNOFF PASS, 28 passed, every own check
+       passes, the five repair fault runs among them
+     - Function repair

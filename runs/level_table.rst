@@ -4,8 +4,8 @@ Levels compared
 Written by scripts/level_table.py (make level_table) from the whole
 sign-off of each level and its own clock tree and hold checks:
 
-- weywot_ftc: release 2.1's whole sign-off with --record, on the layout that this checkout rebuilds (``build/signoff_full``)
-- weywot_ftc_rf: whole sign-off with --record of the RTL freeze build (``build/weywot_ftc_rf/signoff_full``)
+- weywot_ftc: whole sign-off (``build/signoff_full``)
+- weywot_ftc_rf: whole sign-off (``build/weywot_ftc_rf/signoff_full``)
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +14,17 @@ sign-off of each level and its own clock tree and hold checks:
      - weywot_ftc
      - weywot_ftc_rf
    * - synthesized cells
-     - 53,969
-     - 29,272
+     - 53,998
+     - 29,322
    * - placed cells
-     - 69,194
-     - 33,413
+     - 70,030
+     - 33,340
    * - flip-flops
-     - 23,022
-     - 6,635
+     - 23,034
+     - 6,647
    * - standard-cell area (um2)
-     - 13,336.3
-     - 5,100.2
+     - 13,418.3
+     - 5,126.9
    * - macro area (um2)
      - 2,481.2
      - 3,043.0
@@ -41,71 +41,71 @@ sign-off of each level and its own clock tree and hold checks:
      - 30,716.4
      - 17,496.0
    * - utilization (%)
-     - 58.8
-     - 55.8
+     - 59.1
+     - 56.0
    * - power at the workload (mW)
-     - 50.79
-     - 49.67
+     - 50.47
+     - 49.68
    * - macro (mW)
      - 28.71
      - 38.48
    * - sequential (mW)
-     - 12.55
-     - 6.91
+     - 12.61
+     - 6.92
    * - clock (mW)
-     - 4.30
-     - 2.27
+     - 3.94
+     - 2.28
    * - combinational (mW)
-     - 5.23
-     - 2.01
+     - 5.21
+     - 1.99
    * - leakage (mW)
      - 1.27
      - 1.43
    * - wire length (um)
-     - 487,469
-     - 198,713
+     - 497,960
+     - 194,563
    * - hold cells
-     - 8,260, 649.5 um2, 4.88%
-     - 1,313, 105.4 um2, 2.08%
+     - 8,999, 696.3 um2, 5.20%
+     - 1,482, 120.3 um2, 2.36%
    * - link_clk sinks, insertion and skew at SS (ps)
-     - 20,523, 251.2, 43.1
-     - 4,140, 189.8, 53.1
+     - 20,535, 257.4, 46.7
+     - 4,152, 181.4, 51.2
    * - pix_clk sinks, insertion and skew at SS (ps)
-     - 1,843, 176.6, 31.4
-     - 1,843, 181.6, 24.8
+     - 1,843, 182.8, 35.4
+     - 1,843, 186.8, 21.8
    * - cfg_clk sinks, insertion and skew at SS (ps)
-     - 674, 140.0, 3.6
-     - 674, 140.4, 7.4
+     - 674, 136.2, 3.4
+     - 674, 126.0, 4.8
    * - scan_clk sinks, insertion and skew at SS (ps)
-     - 23,040, 342.0, 112.6
-     - 6,657, 261.9, 56.4
+     - 23,052, 337.6, 122.3
+     - 6,669, 257.9, 63.9
    * - setup / hold func SS (ps)
-     - +6.6 / +23.8
-     - +65.6 / +31.3
+     - +15.1 / +21.0
+     - +80.6 / +37.7
    * - setup / hold func TT (ps)
-     - +74.8 / +16.9
-     - +132.6 / +19.2
+     - +82.8 / +14.4
+     - +141.7 / +21.3
    * - setup / hold func FF (ps)
-     - +109.6 / +6.6
-     - +169.1 / +9.5
+     - +117.7 / +6.2
+     - +174.4 / +10.0
    * - setup / hold shift SS (ps)
-     - +5806.2 / +23.8
-     - +6042.6 / +30.2
+     - +4257.1 / +21.0
+     - +4383.5 / +37.7
    * - setup / hold shift TT (ps)
-     - +6258.3 / +16.9
-     - +6423.6 / +16.6
+     - +4399.8 / +14.4
+     - +4484.1 / +21.3
    * - setup / hold shift FF (ps)
-     - +6505.8 / +6.6
-     - +6633.3 / +8.9
+     - +4477.8 / +6.2
+     - +4539.0 / +10.0
    * - setup / hold capture SS (ps)
-     - +5806.2 / +23.8
-     - +6042.6 / +30.2
+     - +4257.1 / +21.0
+     - +4383.5 / +37.7
    * - setup / hold capture TT (ps)
-     - +6258.3 / +16.9
-     - +6423.6 / +16.6
+     - +4399.8 / +14.4
+     - +4484.1 / +21.3
    * - setup / hold capture FF (ps)
-     - +6505.8 / +6.6
-     - +6633.3 / +8.9
+     - +4477.8 / +6.2
+     - +4539.0 / +10.0
    * - IR drop (%)
-     - 0.94
+     - 0.81
      - 1.25
