@@ -370,8 +370,10 @@ check_spare_clock_fault: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/clock_tree.tcl s
 	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK on [^ ]* is not a cfg_clk sink$$' $(SPARE_CLOCK_FAULT_DIR)/link/check.log
 	grep -q '^MISS $(SPARE_ECO_FLOP)/CLK is on [^ ]*, not on a leaf net of the cfg_clk tree$$' $(SPARE_CLOCK_FAULT_DIR)/trunk/check.log
 
-# The survivor mutants' proofs. Mutant 28 is the same mutant in both levels'
-# lists (the same parser file, line and change): check_mutant28_place
+# The survivor mutants' proofs. The island_char mutant (28 up to release
+# 3.0.2, 29 in the present draw; the targets keep the old number) is the same
+# mutant in both levels' lists (the same parser file, line and change):
+# check_mutant28_place
 # compares the level's list from its whole sign-off with weywot_ftc's row and
 # with the patch that the shared proof applies, and mutant28_proof runs that
 # proof. The derivative's mutant 19 holds the write-clock gate's enable of a
