@@ -20,8 +20,9 @@ both are laid out anew from the repaired RTL. No release has been made of
 this state. The behaviour that changes at the ports:
 
 - A line whose video words are missing goes out black and counts in
-  UNDERRUN when the next line's record is held or at the queue head by the
-  line's video preamble, and the next line is shown whole. Before, the
+  UNDERRUN when the next line's record is held or at the queue head before
+  the reads reach its first word, and the next line is shown whole. A
+  line's reads start with its video preamble, after its islands. Before, the
   missing line could show the next line's video and the next line go black.
 - Wait gives up its held record once the packet queue is full and goes on
   to the next active line record, so the output comes back once the stream
@@ -789,11 +790,11 @@ level is named. The README (Status) names each one.
        weywot_ftc's sign-off.
      - Tests
    * - line bound of the reads
-     - A line's reads are bounded only by a next line record that has
-       reached the queue head by the video preamble. Late or stray island
-       records still ahead of it there (islands past the allowed
-       positions) let a line that lost words read on into the next line's
-       words.
+     - A line's reads are bounded by the next line record only once it is
+       held or at the queue head. Late or stray island records (islands
+       past the allowed positions) that hold it back until the reads have
+       passed its first word let a line that lost words read on into the
+       next line's words.
      - specification, Timing generator, Run
    * - weak bench checks
      - The uncorrectable run reads REALIGN and UNCORRECTABLE after its lost

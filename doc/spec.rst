@@ -797,11 +797,12 @@ The generator has three states.
   read per cycle from the byte stream, which holds ceil(3 h_active / 8) words
   a line. A line's reads start with its video preamble, five cycles before
   its first active pair, and run at most three words ahead of the pixel
-  pairs sent. They stop at the first word of the next line when that line's
-  record is held or waits at the queue head. A record that comes later, or
-  that late or stray island records still hold back at the preamble, does
-  not bound them, and a line that lost words then reads on into the next
-  line's words, up to its own count of words. A pixel pair whose six bytes
+  pairs sent. They stop at the first word of the next line while that
+  line's record is held or waits at the queue head, from the cycle in which
+  it gets there. A record that gets there only after the pointer has passed
+  its first word (one that arrives late, or that late or stray island
+  records hold back) does not bound them, and a line that lost words then
+  reads on into the next line's words, up to its own count of words. A pixel pair whose six bytes
   have not arrived is sent black, UNDERRUN rises by two, and the stream does
   not advance. This includes the pair of the cycle in which a link reset is
   seen, which still leaves as video because the raster stops at the next
