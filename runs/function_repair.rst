@@ -235,3 +235,20 @@ Not run: release runs from a fresh clone beside the lock, and a second
 whole sign-off that compares the new record. Verilator's run of the bench
 on the RTL as it stood, with the new checks, was built by neither sign-off;
 the failing lines above are the simulator's.
+
+Start latency of Wait
+---------------------
+
+The specification's bound of 11 pix cycles from the last start condition of
+Wait to pixel 0 at tmds_data was measured before the repairs, with a copy of
+the testbench that printed the timing generator's arm and go and the first
+raster pixel at tmds_data, in the run test=islands (scratch copy, not kept):
+
+.. code-block:: text
+
+   PROBE start 1: arm edge 847, fetches 5, go after 6, raster pixel 0 after 7, tmds_data pixel 0 after 11 (pipeline 4), kind 4 at pixel 0
+
+The same probe gave at most 7 cycles to the raster's pixel 0 in all twelve
+runs, and 11 at tmds_data in rate6 and uncorrectable as well. The repairs
+change neither the staging of the held line's first island nor the output
+pipeline, and the probe was not run again on the repaired RTL.
