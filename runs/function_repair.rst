@@ -231,6 +231,14 @@ difference between its timer and sign-off. On the new layout its setup
 figures for the four lane-lock outputs (20.6, 18.3, 17.7 and 17.9 ps) lie
 2.1 to 2.6 ps above sign-off's (18.0, 16.2, 15.1 and 15.4 ps).
 
+CI (``.ci/run``) passed from a fresh clone of 0ac360a with an empty
+``HOME``, with no lock beside it (lock N/A), in 34 min 48 s. The sign-off's
+bench check took 1,263 s of it and the mutant check ended at 1,473 s, against
+18 minutes for the whole of CI at release 3.0.2, because the testbench with
+the five new checks takes longer to build in Verilator and to run for each
+mutant. CI is therefore over the 20 minutes that it aims at, and under its
+limit of 180.
+
 Not run: release runs from a fresh clone beside the lock, and a second
 whole sign-off that compares the new record. Verilator's run of the bench
 on the RTL as it stood, with the new checks, was built by neither sign-off;
