@@ -843,7 +843,7 @@ guard bands, data islands, TERC4 and the scrambler keys. The line buffer is
 read as before, so the fill samples, the PLL words and UNDERRUN do not
 change, and a pair that an underrun blacks on a muted line is still
 counted. Mute does not hold the raster through a loss of the input stream.
-A missing or mismatched line record, a peer reset or a loss of the
+A missing or mismatched line record, a link reset or a loss of the
 configuration returns the generator to Wait exactly as without mute, and a
 free-running raster across a source change is not provided. STATUS bit 9
 (muted) reads the mute state that the raster applies to its current line,
