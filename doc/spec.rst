@@ -913,15 +913,16 @@ Registers
 
 The register file sits behind the AXI4-Lite slave in the cfg domain. The
 configuration reaches the pix domain through a cdc_handshake wrapper as one
-vector, sent after every register write that changes it and after each reset
-of either side ends. The handshake is a four-phase request and
-acknowledge, so that a reset of either side abandons a transfer without a
-second delivery. Status and counters come back the same way: the link
-and pix sides each send a fresh snapshot as soon as the previous one has
-been taken. The interrupt status bit of a counter sets when its snapshot
-changes. mute_en is the top bit of the configuration vector (bit 142) and
-the raster's mute state the top bit of the pix snapshot (bit 107), so that
-the bits below keep their places in the crossing registers.
+vector, sent after every accepted write to CONTROL or to 0x020 to 0x048,
+changed or not, and once a reset of any of the three domains has ended. The
+handshake is a four-phase request and acknowledge, so that a reset of either
+side abandons a transfer without a second delivery. Status and counters come
+back the same way: the link and pix sides each send a fresh snapshot as soon
+as the previous one has been taken. The interrupt status bit of a counter
+sets when its snapshot changes. mute_en is the top bit of the configuration
+vector (bit 142) and the raster's mute state the top bit of the pix snapshot
+(bit 107), so that the bits below keep their places in the crossing
+registers.
 
 pll_lock also enters the cfg domain through a two-flop synchronizer of its
 own (u_pll_lock_cfg_sync), reset to 0 by the cfg reset. Its output is STATUS
